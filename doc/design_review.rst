@@ -1,0 +1,159 @@
+=================================
+Hamster-TXA design review record
+=================================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown by a failing case. The
+table gives the case, its severity, the fix now in the specification and the
+test or run that covers it. A bench run is named by its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - An 80 MHz 996-tone RU ends each symbol with four tones queued in banks
+       1 and 3. A start that waits for empty queues gives 16 cycles, over the
+       14-cycle budget.
+     - high
+     - The start travels beside the last beat. Queued tones are written into
+       the buffer under read when their bank is not read, and the start waits
+       only for queued tones among the first 32 of the read order
+       (specification, section 6.3).
+     - ``test=latency``; the partition's read-after-write assertion in every
+       run
+   * - R2
+     - The next TX vector's RU map overwrote the map of the symbol still
+       being read.
+     - high
+     - A new RU map is loaded only after every live partition has ended its
+       last read of the previous PPDU (section 4.3).
+     - ``test=back_to_back``
+   * - R3
+     - The fill figure counted pre-EHT symbols, which enter at one tone per
+       cycle.
+     - medium
+     - The fill figure counts EHT data symbols only.
+     - ``test=workload``
+   * - R4
+     - The partition's 18 um north band cannot hold the bank queues.
+     - medium
+     - Each bank's queue sits in its own channel between the bank's two
+       macros; the north band holds the port register and lane steering.
+     - First placement of ``txa_subblock`` and its layout picture
+   * - R5
+     - Zeroing punctured subchannels by frequency removes tones -258 and -257
+       of a live 242-tone RU.
+     - high
+     - EHT symbols are zeroed by the RU map only; puncture bits zero pre-EHT
+       symbols (section 7.2).
+     - ``test=puncture``
+   * - R6
+     - A ready output accepted a beat in the cycle in which reset arrived.
+     - medium
+     - Superseded by case S5: ready outputs come from registers and fall one
+       cycle before the synchronous reset takes effect (section 10).
+     - ``test=reset_main``
+   * - R7
+     - A main-domain reset dropped beats of the receive bus.
+     - medium
+     - The three receive stages have no reset.
+     - ``test=reset_main``; ``rx_out_`` is checked in every run
+   * - R8
+     - A TX vector with an RU outside the bandwidth filled buffers that are
+       never read and hung the block.
+     - medium
+     - Such vectors are rejected and flagged (section 4.2).
+     - ``test=malformed``
+   * - R9
+     - The first-cut partition gives 38% utilization, not 52%.
+     - high
+     - Utilization is defined as standard cells over the core left after
+       macros and halos, measured by the project's script; the outline is
+       sized from the first placed area.
+     - First placement of ``txa_subblock`` and the floorplan check
+   * - R10
+     - The register-to-register budget was 50 ps too generous.
+     - medium
+     - About 790 ps remain for logic at SS; the target at placement is about
+       750 ps.
+     - Placed timing at SS of both levels
+   * - R11
+     - A partition that holds none of a symbol's last tones wrote the next
+       symbol into the wrong buffer.
+     - high
+     - Every beat carries the write-buffer select (section 6.4).
+     - ``test=back_to_back``
+   * - R12
+     - The order of points at the mapper port was assumed.
+     - medium
+     - The interface specification states it (mapper port).
+     - Interface specification; ``test=workload`` fill figure
+
+2 Second review
+===============
+
+A second reading of the plan and the requirements gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Cover
+   * - S1
+     - Back-to-back 80 MHz symbols after idle: the shadow queue count
+       ignored writes blocked by the read, so a bank queue could reach
+       depth + 1 and lose a tone.
+     - high
+     - The queue rule and the shadow model both include the cycles in which
+       the read blocks a queue (sections 6.1, 6.2, 7.1).
+     - ``test=back_to_back``
+   * - S2
+     - With 450 ps of clock insertion the ``sm_`` and ``rx_out_`` output
+       budgets looked impossible.
+     - medium
+     - Not a fault of the plan: port budgets count from the mean clock
+       arrival at the block's registers, so the insertion delay cancels. The
+       return registers and receive stages must stay within 30 ps of that
+       mean, which the clock tree run measures.
+     - Port skew at the first clock tree
+   * - S3
+     - Points of a rejected or reset PPDU were taken as the next PPDU's data.
+     - high
+     - The TX vector and ``map_tag`` carry a PPDU identifier; beats of
+       another PPDU are accepted and dropped (section 5.1).
+     - ``test=malformed``, ``test=reset_main``
+   * - S4
+     - A symbol whose last beat came early transmitted stale tones of an
+       earlier symbol.
+     - high
+     - The tagger writes zeros into the remaining data tones before the
+       start and counts the symbol as short (section 5.1).
+     - ``test=malformed``
+   * - S5
+     - The asynchronously gated ready outputs could make the mapper's flops
+       metastable.
+     - medium
+     - Resets are synchronized in assertion and release; ready outputs come
+       from registers and fall one cycle before the synchronous reset
+       (section 10).
+     - ``test=reset_main``, ``test=reset_ring``
+   * - S6
+     - Rejecting overlapping RUs refused every downlink MU-MIMO
+       transmission.
+     - high
+     - An RU entry equal to an earlier one adds no runs; only a partial
+       overlap rejects the vector (section 4.2).
+     - ``test=ofdma``

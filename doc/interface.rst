@@ -1,0 +1,258 @@
+==========================================
+Hamster-TXA interface specification
+==========================================
+
+1 Conventions
+=============
+
+Every port is synchronous to ``clk`` unless its table says otherwise. A
+transfer on a valid/ready pair happens at a rising edge where both are 1. The
+sender holds its payload stable while valid is 1 and ready is 0. Reset values
+apply from the cycle after the domain's synchronous reset asserts. Bit 0 is
+the least significant bit. A point or tone is 128 bits: stream ``s`` (0 to 3)
+holds I in bits ``32s+31:32s+16`` and Q in bits ``32s+15:32s``.
+
+2 Top level, txa_top
+====================
+
+2.1 Ports
+---------
+
+The top's ports are listed below by edge.
+
+==================  ====  =====  ========  ==========================================
+Port                Dir   Width  Edge      Function
+==================  ====  =====  ========  ==========================================
+clk                 in    1      north     Main clock, 892.8 ps
+rst_n               in    1      north     Main-domain reset, low active
+ring_clk            in    1      north     Ring clock, 10 ns
+ring_rst_n          in    1      north     Ring-domain reset, low active
+map_valid           in    1      north     Mapper beat valid
+map_ready           out   1      north     Mapper beat accepted
+map_data            in    512    north     Four points, lane n in bits 128n+127:128n
+map_tag             in    11     north     Beat tag (section 2.3)
+txv_valid           in    1      north     TX vector beat valid
+txv_ready           out   1      north     TX vector beat accepted
+txv_data            in    64     north     TX vector beat (section 2.2)
+ring_in_valid       in    1      north     Ring flit valid, on ring_clk
+ring_in_data        in    64     north     Ring flit, on ring_clk (section 2.4)
+ring_out_valid      out   1      north     Ring flit valid, on ring_clk
+ring_out_data       out   64     north     Ring flit, on ring_clk
+scan_en             in    1      north     Scan shift enable
+test_mode           in    1      north     Test mode
+scan_in             in    9      north     Scan chain inputs; chain 8 on ring_clk
+scan_out            out   9      north     Scan chain outputs; chain 8 on ring_clk
+sm_valid            out   4      south     Lane n tone valid
+sm_first            out   4      south     Lane n tone is tone 0 of a symbol
+sm_data             out   512    south     Lane n tone in bits 128n+127:128n
+rx_in_valid         in    1      west      Receive FFT beat valid
+rx_in_data          in    256    west      Receive FFT beat
+rx_out_valid        out   1      east      ``rx_in_valid`` three cycles later
+rx_out_data         out   256    east      ``rx_in_data`` three cycles later
+==================  ====  =====  ========  ==========================================
+
+2.2 TX vector
+-------------
+
+A TX vector is a header beat followed by ``n_ru`` RU entry beats. The header
+fields are listed below. Bits not listed are ignored.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+3:0      ppdu_id     PPDU identifier, repeated in ``map_tag``
+6:4      bandwidth   0: 20, 1: 40, 2: 80, 3: 160, 4: 320 MHz; others rejected
+22:7     puncture    Bit c set: 20 MHz subchannel c is punctured
+26:23    n_sig       Signal-field symbols, L-SIG through EHT-SIG (0 to 15)
+34:27    n_ru        RU entries that follow (1 to 255; 0 rejected)
+46:35    n_data      EHT data symbols (1 to 4,095; 0 rejected)
+=======  ==========  ==========================================================
+
+An RU entry beat holds the size code in bits 2:0 and the index in bits 10:3
+(specification, RU sizes and indices). Other bits are ignored.
+
+``txv_ready`` is 1 while the allocation unit is idle and no PPDU is being
+tagged, and also for each entry beat of the vector being taken. A vector is
+taken whole. The header of the next vector is accepted, at the earliest, in
+the cycle after the last data symbol of the previous PPDU has been tagged;
+a vector offered in that cycle is decoded while the previous PPDU is still
+read out, and its RU map waits for that read to end.
+
+2.3 Mapper port
+---------------
+
+``map_tag`` is defined below.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+3:0      lanes       Lane n holds a point
+5:4      kind        0: EHT data, 1: signal field (lane 0 only), others dropped
+6        last        Last beat of the symbol
+10:7     ppdu_id     PPDU that the points belong to
+=======  ==========  ==========================================================
+
+Points of EHT data symbols arrive in ascending tone order within each run of
+the allocation, runs in allocation order, with LDPC tone mapping and segment
+deparsing done upstream. Valid lanes are packed from lane 0. Signal-field
+points arrive one a beat in lane 0, in ascending legacy tone order of the
+field's data tones. The outcomes at the port are listed below.
+
+=============================================  ===============================
+Case                                           Outcome
+=============================================  ===============================
+Beat of the PPDU being tagged, tones left      Tagged and written
+Point beyond the allocation's data tones       Dropped, counted in DROP_COUNT
+Last beat before the last data tone            Remaining tones written as
+                                               zero, counted in SHORT_COUNT
+Beat with another ppdu_id, or no PPDU          Accepted, dropped, counted
+Beat that would overflow a bank queue          ``map_ready`` held low
+Both buffers of the live partitions taken      ``map_ready`` held low
+Beat during a main-domain reset                ``map_ready`` low
+First cycle after reset ends                   ``map_ready`` may be 1; the
+                                               beat is dropped unless a vector
+                                               has been taken
+=============================================  ===============================
+
+2.4 Ring
+--------
+
+The ring carries one 64-bit flit per ``ring_clk`` cycle. A flit that is not
+addressed to this node passes from ``ring_in_`` to ``ring_out_`` with one
+cycle of delay. The node's identifier is 5'h0A.
+
+=======  ========  ============================================================
+Bits     Field     Meaning
+=======  ========  ============================================================
+31:0     data      Write data, or read data in a response
+47:32    address   Register word address
+55:48    tag       Returned unchanged in the response
+60:56    node      Node identifier
+61       error     Response only: the access failed
+62       response  0: request, 1: response
+63       write     1: write, 0: read
+=======  ========  ============================================================
+
+A request to this node is taken off the ring. Its response, with ``response``
+set and the same node, tag and address, is sent in the first cycle in which
+no flit passes through. The node serves one request at a time; a request
+that arrives while another is served gets an immediate error response. An
+access to an address that holds no register completes with an error
+response, and so does an access to a main-domain register while that domain
+is in reset for longer than two ``ring_clk`` cycles. An access in flight
+when a shorter reset ends is served after it. The ring never stalls.
+
+2.5 Registers
+-------------
+
+The register file lies in the main domain and is reached over the ring.
+Registers are 32 bits wide.
+
+=============  ======  =======  =============================================
+Address        Access  Reset    Function
+=============  ======  =======  =============================================
+0x0000 ID      RO      0x54584101  Identifier
+0x0001 STATUS  RW1C    0        Sticky flags, below
+0x0002 DROP_COUNT  RO  0        Points dropped at the mapper port (saturating)
+0x0003 SHORT_COUNT RO  0        Symbols that ended before their last data tone
+0x0004 REJECT_COUNT RO 0        TX vectors rejected
+0x0010 ROT_20  RW      0x0      Rotation codes at 20 MHz, 2 bits a subchannel
+0x0011 ROT_40  RW      0x4      at 40 MHz
+0x0012 ROT_80  RW      0xA8     at 80 MHz
+0x0013 ROT_160 RW      0xA8A8   at 160 MHz
+0x0014 ROT_320 RW      0x0202A8A8 at 320 MHz
+0x0020 LSEQ_LO RW      0        Low half of the legacy-sequence word to write
+0x1000-0x11FF  RW      --       Legacy sequence SRAM 0, word a at 0x1000 + 2a (low) and + 2a + 1 (high)
+0x1200-0x13FF  RW      --       Legacy sequence SRAM 1, likewise
+=============  ======  =======  =============================================
+
+Rotation code ``r`` of subchannel ``c`` (bits 2c+1:2c) multiplies by
+``j^r``: 0 by 1, 1 by j, 2 by -1, 3 by -j.
+
+STATUS bits: 0 vector rejected, 1 point dropped, 2 symbol short, 3 to 6
+partition 0 to 3 flagged a queue overflow or a late start (a design error).
+Writing 1 clears a bit.
+
+A legacy-sequence word is written by writing its low half to LSEQ_LO and
+then its high half to the word's high address; the high write stores both.
+Writing a low address stores nothing but LSEQ_LO. A read of either half reads
+the SRAM. A ring access to a legacy SRAM waits while the generator reads that
+SRAM and completes when the generator is idle.
+
+Legacy-sequence words are laid out as below.
+
+=======  ======================================================================
+Bits     Meaning
+=======  ======================================================================
+31:16    I of the tone value (the same on all four streams)
+15:0     Q of the tone value
+33:32    Role, in signal-field maps only: 0 null, 1 data from the mapper,
+         2 fixed value
+=======  ======================================================================
+
+3 Partition, txa_subblock
+=========================
+
+3.1 Ports
+---------
+
+The partition's ports are listed below. Fields named "with start" are
+sampled in the cycle in which ``ctl_start`` is 1, and the RU map in the cycle
+in which ``ctl_map_load`` is 1.
+
+==================  ====  =====  =====  ============================================
+Port                Dir   Width  Edge   Function
+==================  ====  =====  =====  ============================================
+clk                 in    1      north  Main clock
+rst_n               in    1      north  Synchronous reset, low active
+wr_valid            in    4      north  Lane n holds a write
+wr_last             in    4      north  Lane n holds the symbol's last tone
+wr_index            in    40     north  Lane n local index in bits 10n+9:10n
+wr_data             in    512    north  Lane n point in bits 128n+127:128n
+ctl_wr_buf          in    1      north  Write buffer of this beat's lanes
+ctl_start           in    1      north  Start reading a buffer
+ctl_rd_buf          in    1      north  Buffer to read, with start
+ctl_kind            in    1      north  0 EHT, 1 pre-EHT, with start
+ctl_bw              in    2      north  0: 20, 1: 40, 2: 80 MHz or wider, with start
+ctl_punct           in    4      north  Punctured local subchannels, with start
+ctl_rot             in    8      north  Rotation codes of local subchannels, with start
+ctl_pilot_pol       in    1      north  Pilot polarity, with start
+ctl_map_load        in    1      north  Load the RU map
+ctl_ru_map          in    111    north  Slot n class in bits 3n+2:3n (below)
+out_valid           out   1      south  Tone valid
+out_first           out   1      south  Tone is read index 0
+out_data            out   128    south  Tone
+status_overflow     out   1      south  Sticky: a bank queue overflowed
+status_late_start   out   1      south  Sticky: a start came during a read
+scan_en             in    1      north  Scan shift enable
+test_mode           in    1      north  Test mode
+scan_in             in    8      north  Scan chain inputs
+scan_out            out   8      north  Scan chain outputs
+==================  ====  =====  =====  ============================================
+
+``wr_last`` marks the last tone of a symbol for bookkeeping only; the
+partition starts a read only on ``ctl_start``. A slot's class is 0 when it
+is unassigned, and otherwise 1 for a 26-tone RU, 2 for 52, 3 for 106, 4 for
+242, 5 for 484 and 6 for 996 or larger. At 20 and 40 MHz only slot 0 is read.
+
+3.2 Outcomes where requests meet
+--------------------------------
+
+The cases below are where two requests can meet on one bank, buffer or
+register.
+
+==================================================  ============================
+Case                                                Outcome
+==================================================  ============================
+Queued write and read on the same bank and buffer   Read first; the write waits
+Queued write and read on the same bank, other       Both in the same cycle
+buffer
+Two lanes of one beat to one bank                   Queued in lane order
+Second write to one tone in a symbol                Cannot occur: the run walk
+                                                    gives each tone once, and
+                                                    equal RU entries add no run
+Start while a read runs                             Ignored, late-start flag set
+RU map load while a read runs                       Not issued by the top; the
+                                                    map is taken at once
+First cycle after ``rst_n`` rises                   Writes and starts are taken
+==================================================  ============================

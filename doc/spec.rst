@@ -1,0 +1,577 @@
+=====================================================
+Hamster-TXA transmit tone assembler: specification
+=====================================================
+
+1 Design
+========
+
+Hamster-TXA places transmit constellation points on their OFDM tones for the
+6 GHz radio of the access-point chip. It takes points from the constellation
+mapper at four tones per cycle, writes each to its tone in a double-buffered
+tone grid of 4,096 tones (320 MHz at 78.125 kHz spacing) and reads the grid out
+to the spatial mapper at one tone per cycle on each of four lanes, one lane for
+each 80 MHz subblock. A tone is 128 bits: four spatial streams, each a 16-bit I
+and a 16-bit Q in two's complement. At 1.12 GHz a full 4,096-tone symbol moves
+every 1,024 cycles (0.91 us).
+
+The design has two levels. The top level, ``txa_top``, holds the ingress
+registers, the allocation unit, the ingress tagger, the legacy-field
+generator, the symbol controller, the write trunk with its four stations, the
+return registers, the receive pass-through and the ring node with the register
+file. The partition, ``txa_subblock``, is placed four times (``u_subblock0``
+to ``u_subblock3``, subblock 0 lowest in frequency). It owns the tone grid of
+one subblock with its write port, crossbar, bank queues, read sequencer and
+read datapath. The partition has no identity of its own: everything that
+depends on its subblock arrives on its ``ctl_`` port, so all four copies are
+identical.
+
+Ports, registers and message formats are given in the interface
+specification (Hamster-TXA interface specification). This document gives the
+function.
+
+2 Tone numbering
+================
+
+2.1 Global and local tones
+--------------------------
+
+A tone is named by its global index ``t`` (0 to 4,095) or, inside a partition,
+by its local index ``l = t mod 1024`` in subblock ``s = t div 1024``. The
+subcarrier ``k`` of a PPDU of bandwidth B maps to the global index as given
+below.
+
+=========  ========================  =========  ==============
+Bandwidth  Subcarriers k             t          Live subblocks
+=========  ========================  =========  ==============
+20 MHz     -128 to 127               k + 128    0 (tones 0 to 255)
+40 MHz     -256 to 255               k + 256    0 (tones 0 to 511)
+80 MHz     -512 to 511               k + 512    0
+160 MHz    -1,024 to 1,023           k + 1,024  0 and 1
+320 MHz    -2,048 to 2,047           k + 2,048  0 to 3
+=========  ========================  =========  ==============
+
+At 80 MHz and wider, each subblock is an 80 MHz segment. Its segment
+subcarrier is ``k80 = l - 512`` (-512 to 511), and every segment follows the
+same 80 MHz tone plan of section 3.
+
+2.2 Pre-EHT tones
+-----------------
+
+Pre-EHT symbols (L-STF through EHT-SIG) use the legacy spacing of 312.5 kHz:
+64 legacy tones in each 20 MHz subchannel, legacy subcarrier ``m = i - 32``
+for legacy tone ``i`` (0 to 63). Subchannel ``c`` (0 to 15) lies in subblock
+``c div 4`` as its local subchannel ``c mod 4``.
+
+2.3 Bank map
+------------
+
+Each partition holds four banks, and each bank holds two buffers of 256
+words. A write carries a 10-bit local index ``x``. The bank is ``x[1:0]`` and
+the word address ``x[9:2]``, for every symbol kind:
+
+* EHT symbols: ``x = l``, so bank = tone mod 4 and address = tone div 4.
+* Pre-EHT symbols: ``x = {2'b00, i[5:0], c[1:0]}``, so bank = local subchannel
+  and address = legacy tone. A pre-EHT symbol uses a quarter of each bank.
+
+The generator writes one legacy tone into all four subchannels of a partition
+in one cycle, and with this map the four writes land in four banks.
+
+3 Resource-unit plan
+====================
+
+3.1 80 MHz segment
+------------------
+
+Every 80 MHz segment uses the tone plan below, after IEEE 802.11be, clause
+36.3.2 (subcarriers and resource allocation). Ranges are in ``k80`` and
+inclusive. The upper half mirrors the lower half: the RU of index ``n`` of a
+size with ``N`` RUs in the segment covers the negated range of RU ``N-1-n``.
+
+The 26-tone RUs, 37 in a segment, are listed below for the lower half. RU 18
+is the centre RU and has two runs.
+
+==  ================  ==  ================  ==  ================
+n   range             n   range             n   range
+==  ================  ==  ================  ==  ================
+0   -499 to -474      6   -339 to -314      12  -177 to -152
+1   -473 to -448      7   -311 to -286      13  -150 to -125
+2   -445 to -420      8   -285 to -260      14  -123 to -98
+3   -419 to -394      9   -257 to -232      15  -97 to -72
+4   -392 to -367      10  -231 to -206      16  -69 to -44
+5   -365 to -340      11  -203 to -178      17  -43 to -18
+18  -16 to -4 and 4 to 16
+==  ================  ==  ================  ==  ================
+
+The larger RUs of the lower half are listed below.
+
+=====  ==  =====================================================
+Size   N   Lower-half ranges, by index
+=====  ==  =====================================================
+52     16  0: -499 to -448, 1: -445 to -394, 2: -365 to -314,
+           3: -311 to -260, 4: -257 to -206, 5: -203 to -152,
+           6: -123 to -72, 7: -69 to -18
+106    8   0: -499 to -394, 1: -365 to -260, 2: -257 to -152,
+           3: -123 to -18
+242    4   0: -500 to -259, 1: -258 to -17
+484    2   0: -500 to -17
+996    1   0: -500 to -3 and 3 to 500
+=====  ==  =====================================================
+
+Tones with ``|k80|`` above 500 are guards and tones with ``|k80|`` up to 2
+are DC. Both are null in every symbol.
+
+3.2 Slots
+---------
+
+A slot is the tone range of one 26-tone RU. Slot ``n`` of a segment belongs
+to 242-tone chunk ``n div 9`` for n up to 17 and ``(n - 1) div 9`` for n from
+19. The centre slot 18 belongs to chunks 1 and 2. Chunk ``q`` of a segment is
+the 242-tone RU of index ``q``, and it is the RU of local 20 MHz subchannel
+``q``.
+
+The tones that lie in no slot (gap tones) belong to the smallest RU listed
+below and to every RU that contains it. The reference slot is a slot of that
+RU. Magnitudes are of ``k80``; for positive ``k80`` the reference slot is
+``36 - n``.
+
+=================  ===================  ==============
+abs(k80)           Smallest RU          Reference slot
+=================  ===================  ==============
+500, 393, 366      242                  0
+446, 447           106                  0
+312, 313           106                  5
+259                242                  0
+258, 151, 124, 17  242                  9
+204, 205           106                  9
+70, 71             106                  14
+3                  996                  0
+=================  ===================  ==============
+
+3.3 Pilots
+----------
+
+Pilot positions depend on the size of the RU that holds the tone. The sets
+below give ``abs(k80)``; both signs are pilots.
+
+========================  ======================================================
+RU size                   abs(k80) of pilots
+========================  ======================================================
+26, 52                    10, 24, 38, 50, 64, 78, 92, 104, 118, 130, 144, 158,
+                          172, 184, 198, 212, 226, 238, 252, 266, 280, 292, 306,
+                          320, 334, 346, 360, 372, 386, 400, 414, 426, 440, 454,
+                          468, 480, 494
+106, 242, 484             24, 50, 92, 118, 158, 184, 226, 252, 266, 292, 334,
+                          360, 400, 426, 468, 494
+996, 2x996, 4x996         24, 92, 158, 226, 266, 334, 400, 468
+========================  ======================================================
+
+Every pilot is on an even tone.
+
+3.4 20 and 40 MHz
+-----------------
+
+At 20 and 40 MHz only the whole-bandwidth RU is supported. The tables are
+in ``k``.
+
+======  ========  ==========================  ======================================
+Width   RU        Range                       abs(k) of pilots
+======  ========  ==========================  ======================================
+20 MHz  242       -122 to -2 and 2 to 122     22, 48, 90, 116
+40 MHz  484       -244 to -3 and 3 to 244     10, 36, 78, 104, 144, 170, 212, 238
+======  ========  ==========================  ======================================
+
+3.5 RU sizes and indices
+------------------------
+
+An RU assignment names a size code and an index within the bandwidth, lowest
+frequency first. For 80 MHz and wider the segment is ``index div N`` and the
+RU within it ``index mod N``, with ``N`` from section 3.1.
+
+====  ======  ======================================================
+Code  Size    Indices
+====  ======  ======================================================
+0     26      37 per segment
+1     52      16 per segment
+2     106     8 per segment
+3     242     4 per segment; at 20 MHz index 0
+4     484     2 per segment; at 40 MHz index 0
+5     996     1 per segment
+6     2x996   index j covers segments 2j and 2j+1 (160 and 320 MHz)
+7     4x996   index 0 covers segments 0 to 3 (320 MHz)
+====  ======  ======================================================
+
+4 Allocation unit
+=================
+
+4.1 Decoding
+------------
+
+A TX vector is a header beat followed by its RU entries (interface
+specification, TX vector). The allocation unit takes the entries in order and
+turns each into runs. A run is a range of consecutive tones of one RU with no
+null inside, so a 996-tone RU gives two runs, a 2x996 four, a 4x996 eight, the
+centre 26-tone RU two and every other RU one. Runs are stored in the tone-run
+SRAM in entry order, one run per word, and the tagger walks them in that order
+in every EHT data symbol.
+
+The allocation unit also builds the RU map of each subblock: for each of its
+37 slots, the size code of the RU that covers it, or unassigned. At 20 and 40
+MHz, slot 0 alone carries the code.
+
+4.2 Rejection
+-------------
+
+A vector is rejected, and no part of it is used, if any of the following
+holds. A rejected vector sets the reject flag and counts once.
+
+* The bandwidth code is not 20, 40, 80, 160 or 320 MHz, or the vector has no
+  RU entry.
+* An RU's size is not allowed at the bandwidth, or its index lies outside the
+  bandwidth.
+* An RU covers a slot whose 242-tone chunk is punctured. At 20 and 40 MHz a
+  punctured subchannel that the RU covers rejects it.
+* An RU overlaps an earlier entry without being equal to it in size and
+  index.
+* The runs exceed 256.
+
+An entry that equals an earlier entry in size and index (users sharing an RU
+in MU-MIMO) adds no runs. Each point and each SRAM word already carries all
+four streams of its tone.
+
+4.3 Timing of a vector
+----------------------
+
+A vector is accepted only while no PPDU is being tagged (``txv_ready`` low
+from the header of one vector to the last tagged symbol of its PPDU). The
+decode then takes about one cycle per run. The RU map of a new PPDU is
+loaded into the partitions only after every live partition has ended its last
+read of the previous PPDU, and the first read that needs the new map starts
+after the load.
+
+5 Ingress tagger
+================
+
+5.1 EHT data symbols
+--------------------
+
+Points arrive in ascending tone order within each run, and runs in allocation
+order. LDPC tone mapping and segment deparsing are done upstream in the
+mapper. The tagger walks the runs, skipping pilot positions by the size of
+the RU that holds each run, and gives each point its global tone. The beat's
+valid lanes take consecutive data tones, in lane order, and a beat may end one
+run and start the next.
+
+Each symbol ends with the beat that carries the last flag. The tagger then
+restarts the walk at the first run. Points are handled as follows at the ends
+of a symbol:
+
+* A point beyond the last data tone of the allocation is dropped and counted.
+* If the last beat comes before the last data tone, the tagger writes zeros
+  into the remaining data tones, counts the symbol as short, and then starts
+  the read. A stale word from an earlier symbol never leaves.
+
+A beat whose PPDU identifier differs from that of the PPDU being tagged, or
+that arrives while no PPDU is being tagged, is accepted, dropped and counted.
+This lets the mapper flush the points of a rejected or reset PPDU.
+
+5.2 Trunk and stations
+----------------------
+
+The tagger drives one 560-bit trunk word a cycle: four lanes of 128-bit point
+and 10-bit local index, each with a valid and a last flag. Each station
+register, one above each partition, takes the trunk word and the valid lanes
+whose tones lie in its subblock, with that partition's ``ctl_`` fields.
+
+6 Bank queues and the start rule
+================================
+
+6.1 Queue rule
+--------------
+
+Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (6). An
+entry holds the point, the word address and the buffer. In each cycle ``n``
+in which a beat stands in the partition's input register:
+
+1. The beat's valid lanes whose bank is ``j`` are appended to queue ``j`` in
+   lane order.
+2. Queue ``j`` then writes its oldest entry to its SRAM, unless the read
+   sequencer reads bank ``j`` of the same buffer in cycle ``n`` (defined in
+   section 7.1). At most one entry leaves each queue per cycle.
+3. More than ``REORDER_DEPTH`` entries left in a queue is an overflow. The
+   newest entry is lost and the sticky overflow flag is set. This is a design
+   error and never happens in operation.
+
+6.2 Shadow model
+----------------
+
+The tagger keeps an exact copy of every partition's queue occupancy,
+advanced by the rule of section 6.1, including the cycles in which a queue is
+blocked by the read. It holds a beat back, and so ``map_ready`` low, while
+issuing it would overflow a queue.
+
+6.3 Start rule
+--------------
+
+A symbol's read starts with ``ctl_start``, which travels beside the symbol's
+last beat, so all four partitions start in the same cycle. The start is held
+back while any of the following holds:
+
+* the live partitions are still reading the previous symbol;
+* a queued tone of the symbol lies among the first 32 tones of its
+  subblock's read order;
+* the symbol is the first of a PPDU that needs a new RU map and the map is not
+  loaded yet.
+
+Queued tones of a started symbol are written into the buffer under read in
+the cycles when their bank is not read. The bench asserts in every run that no
+tone is read before it is written.
+
+6.4 Buffers
+-----------
+
+Every beat carries its write-buffer select on ``ctl_wr_buf``, from the symbol
+controller, so a partition that holds none of a symbol's last tones still
+writes the next symbol into the right buffer. A buffer is written again only
+after its previous read has ended. While both buffers of the live partitions
+are taken, ``map_ready`` stays low.
+
+7 Read side
+===========
+
+7.1 Read sequencer
+------------------
+
+After a start, the partition reads ``C`` tones of the buffer just written, one
+per cycle in ascending read order. Read index ``r`` goes to bank and address
+as follows.
+
+========  ============  ================  =================
+Kind      C             Bank              Address
+========  ============  ================  =================
+EHT       256, 512, or  r mod 4           r div 4
+          1,024 for 20,
+          40, 80 MHz+
+Pre-EHT   64, 128, or   r div 64          r mod 64
+          256
+========  ============  ================  =================
+
+If the start stands in the partition's input register in cycle ``s``, read
+index ``r`` reads its bank in cycle ``s + 1 + r`` (the cycle whose closing
+edge loads the SRAM's address).
+
+7.2 Read datapath
+-----------------
+
+Each tone read passes the following steps, in order.
+
+1. Role. EHT symbols take the role of the tone from the RU map and the tables
+   of section 3: null where its slot (or reference slot) is unassigned or its
+   RU is smaller than the gap's smallest RU, pilot where ``abs(k80)`` is in
+   the pilot set of the RU's size, else data. Pre-EHT tones are data, except
+   that every tone of a punctured subchannel is null.
+2. Value. A null tone is zero. A pilot carries I = +16,384 (or -16,384 when
+   the symbol's pilot polarity is 1) and Q = 0 on all four streams. A data
+   tone carries the word read.
+3. Rotation. Every tone is multiplied by the rotation of its 20 MHz
+   subchannel (1, j, -1 or -j). The local subchannel is ``l div 256`` for EHT
+   symbols and the bank for pre-EHT symbols. Multiplying by j gives
+   (I, Q) -> (-Q, I), by -1 (-I, -Q) and by -j (Q, -I). Negating -32,768
+   gives 32,767.
+
+The partition drives ``out_valid`` for each tone read and ``out_first`` with
+read index 0.
+
+8 Legacy-field generator and symbol sequence
+============================================
+
+Each PPDU is assembled as one L-STF symbol, one L-LTF symbol, ``n_sig``
+signal-field symbols (L-SIG through EHT-SIG) and ``n_data`` EHT data symbols.
+The generator writes the pre-EHT symbols at one legacy tone per cycle into
+every subchannel of every live partition:
+
+* L-STF and L-LTF take all 64 values from legacy sequence SRAM 0 (words 0
+  to 63 and 64 to 127).
+* Signal field ``f`` takes its tone map from legacy sequence SRAM 1, map 0
+  for f = 0 and 1, map 1 for f = 2 and 3, map 2 from f = 4 (words 64 x map
+  to 64 x map + 63). A tone whose role is data takes the next point from the
+  mapper (kind signal, lane 0), a fixed tone takes the word's value and a
+  null tone is zero. The point that ends the field carries the last flag.
+  Points beyond the field's data tones are dropped, and missing points are
+  written as zeros, each counted as for EHT symbols.
+
+Pre-EHT values are the same on all four streams. Punctured subchannels are
+written like the others and zeroed by the read side.
+
+Pilot polarity of EHT data symbol ``n`` (0 for the first of the PPDU) is bit
+``n`` of the sequence of the 802.11 scrambler ``x^7 + x^4 + 1`` started from
+all ones (0, 0, 0, 0, 1, 1, 1, 0, and so on); a 1 gives a negative pilot.
+Rotations come from the rotation register of the PPDU's bandwidth.
+
+9 Fixed latencies
+=================
+
+9.1 Tone latency
+----------------
+
+The path of a symbol's last beat and of the same symbol's first tone is
+given below, one row a rising edge of ``clk``. The tone latency counts edges
+from the one that accepts the last beat (1) to the one that launches the
+first tone on ``sm_`` (12), and must be at most 14.
+
+====  ======================================================  =========
+Edge  Register                                                Level
+====  ======================================================  =========
+1     Mapper ingress register                                 top
+2     Tagger index stage (the generator path has equal depth) top
+3     Tagger bank stage, trunk register                       top
+4     Station register above the partition                    top
+5     Partition input register                                partition
+6     Bank queue output, SRAM write inputs                    partition
+7     SRAM write of the last tone, read address of tone 0     partition
+8     SRAM read of tone 0                                     partition
+9     Read data register after buffer and bank select         partition
+10    Role, pilot and zeroing stage                           partition
+11    Rotation stage, partition output register               partition
+12    Return register, ``sm_valid`` and ``sm_first``          top
+====  ======================================================  =========
+
+9.2 Receive latency
+-------------------
+
+The receive bus passes exactly three registers on ``clk``, with no reset, so
+``rx_out_`` shows in the third cycle what ``rx_in_`` held before an edge, and
+keeps running through a main-domain reset.
+
+10 Clocks and resets
+====================
+
+``clk`` (892.8 ps) clocks everything but the ring node, which runs on
+``ring_clk`` (10 ns), asynchronous to ``clk``. In the ``shift`` mode both run
+at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+Each reset input is synchronized in assertion and in release by three flops
+of its own clock, so no flop sees an unsynchronized edge and no ready output
+changes on an asynchronous event. The second stage drives the ready outputs
+low, one cycle before the third asserts the synchronous reset of the domain.
+A reset pulse must last at least three cycles of its clock. The partitions
+take the main domain's synchronous reset, registered once more, on their own
+``rst_n``.
+
+A main-domain reset aborts the PPDU in flight, empties every queue and
+buffer state, and leaves the ring domain and the receive bus running. A ring
+access to a main-domain register during that reset completes with an error
+response. A ring-domain reset leaves the main domain running; a ring access
+in flight is lost and the main domain completes its half of it.
+
+The only crossing is between the ring domain and the main domain: a held
+request and its acknowledge, each through a two-flop synchronizer.
+
+11 Internal interfaces of the top
+=================================
+
+11.1 Units and instances
+------------------------
+
+The top's units and their instance names are listed below. Every
+main-domain unit takes ``clk`` and the active-high synchronous reset
+``rst`` from ``u_reset_main``.
+
+=================  ======================  =========================================
+Instance           Module                  Function
+=================  ======================  =========================================
+u_reset_main       txa_reset_sync          ``rst_n`` synchronizer: ``port_en``, ``rst``
+u_reset_ring       txa_reset_sync          ``ring_rst_n`` synchronizer
+u_ingress          txa_ingress             Mapper port register
+u_alloc            txa_alloc               TX vector decode, runs and RU maps
+u_tagger           txa_tagger              Run walk and shadow queue model
+u_lgen             txa_lgen                Legacy-field generator
+u_symctl           txa_symctl              Buffers, starts, symbol sequence, trunk select
+u_trunk            txa_trunk               Trunk register and four stations
+u_return           txa_return              Four return registers
+u_rx_pass          txa_rx_pass             Three receive stages
+u_lseq             txa_lseq                Two legacy-sequence SRAMs and their arbiter
+u_regs             txa_regs                Register file
+u_ring             txa_ring_node           Ring node and its crossing to the main domain
+u_subblock0 to 3   txa_subblock            Partitions
+=================  ======================  =========================================
+
+11.2 Reset synchronizer
+-----------------------
+
+``txa_reset_sync`` takes a clock and a raw low-active reset and gives
+``port_en`` (1 while ports may accept, from the second stage) and ``rst``
+(active-high synchronous reset, from the third stage). It holds three flops
+behind the synchronizer wrapper ``txa_sync``.
+
+11.3 Allocation unit
+--------------------
+
+The allocation unit drives ``txv_ready`` itself, gated by ``port_en``. It
+takes a header only while ``tag_busy`` is 0 and no descriptor is pending.
+
+==================  ====  =====  ==========================================
+Signal              Dir   Width  Function
+==================  ====  =====  ==========================================
+tag_busy            in    1      A PPDU is being tagged (from symctl)
+desc_valid          out   1      A decoded, accepted PPDU waits; held
+desc_take           in    1      symctl takes the descriptor (one cycle)
+desc_ppdu_id        out   4
+desc_bw             out   3      Bandwidth code
+desc_puncture       out   16
+desc_n_sig          out   4
+desc_n_data         out   12
+desc_n_runs         out   9      1 to 256
+desc_ru_map         out   444    Subblock p's partition RU map in bits 111p+110:111p
+run_rd_en           in    1      Tagger reads a run
+run_rd_addr         in    8
+run_rd_data         out   32     Run word, the cycle after ``run_rd_en``
+ev_reject           out   1      A vector was rejected (one cycle)
+==================  ====  =====  ==========================================
+
+A run word holds the start global tone in bits 11:0, the length in tones in
+bits 21:12 and the RU size code in bits 24:22. The tagger reads runs only
+while ``tag_busy`` is 1, and the allocation unit writes them only while it is
+0, so the tone-run SRAM needs no arbiter.
+
+11.4 Legacy-sequence store
+--------------------------
+
+==================  ====  =====  ==========================================
+Signal              Dir   Width  Function
+==================  ====  =====  ==========================================
+gen_busy            in    1      The generator owns both SRAMs
+gen_rd_en           in    1
+gen_rd_sel          in    1      0: SRAM 0, 1: SRAM 1
+gen_rd_addr         in    8
+gen_rd_data         out   64     The cycle after ``gen_rd_en``
+reg_req             in    1      Register access (one cycle)
+reg_write           in    1
+reg_sel             in    1
+reg_addr            in    8
+reg_wdata           in    64
+reg_ack             out   1      Access done (one cycle)
+reg_rdata           out   64     With ``reg_ack``
+==================  ====  =====  ==========================================
+
+A register access waits while ``gen_busy`` is 1.
+
+11.5 Register file and ring node
+--------------------------------
+
+The ring node presents each main-domain request to the register file after
+its crossing as ``req_valid`` (one cycle), ``req_write``, ``req_addr[15:0]``
+and ``req_wdata[31:0]``. The register file answers with ``resp_valid`` (one
+cycle, at once or after a legacy-sequence access), ``resp_error`` and
+``resp_rdata[31:0]``. The register file takes the event pulses ``ev_reject``,
+``ev_drop``, ``ev_short`` and the partitions' status levels, and drives
+``rot_table[159:0]`` (ROT_20 in bits 31:0 up to ROT_320 in bits 159:128) to
+the symbol controller.
+
+The crossing is a four-phase handshake: the ring side raises a request level
+and holds the request fields; the main side synchronizes it, serves it once,
+holds its response fields and raises an acknowledge level; the ring side
+synchronizes that, takes the response and drops the request; the main side
+then drops the acknowledge. A main-domain reset that the ring side sees
+through a synchronized copy of the main domain's reset ends the access with
+an error response; an access in flight when a reset too short to be seen
+ends is served after it. Either way the ring never waits for ever.
