@@ -289,17 +289,21 @@ whose tones lie in its subblock, with that partition's ``ctl_`` fields.
 --------------
 
 Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (6). An
-entry holds the point, the word address and the buffer. In each cycle ``n``
-in which a beat stands in the partition's input register:
+entry holds the point, the word address and the buffer. In every cycle ``n``
+the following happens, in order, whether or not a beat stands in the
+partition's input register:
 
-1. The beat's valid lanes whose bank is ``j`` are appended to queue ``j`` in
-   lane order.
+1. The valid lanes of the beat in the input register whose bank is ``j`` are
+   appended to queue ``j`` in lane order.
 2. Queue ``j`` then writes its oldest entry to its SRAM, unless the read
    sequencer reads bank ``j`` of the same buffer in cycle ``n`` (defined in
    section 7.1). At most one entry leaves each queue per cycle.
 3. More than ``REORDER_DEPTH`` entries left in a queue is an overflow. The
-   newest entry is lost and the sticky overflow flag is set. This is a design
-   error and never happens in operation.
+   newest entries beyond the depth are lost and the sticky overflow flag is
+   set. This is a design error and never happens in operation.
+
+An empty queue passes an appended entry to its SRAM in the same cycle, so a
+beat with no bank conflict is written at the next edge.
 
 6.2 Shadow model
 ----------------
@@ -317,8 +321,9 @@ last beat, so all four partitions start in the same cycle. The start is held
 back while any of the following holds:
 
 * the live partitions are still reading the previous symbol;
-* a queued tone of the symbol lies among the first 32 tones of its
-  subblock's read order;
+* for an EHT symbol, a queued tone of the symbol lies among the first 32
+  tones of its subblock's read order; for a pre-EHT symbol, any tone of the
+  symbol is still queued, because bank 0 is read for 64 cycles in a row;
 * the symbol is the first of a PPDU that needs a new RU map and the map is not
   loaded yet.
 
@@ -357,7 +362,19 @@ Pre-EHT   64, 128, or   r div 64          r mod 64
 
 If the start stands in the partition's input register in cycle ``s``, read
 index ``r`` reads its bank in cycle ``s + 1 + r`` (the cycle whose closing
-edge loads the SRAM's address).
+edge loads the SRAM's address). Its tone stands in the partition's output
+register in cycle ``s + 6 + r``.
+
+A start is taken if it stands in the input register in cycle ``s0 + C`` or
+later, where ``s0`` is the cycle of the previous start and ``C`` its tone
+count, so reads of consecutive symbols can follow with no gap. An earlier
+start is ignored and sets the late-start flag. Control codes 2 and 3 of
+``ctl_bw`` both select 80 MHz or wider.
+
+The RU map is read for a tone two cycles after its read cycle. A map load
+must therefore stand in the input register no earlier than cycle
+``s0 + C + 3`` after the last start of the previous PPDU; the symbol
+controller issues it at or after that cycle.
 
 7.2 Read datapath
 -----------------

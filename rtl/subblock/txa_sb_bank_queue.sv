@@ -1,0 +1,191 @@
+// ============================================================================
+// txa_sb_bank_queue.sv : reorder queue of one bank
+// ============================================================================
+
+module txa_sb_bank_queue
+  import txa_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  test_enable,
+
+  input  logic [LANES-1:0][LANES-1:0]           position_lane,
+  input  logic [LANES-1:0][INDEX_BITS-1:0]      lane_index,
+  input  logic [LANES-1:0][TONE_BITS-1:0]       lane_data,
+  input  logic                                  beat_buffer,
+
+  input  logic                                  read_hit,
+  input  logic                                  read_buffer,
+  input  logic [7:0]                            read_address,
+
+  output logic                                  write_valid,
+  output logic                                  write_buffer,
+  output logic [7:0]                            write_address,
+  output logic [TONE_BITS-1:0]                  write_data,
+  output logic                                  overflow
+);
+
+  localparam int DEPTH = REORDER_DEPTH;
+
+  // ---------------------------------------------------------------- state
+  // Head and tail are one-hot, and occupied marks the entries that hold a write.
+  logic [DEPTH-1:0]                   head;
+  logic [DEPTH-1:0]                   tail;
+  logic [DEPTH-1:0]                   occupied;
+  logic [DEPTH-1:0]                   entry_buffer;
+  logic [DEPTH-1:0][7:0]              entry_address;
+  logic [DEPTH-1:0][TONE_BITS-1:0]    entry_data;
+
+  logic [LANES-1:0]                   position_valid;
+  logic                               empty;
+  logic                               bypass;
+  logic [DEPTH-1:0]                   target;
+  logic [DEPTH-1:0]                   load;
+  logic [DEPTH-1:0][LANES-1:0]        load_lane;
+  logic [DEPTH-1:0]                   entry_clock;
+  logic [DEPTH-1:0]                   head_next;
+  logic [DEPTH-1:0]                   tail_next;
+  logic [DEPTH-1:0]                   occupied_next;
+  logic [DEPTH+LANES-1:0]             oldest_select;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      position_valid[k] = |position_lane[k];
+    end
+  end
+
+  assign empty = ~|occupied;
+
+  // ---------------------------------------------------------------- oldest write
+  // With the queue empty the oldest write is the beat's first write to this
+  // bank, which then goes straight to the SRAM pins.
+  assign oldest_select = empty ? {position_lane[0], {DEPTH{1'b0}}} : {{LANES{1'b0}}, head};
+
+  always_comb begin
+    write_buffer  = 1'b0;
+    write_address = '0;
+    write_data    = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      write_buffer  = write_buffer  | (oldest_select[e] & entry_buffer[e]);
+      write_address = write_address | ({8{oldest_select[e]}} & entry_address[e]);
+      write_data    = write_data    | ({TONE_BITS{oldest_select[e]}} & entry_data[e]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_buffer  = write_buffer  | (oldest_select[DEPTH+lane] & beat_buffer);
+      write_address = write_address | ({8{oldest_select[DEPTH+lane]}} & lane_index[lane][INDEX_BITS-1:2]);
+      write_data    = write_data    | ({TONE_BITS{oldest_select[DEPTH+lane]}} & lane_data[lane]);
+    end
+  end
+
+  // The read of this bank and buffer in this cycle wins over the write.
+  assign write_valid = (!empty || position_valid[0]) && !(read_hit && read_buffer == write_buffer);
+  assign bypass      = empty && write_valid;
+
+  // ---------------------------------------------------------------- append
+  // The k-th write of the beat targets the entry k places past the tail. It
+  // loads there if that entry is free, or if it is the head entry and the
+  // head leaves in this cycle. Otherwise it is lost.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      load_lane[e] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        load_lane[e] = load_lane[e] | ({LANES{tail[(e - k + DEPTH) % DEPTH]}} & position_lane[k]);
+      end
+      target[e] = |load_lane[e];
+      load[e]   = target[e] && (head[e] ? empty ^ write_valid : !occupied[e]);
+    end
+  end
+
+  assign overflow = |(target & ~load & ~({DEPTH{bypass}} & head));
+
+  // ---------------------------------------------------------------- pointers
+  always_comb begin
+    head_next     = write_valid ? advance(head, 1) : head;
+    occupied_next = (occupied & ~({DEPTH{write_valid}} & head)) | load;
+    tail_next     = tail;
+    for (int count = 1; count <= LANES; count++) begin
+      if (position_valid[count-1]) begin
+        tail_next = advance(tail, count);
+      end
+    end
+    if (overflow) begin
+      tail_next = head_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head     <= DEPTH'(1);
+      tail     <= DEPTH'(1);
+      occupied <= '0;
+    end else begin
+      head     <= head_next;
+      tail     <= tail_next;
+      occupied <= occupied_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic [7:0]           load_address;
+    logic [TONE_BITS-1:0] load_data;
+    logic                 stored_buffer;
+    logic [7:0]           stored_address;
+    logic [TONE_BITS-1:0] stored_data;
+
+    always_comb begin
+      load_address = '0;
+      load_data    = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        load_address = load_address | ({8{load_lane[e][lane]}} & lane_index[lane][INDEX_BITS-1:2]);
+        load_data    = load_data    | ({TONE_BITS{load_lane[e][lane]}} & lane_data[lane]);
+      end
+    end
+
+    txa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[e]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clock[e])
+    );
+
+    always_ff @(posedge entry_clock[e]) begin
+      stored_buffer  <= beat_buffer;
+      stored_address <= load_address;
+      stored_data    <= load_data;
+    end
+
+    assign entry_buffer[e]  = stored_buffer;
+    assign entry_address[e] = stored_address;
+    assign entry_data[e]    = stored_data;
+  end
+
+  // ---------------------------------------------------------------- read after write
+  // No tone may be read while its write still waits in this queue or in the
+  // input register.
+  read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_hit && holds_write(read_buffer, read_address)));
+
+  function automatic logic holds_write(input logic buffer, input logic [7:0] address);
+    holds_write = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (occupied[e] && entry_buffer[e] == buffer && entry_address[e] == address) begin
+        holds_write = 1'b1;
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (position_lane[k][lane] && beat_buffer == buffer && lane_index[lane][INDEX_BITS-1:2] == address) begin
+          holds_write = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [DEPTH-1:0] advance(input logic [DEPTH-1:0] value, input int steps);
+    for (int e = 0; e < DEPTH; e++) begin
+      advance[(e + steps) % DEPTH] = value[e];
+    end
+  endfunction
+
+endmodule
