@@ -1,0 +1,33 @@
+# ============================================================================
+# txa_subblock.toml : partition sign-off configuration
+# ============================================================================
+
+include = "signoff/txa_subblock.limits.toml"
+design  = "designs/txa_subblock.json"
+
+[files]
+synth = "build/flow/txa_subblock/results/asap7/txa_subblock/base/1_2_yosys.v"
+odb   = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.odb"
+gds   = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/txa_subblock.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/txa_subblock.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "fakeram_256x128"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
