@@ -40,8 +40,8 @@ ring_out_valid      out   1      north     Ring flit valid, on ring_clk
 ring_out_data       out   64     north     Ring flit, on ring_clk
 scan_en             in    1      north     Scan shift enable
 test_mode           in    1      north     Test mode
-scan_in             in    9      north     Scan chain inputs; chain 8 on ring_clk
-scan_out            out   9      north     Scan chain outputs; chain 8 on ring_clk
+scan_in             in    9      north     Scan chain inputs, chain 8 on ring_clk
+scan_out            out   9      north     Scan chain outputs, chain 8 on ring_clk
 sm_valid            out   4      south     Lane n tone valid
 sm_first            out   4      south     Lane n tone is tone 0 of a symbol
 sm_data             out   512    south     Lane n tone in bits 128n+127:128n
@@ -50,6 +50,11 @@ rx_in_data          in    256    west      Receive FFT beat
 rx_out_valid        out   1      east      ``rx_in_valid`` three cycles later
 rx_out_data         out   256    east      ``rx_in_data`` three cycles later
 ==================  ====  =====  ========  ==========================================
+
+``sm_first[n]`` is 0 whenever ``sm_valid[n]`` is 0. The data of an idle lane
+is zero, except before the first main-domain reset and in the four cycles
+from the one in which ``sm_valid`` falls at the start of a main-domain reset,
+while the tones in flight leave the pipeline.
 
 2.2 TX vector
 -------------
@@ -61,11 +66,11 @@ fields are listed below. Bits not listed are ignored.
 Bits     Field       Meaning
 =======  ==========  ==========================================================
 3:0      ppdu_id     PPDU identifier, repeated in ``map_tag``
-6:4      bandwidth   0: 20, 1: 40, 2: 80, 3: 160, 4: 320 MHz; others rejected
+6:4      bandwidth   0: 20, 1: 40, 2: 80, 3: 160, 4: 320 MHz, others rejected
 22:7     puncture    Bit c set: 20 MHz subchannel c is punctured
 26:23    n_sig       Signal-field symbols, L-SIG through EHT-SIG (0 to 15)
-34:27    n_ru        RU entries that follow (1 to 255; 0 rejected)
-46:35    n_data      EHT data symbols (1 to 4,095; 0 rejected)
+34:27    n_ru        RU entries that follow (1 to 255, 0 rejected)
+46:35    n_data      EHT data symbols (1 to 4,095, 0 rejected)
 =======  ==========  ==========================================================
 
 An RU entry beat holds the size code in bits 2:0 and the index in bits 10:3
@@ -73,10 +78,13 @@ An RU entry beat holds the size code in bits 2:0 and the index in bits 10:3
 
 ``txv_ready`` is 1 while the allocation unit is idle and no PPDU is being
 tagged, and also for each entry beat of the vector being taken. A vector is
-taken whole. The header of the next vector is accepted, at the earliest, in
-the cycle after the last data symbol of the previous PPDU has been tagged;
-a vector offered in that cycle is decoded while the previous PPDU is still
-read out, and its RU map waits for that read to end.
+taken whole, even one that is rejected. ``txv_ready`` is low in the cycle
+after a vector is decoded, whether its descriptor is taken or it is
+rejected. The header of the next vector is accepted, at the earliest, in the
+cycle after the last data symbol of the previous PPDU has been tagged. A
+vector offered in that cycle is decoded while the previous PPDU is still
+read out, and its RU map waits for that read to end (specification, section
+4.3).
 
 2.3 Mapper port
 ---------------
@@ -87,7 +95,7 @@ read out, and its RU map waits for that read to end.
 Bits     Field       Meaning
 =======  ==========  ==========================================================
 3:0      lanes       Lane n holds a point
-5:4      kind        0: EHT data, 1: signal field (lane 0 only), others dropped
+5:4      kind        0: EHT data, 1: signal field (lane 0 only), 2 and 3: dropped
 6        last        Last beat of the symbol
 10:7     ppdu_id     PPDU that the points belong to
 =======  ==========  ==========================================================
@@ -96,30 +104,48 @@ Points of EHT data symbols arrive in ascending tone order within each run of
 the allocation, runs in allocation order, with LDPC tone mapping and segment
 deparsing done upstream. Valid lanes are packed from lane 0. Signal-field
 points arrive one a beat in lane 0, in ascending legacy tone order of the
-field's data tones. The outcomes at the port are listed below.
+field's data tones, and every signal field ends with a beat that carries the
+last flag, even a field without data tones. The beats of a PPDU arrive in
+symbol order, so an EHT data beat that arrives before the last signal field
+has ended waits at the head of the port and holds back every beat behind
+it. A beat is matched to its PPDU when it is accepted, so the mapper offers
+the points of a PPDU no earlier than the cycle in which its TX vector header
+is taken. The outcomes at the port are listed below. Every dropped point
+counts once in DROP_COUNT, one for each valid lane.
 
-=============================================  ===============================
-Case                                           Outcome
-=============================================  ===============================
-Beat of the PPDU being tagged, tones left      Tagged and written
-Point beyond the allocation's data tones       Dropped, counted in DROP_COUNT
-Last beat before the last data tone            Remaining tones written as
-                                               zero, counted in SHORT_COUNT
-Beat with another ppdu_id, or no PPDU          Accepted, dropped, counted
-Beat that would overflow a bank queue          ``map_ready`` held low
-Both buffers of the live partitions taken      ``map_ready`` held low
-Beat during a main-domain reset                ``map_ready`` low
-First cycle after reset ends                   ``map_ready`` may be 1; the
-                                               beat is dropped unless a vector
-                                               has been taken
-=============================================  ===============================
+=================================================  ================================
+Case                                               Outcome
+=================================================  ================================
+Beat of the PPDU being tagged, tones left          Tagged and written
+Point beyond the data tones of the symbol          Dropped and counted. The symbol
+                                                   starts when its last beat comes
+Last beat before the last data tone                Remaining tones written as
+                                                   zero, counted in SHORT_COUNT
+Beat with another ppdu_id, or no PPDU open         Accepted, dropped and counted
+Beat of kind 2 or 3                                Accepted, dropped and counted
+Signal-field point in lanes 1 to 3                 Dropped and counted
+Signal-field beat with no signal field left        Accepted, dropped and counted
+EHT data beat while pre-EHT symbols are written    Waits in the port register
+Beat after a beat with the last flag               ``map_ready`` low from the next
+                                                   cycle until the next symbol
+                                                   start, or until a dropped beat
+                                                   with the last flag leaves the
+                                                   port register
+Beat that would overflow a bank queue              ``map_ready`` held low
+Both buffers of the live partitions taken          ``map_ready`` held low
+Beat during a main-domain reset                    ``map_ready`` low
+First cycle after reset ends                       ``map_ready`` may be 1, and the
+                                                   beat is dropped unless a vector
+                                                   has been taken
+=================================================  ================================
 
 2.4 Ring
 --------
 
-The ring carries one 64-bit flit per ``ring_clk`` cycle. A flit that is not
-addressed to this node passes from ``ring_in_`` to ``ring_out_`` with one
-cycle of delay. The node's identifier is 5'h0A.
+The ring carries one 64-bit flit per ``ring_clk`` cycle, in the format
+below. The node's identifier is 5'h0A. Only a request to node 0x0A is taken
+off the ring. Every other flit, including a response that carries node 0x0A,
+passes from ``ring_in_`` to ``ring_out_`` unchanged, one cycle later.
 
 =======  ========  ============================================================
 Bits     Field     Meaning
@@ -133,14 +159,26 @@ Bits     Field     Meaning
 63       write     1: write, 0: read
 =======  ========  ============================================================
 
-A request to this node is taken off the ring. Its response, with ``response``
-set and the same node, tag and address, is sent in the first cycle in which
-no flit passes through. The node serves one request at a time; a request
-that arrives while another is served gets an immediate error response. An
+The node serves one request at a time. The slot of a request taken off
+leaves empty, and its response goes out later, in the first cycle in which
+the input slot is empty. A request that arrives while another is served is
+not taken off. Its own slot carries its error response instead, one cycle
+later like a passing flit. A response has ``response`` set, keeps the request's write
+bit, node, tag and address, and carries data 0 for a write or an error. An
 access to an address that holds no register completes with an error
-response, and so does an access to a main-domain register while that domain
-is in reset for longer than two ``ring_clk`` cycles. An access in flight
-when a shorter reset ends is served after it. The ring never stalls.
+response.
+
+A main-domain reset that the node sees, through its synchronized copy of the
+main domain's reset, ends the access in flight with an error response, even
+if its write was already done. An access that arrives during such a reset
+gets an error response too. A reset that lasts more than two ``ring_clk``
+cycles is always seen. An access caught by a reset too short to be seen is
+served again after it, so its write takes effect again.
+
+While the ring domain is in reset, the node passes no flit, ``ring_out_valid``
+is 0 and the access in flight is lost. The first flit taken after a ring
+reset is the one that stands on ``ring_in_`` at the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises. The ring never stalls.
 
 2.5 Registers
 -------------
@@ -148,36 +186,52 @@ when a shorter reset ends is served after it. The ring never stalls.
 The register file lies in the main domain and is reached over the ring.
 Registers are 32 bits wide.
 
-=============  ======  =======  =============================================
-Address        Access  Reset    Function
-=============  ======  =======  =============================================
-0x0000 ID      RO      0x54584101  Identifier
-0x0001 STATUS  RW1C    0        Sticky flags, below
-0x0002 DROP_COUNT  RO  0        Points dropped at the mapper port (saturating)
-0x0003 SHORT_COUNT RO  0        Symbols that ended before their last data tone
-0x0004 REJECT_COUNT RO 0        TX vectors rejected
-0x0010 ROT_20  RW      0x0      Rotation codes at 20 MHz, 2 bits a subchannel
-0x0011 ROT_40  RW      0x4      at 40 MHz
-0x0012 ROT_80  RW      0xA8     at 80 MHz
-0x0013 ROT_160 RW      0xA8A8   at 160 MHz
-0x0014 ROT_320 RW      0x0202A8A8 at 320 MHz
-0x0020 LSEQ_LO RW      0        Low half of the legacy-sequence word to write
-0x1000-0x11FF  RW      --       Legacy sequence SRAM 0, word a at 0x1000 + 2a (low) and + 2a + 1 (high)
-0x1200-0x13FF  RW      --       Legacy sequence SRAM 1, likewise
-=============  ======  =======  =============================================
+=============  ============  ======  ==========  ===============================================
+Address        Name          Access  Reset       Function
+=============  ============  ======  ==========  ===============================================
+0x0000         ID            RO      0x54584101  Identifier
+0x0001         STATUS        RW1C    0           Sticky flags, below
+0x0002         DROP_COUNT    RO      0           Points dropped at the mapper port
+0x0003         SHORT_COUNT   RO      0           Symbols that ended before their last data tone
+0x0004         REJECT_COUNT  RO      0           TX vectors rejected
+0x0010         ROT_20        RW      0x00000000  Rotation codes at 20 MHz, 2 bits a subchannel
+0x0011         ROT_40        RW      0x00000004  Rotation codes at 40 MHz
+0x0012         ROT_80        RW      0x000000A8  Rotation codes at 80 MHz
+0x0013         ROT_160       RW      0x0000A8A8  Rotation codes at 160 MHz
+0x0014         ROT_320       RW      0x0202A8A8  Rotation codes at 320 MHz
+0x0020         LSEQ_LO       RW      0           Low half of the legacy-sequence word to write
+0x1000-0x11FF  SRAM 0        RW      none        Legacy-sequence SRAM 0, word a at 0x1000 + 2a (low half) and 0x1000 + 2a + 1 (high half)
+0x1200-0x13FF  SRAM 1        RW      none        Legacy-sequence SRAM 1, word a at 0x1200 + 2a and 0x1200 + 2a + 1
+=============  ============  ======  ==========  ===============================================
+
+The three counters are 32 bits wide and saturate at 0xFFFFFFFF. A write to a
+read-only register is ignored and gets an OK response. Every write response
+carries data 0. The rotation registers are full 32-bit registers that read
+back what was written, and the symbol controller uses 2 bits for each
+subchannel of the bandwidth. A main-domain reset sets every register to its
+reset value but leaves the legacy-sequence SRAMs as they are.
 
 Rotation code ``r`` of subchannel ``c`` (bits 2c+1:2c) multiplies by
 ``j^r``: 0 by 1, 1 by j, 2 by -1, 3 by -j.
 
 STATUS bits: 0 vector rejected, 1 point dropped, 2 symbol short, 3 to 6
 partition 0 to 3 flagged a queue overflow or a late start (a design error).
-Writing 1 clears a bit.
+Writing 1 clears bits 0 to 2, and an event in the cycle of the write sets
+its bit again. Bits 3 to 6 show the partitions' own sticky flags, which
+only a main-domain reset clears.
 
 A legacy-sequence word is written by writing its low half to LSEQ_LO and
-then its high half to the word's high address; the high write stores both.
-Writing a low address stores nothing but LSEQ_LO. A read of either half reads
-the SRAM. A ring access to a legacy SRAM waits while the generator reads that
-SRAM and completes when the generator is idle.
+then its high half to the word's high address. The high write stores both
+halves. A write to a low-half address of either window stores into LSEQ_LO
+and nothing else. A read of either half reads the SRAM. LSEQ_LO is cleared by
+a main-domain reset, so a word whose two writes straddle such a reset,
+including a high-half write served again after a short reset (section 2.4),
+is stored with a zero low half and must be written again.
+
+A ring access to a legacy-sequence SRAM waits while the generator is busy,
+from just after a PPDU's descriptor is taken to the end of its last signal
+field, whichever SRAM the access and the generator use. It completes when
+the generator is idle.
 
 Legacy-sequence words are laid out as below.
 
@@ -187,7 +241,8 @@ Bits     Meaning
 31:16    I of the tone value (the same on all four streams)
 15:0     Q of the tone value
 33:32    Role, in signal-field maps only: 0 null, 1 data from the mapper,
-         2 fixed value
+         2 fixed value, 3 reserved (written as zero)
+63:34    Stored and read back, not used
 =======  ======================================================================
 
 3 Partition, txa_subblock
@@ -230,8 +285,11 @@ scan_in             in    8      north  Scan chain inputs
 scan_out            out   8      north  Scan chain outputs
 ==================  ====  =====  =====  ============================================
 
-``wr_last`` marks the last tone of a symbol for bookkeeping only; the
-partition starts a read only on ``ctl_start``. A slot's class is 0 when it
+``wr_last`` marks the last tone of a symbol for bookkeeping only, and the
+partition starts a read only on ``ctl_start``. ``out_first`` is 0 whenever
+``out_valid`` is 0. ``out_data`` is zero while ``out_valid`` is 0, except
+before the first reset and in the two cycles from the one in which
+``out_valid`` falls at the start of a reset. A slot's class is 0 when it
 is unassigned, and otherwise 1 for a 26-tone RU, 2 for 52, 3 for 106, 4 for
 242, 5 for 484 and 6 for 996 or larger. At 20 and 40 MHz only slot 0 is read.
 
@@ -244,15 +302,14 @@ register.
 ==================================================  ============================
 Case                                                Outcome
 ==================================================  ============================
-Queued write and read on the same bank and buffer   Read first; the write waits
-Queued write and read on the same bank, other       Both in the same cycle
-buffer
+Queued write and read on the same bank and buffer   Read first, the write waits
+Queued write and read on one bank, other buffers    Both in the same cycle
 Two lanes of one beat to one bank                   Queued in lane order
 Second write to one tone in a symbol                Cannot occur: the run walk
                                                     gives each tone once, and
                                                     equal RU entries add no run
 Start while a read runs                             Ignored, late-start flag set
-RU map load while a read runs                       Not issued by the top; the
-                                                    map is taken at once
+RU map load while a read runs                       Not issued by the top. The
+                                                    map would be taken at once
 First cycle after ``rst_n`` rises                   Writes and starts are taken
 ==================================================  ============================

@@ -88,7 +88,7 @@ inclusive. The upper half mirrors the lower half: the RU of index ``n`` of a
 size with ``N`` RUs in the segment covers the negated range of RU ``N-1-n``.
 
 The 26-tone RUs, 37 in a segment, are listed below for the lower half. RU 18
-is the centre RU and has two runs.
+is the centre RU, -16 to -4 and 4 to 16, and has two runs.
 
 ==  ================  ==  ================  ==  ================
 n   range             n   range             n   range
@@ -99,7 +99,6 @@ n   range             n   range             n   range
 3   -419 to -394      9   -257 to -232      15  -97 to -72
 4   -392 to -367      10  -231 to -206      16  -69 to -44
 5   -365 to -340      11  -203 to -178      17  -43 to -18
-18  -16 to -4 and 4 to 16
 ==  ================  ==  ================  ==  ================
 
 The larger RUs of the lower half are listed below.
@@ -131,7 +130,7 @@ the 242-tone RU of index ``q``, and it is the RU of local 20 MHz subchannel
 
 The tones that lie in no slot (gap tones) belong to the smallest RU listed
 below and to every RU that contains it. The reference slot is a slot of that
-RU. Magnitudes are of ``k80``; for positive ``k80`` the reference slot is
+RU. Magnitudes are of ``k80``, and for positive ``k80`` the reference slot is
 ``36 - n``.
 
 =================  ===================  ==============
@@ -151,7 +150,7 @@ abs(k80)           Smallest RU          Reference slot
 ----------
 
 Pilot positions depend on the size of the RU that holds the tone. The sets
-below give ``abs(k80)``; both signs are pilots.
+below give ``abs(k80)``, and both signs are pilots.
 
 ========================  ======================================================
 RU size                   abs(k80) of pilots
@@ -193,8 +192,8 @@ Code  Size    Indices
 0     26      37 per segment
 1     52      16 per segment
 2     106     8 per segment
-3     242     4 per segment; at 20 MHz index 0
-4     484     2 per segment; at 40 MHz index 0
+3     242     4 per segment, at 20 MHz index 0
+4     484     2 per segment, at 40 MHz index 0
 5     996     1 per segment
 6     2x996   index j covers segments 2j and 2j+1 (160 and 320 MHz)
 7     4x996   index 0 covers segments 0 to 3 (320 MHz)
@@ -209,10 +208,11 @@ Code  Size    Indices
 A TX vector is a header beat followed by its RU entries (interface
 specification, TX vector). The allocation unit takes the entries in order and
 turns each into runs. A run is a range of consecutive tones of one RU with no
-null inside, so a 996-tone RU gives two runs, a 2x996 four, a 4x996 eight, the
-centre 26-tone RU two and every other RU one. Runs are stored in the tone-run
-SRAM in entry order, one run per word, and the tagger walks them in that order
-in every EHT data symbol.
+null inside, so a run never crosses DC. A 996-tone RU gives two runs, a 2x996
+four, a 4x996 eight and the centre 26-tone RU two. At 20 and 40 MHz the
+whole-bandwidth RU also gives two runs, split at DC. Every other RU gives one
+run. Runs are stored in the tone-run SRAM in entry order, one run per word,
+and the tagger walks them in that order in every EHT data symbol.
 
 The allocation unit also builds the RU map of each subblock: for each of its
 37 slots, the size code of the RU that covers it, or unassigned. At 20 and 40
@@ -222,10 +222,11 @@ MHz, slot 0 alone carries the code.
 -------------
 
 A vector is rejected, and no part of it is used, if any of the following
-holds. A rejected vector sets the reject flag and counts once.
+holds. A rejected vector is still taken whole, sets the reject flag and counts
+once.
 
-* The bandwidth code is not 20, 40, 80, 160 or 320 MHz, or the vector has no
-  RU entry.
+* The bandwidth code is not 20, 40, 80, 160 or 320 MHz, the vector has no RU
+  entry, or its count of data symbols is 0.
 * An RU's size is not allowed at the bandwidth, or its index lies outside the
   bandwidth.
 * An RU covers a slot whose 242-tone chunk is punctured. At 20 and 40 MHz a
@@ -234,6 +235,11 @@ holds. A rejected vector sets the reject flag and counts once.
   index.
 * The runs exceed 256.
 
+Only a subchannel that an RU covers can reject a vector, so puncture bits
+outside the bandwidth are ignored. A vector that passes the overlap check has
+at most 152 runs (section 15.5), so the run limit cannot fire on it. It stays
+as a guard on the run address.
+
 An entry that equals an earlier entry in size and index (users sharing an RU
 in MU-MIMO) adds no runs. Each point and each SRAM word already carries all
 four streams of its tone.
@@ -241,12 +247,16 @@ four streams of its tone.
 4.3 Timing of a vector
 ----------------------
 
-A vector is accepted only while no PPDU is being tagged (``txv_ready`` low
-from the header of one vector to the last tagged symbol of its PPDU). The
-decode then takes about one cycle per run. The RU map of a new PPDU is
-loaded into the partitions only after every live partition has ended its last
-read of the previous PPDU, and the first read that needs the new map starts
-after the load.
+A header is taken only while no PPDU is being tagged and no decoded vector
+waits (interface specification, TX vector). ``tag_busy``, which marks a PPDU
+being tagged, is 1 from the cycle after its descriptor is taken until the
+start of its last data symbol. The decode takes about one cycle per run
+behind a short pipeline, so a vector of 152 runs takes about 161 cycles from
+its header to its descriptor.
+
+The RU map of a new PPDU is loaded into the partitions only after every live
+partition has ended its last read of the previous PPDU, and the first read
+that needs the new map starts after the load.
 
 5 Ingress tagger
 ================
@@ -266,13 +276,20 @@ restarts the walk at the first run. Points are handled as follows at the ends
 of a symbol:
 
 * A point beyond the last data tone of the allocation is dropped and counted.
+  The symbol then starts only when the beat with the last flag arrives, and
+  every point up to it is dropped.
 * If the last beat comes before the last data tone, the tagger writes zeros
   into the remaining data tones, counts the symbol as short, and then starts
   the read. A stale word from an earlier symbol never leaves.
 
 A beat whose PPDU identifier differs from that of the PPDU being tagged, or
 that arrives while no PPDU is being tagged, is accepted, dropped and counted.
-This lets the mapper flush the points of a rejected or reset PPDU.
+This lets the mapper flush the points of a rejected or reset PPDU. A beat of
+kind 2 or 3 is dropped in the same way. A dropped beat counts one point for
+each valid lane. A beat is matched to its PPDU as it is accepted, so a beat
+taken before the TX vector header of its PPDU is dropped even if the header
+follows. EHT data beats that arrive while the PPDU's pre-EHT symbols are
+written wait in the mapper port register.
 
 5.2 Trunk and stations
 ----------------------
@@ -350,15 +367,12 @@ After a start, the partition reads ``C`` tones of the buffer just written, one
 per cycle in ascending read order. Read index ``r`` goes to bank and address
 as follows.
 
-========  ============  ================  =================
-Kind      C             Bank              Address
-========  ============  ================  =================
-EHT       256, 512, or  r mod 4           r div 4
-          1,024 for 20,
-          40, 80 MHz+
-Pre-EHT   64, 128, or   r div 64          r mod 64
-          256
-========  ============  ================  =================
+========  ====================  ==========  ==========
+Kind      C at 20, 40, 80+ MHz  Bank        Address
+========  ====================  ==========  ==========
+EHT       256, 512, 1,024       r mod 4     r div 4
+Pre-EHT   64, 128, 256          r div 64    r mod 64
+========  ====================  ==========  ==========
 
 If the start stands in the partition's input register in cycle ``s``, read
 index ``r`` reads its bank in cycle ``s + 1 + r`` (the cycle whose closing
@@ -373,7 +387,7 @@ start is ignored and sets the late-start flag. Control codes 2 and 3 of
 
 The RU map is read for a tone two cycles after its read cycle. A map load
 must therefore stand in the input register no earlier than cycle
-``s0 + C + 3`` after the last start of the previous PPDU; the symbol
+``s0 + C + 3`` after the last start of the previous PPDU, and the symbol
 controller issues it at or after that cycle.
 
 7.2 Read datapath
@@ -411,18 +425,30 @@ every subchannel of every live partition:
 * Signal field ``f`` takes its tone map from legacy sequence SRAM 1, map 0
   for f = 0 and 1, map 1 for f = 2 and 3, map 2 from f = 4 (words 64 x map
   to 64 x map + 63). A tone whose role is data takes the next point from the
-  mapper (kind signal, lane 0), a fixed tone takes the word's value and a
-  null tone is zero. The point that ends the field carries the last flag.
-  Points beyond the field's data tones are dropped, and missing points are
-  written as zeros, each counted as for EHT symbols.
+  mapper, a fixed tone takes the word's value and a null tone is zero. Role 3
+  is reserved and is written as zero, like a null tone.
 
-Pre-EHT values are the same on all four streams. Punctured subchannels are
-written like the others and zeroed by the read side.
+Signal-field points come from lane 0 of beats of kind 1. A point in lanes 1
+to 3 is dropped and counted, and a beat with no point in lane 0 is taken
+without writing a tone. Each field ends with the beat that carries the last
+flag, also when its map has no data tone, and that beat may then hold no
+point. Points beyond the field's data tones are dropped up to that beat, and
+the field starts when it arrives. If the last beat comes early, the remaining
+data tones are written as zeros and the field counts as short. Signal-field
+beats wait while L-STF and L-LTF are written, and are dropped once the PPDU
+has no signal field left.
+
+Stored values (L-STF, L-LTF and fixed tones) are the same on all four
+streams. A signal-field point is written as the mapper gives it, all 128
+bits. Every value goes into all four subchannels of every live partition.
+Punctured subchannels are written like the others and zeroed by the read
+side.
 
 Pilot polarity of EHT data symbol ``n`` (0 for the first of the PPDU) is bit
 ``n`` of the sequence of the 802.11 scrambler ``x^7 + x^4 + 1`` started from
-all ones (0, 0, 0, 0, 1, 1, 1, 0, and so on); a 1 gives a negative pilot.
-Rotations come from the rotation register of the PPDU's bandwidth.
+all ones (0, 0, 0, 0, 1, 1, 1, 0, and so on). A 1 gives a negative pilot.
+Rotations come from the rotation register of the PPDU's bandwidth, read at
+every symbol start, so a write during a PPDU applies from the next start on.
 
 9 Fixed latencies
 =================
@@ -435,22 +461,22 @@ given below, one row a rising edge of ``clk``. The tone latency counts edges
 from the one that accepts the last beat (1) to the one that launches the
 first tone on ``sm_`` (12), and must be at most 14.
 
-====  ======================================================  =========
-Edge  Register                                                Level
-====  ======================================================  =========
-1     Mapper ingress register                                 top
-2     Tagger index stage (the generator path has equal depth) top
-3     Tagger bank stage, trunk register                       top
-4     Station register above the partition                    top
-5     Partition input register                                partition
-6     Bank queue output, SRAM write inputs                    partition
-7     SRAM write of the last tone, read address of tone 0     partition
-8     SRAM read of tone 0                                     partition
-9     Read data register after buffer and bank select         partition
-10    Role, pilot and zeroing stage                           partition
-11    Rotation stage, partition output register               partition
-12    Return register, ``sm_valid`` and ``sm_first``          top
-====  ======================================================  =========
+====  ========================================================  =========
+Edge  Register                                                  Level
+====  ========================================================  =========
+1     Mapper ingress register                                   top
+2     Tagger index stage (the generator path has equal depth)   top
+3     Tagger bank stage, trunk register                         top
+4     Station register above the partition                      top
+5     Partition input register                                  partition
+6     Bank queue output, SRAM write inputs                      partition
+7     SRAM write of the last tone, read address of tone 0       partition
+8     SRAM read of tone 0                                       partition
+9     Read data register after buffer and bank select           partition
+10    Role, pilot and zeroing stage                             partition
+11    Rotation stage, partition output register                 partition
+12    Return register, ``sm_valid`` and ``sm_first``            top
+====  ========================================================  =========
 
 9.2 Receive latency
 -------------------
@@ -470,18 +496,20 @@ Each reset input is synchronized in assertion and in release by three flops
 of its own clock, so no flop sees an unsynchronized edge and no ready output
 changes on an asynchronous event. The second stage drives the ready outputs
 low, one cycle before the third asserts the synchronous reset of the domain.
-A reset pulse must last at least three cycles of its clock. The partitions
-take the main domain's synchronous reset, registered once more, on their own
-``rst_n``.
+A reset pulse must therefore last at least three cycles of its clock, with
+the clock running. The partitions take the main domain's synchronous reset,
+registered once more, on their own ``rst_n``.
 
 A main-domain reset aborts the PPDU in flight, empties every queue and
-buffer state, and leaves the ring domain and the receive bus running. A ring
-access to a main-domain register during that reset completes with an error
-response. A ring-domain reset leaves the main domain running; a ring access
-in flight is lost and the main domain completes its half of it.
+buffer state, and leaves the ring domain and the receive bus running. It
+clears the registers but not the legacy-sequence SRAMs. A ring-domain reset
+leaves the main domain running, and the main domain completes its half of a
+ring access in flight. The outcome of a ring access around either reset is
+given in the interface specification (ring).
 
-The only crossing is between the ring domain and the main domain: a held
-request and its acknowledge, each through a two-flop synchronizer.
+The only crossings are between the ring domain and the main domain. The held
+request, its acknowledge and a copy of the main domain's reset each pass a
+two-flop synchronizer of the receiving clock.
 
 11 Internal interfaces of the top
 =================================
@@ -530,7 +558,7 @@ takes a header only while ``tag_busy`` is 0 and no descriptor is pending.
 Signal              Dir   Width  Function
 ==================  ====  =====  ==========================================
 tag_busy            in    1      A PPDU is being tagged (from symctl)
-desc_valid          out   1      A decoded, accepted PPDU waits; held
+desc_valid          out   1      A decoded, accepted PPDU waits (held)
 desc_take           in    1      symctl takes the descriptor (one cycle)
 desc_ppdu_id        out   4
 desc_bw             out   3      Bandwidth code
@@ -579,16 +607,386 @@ The ring node presents each main-domain request to the register file after
 its crossing as ``req_valid`` (one cycle), ``req_write``, ``req_addr[15:0]``
 and ``req_wdata[31:0]``. The register file answers with ``resp_valid`` (one
 cycle, at once or after a legacy-sequence access), ``resp_error`` and
-``resp_rdata[31:0]``. The register file takes the event pulses ``ev_reject``,
-``ev_drop``, ``ev_short`` and the partitions' status levels, and drives
-``rot_table[159:0]`` (ROT_20 in bits 31:0 up to ROT_320 in bits 159:128) to
-the symbol controller.
+``resp_rdata[31:0]``. The register file takes the one-cycle pulses
+``ev_reject`` and ``ev_short``, the partitions' status levels, and
+``ev_drop``, a 3-bit count of the points dropped in a cycle (0 to 4). It
+drives ``rot_table[159:0]`` (ROT_20 in bits 31:0 up to ROT_320 in bits
+159:128) to the symbol controller.
 
-The crossing is a four-phase handshake: the ring side raises a request level
-and holds the request fields; the main side synchronizes it, serves it once,
-holds its response fields and raises an acknowledge level; the ring side
-synchronizes that, takes the response and drops the request; the main side
-then drops the acknowledge. A main-domain reset that the ring side sees
-through a synchronized copy of the main domain's reset ends the access with
-an error response; an access in flight when a reset too short to be seen
-ends is served after it. Either way the ring never waits for ever.
+The crossing is a four-phase handshake, in these steps:
+
+1. The ring side raises a request level and holds the request fields.
+2. The main side synchronizes it, serves it once, holds its response fields
+   and raises an acknowledge level.
+3. The ring side synchronizes that, takes the response and drops the
+   request.
+4. The main side then drops the acknowledge.
+
+The ring side also watches a synchronized copy of the main domain's reset
+and ends the access as the interface specification (ring) gives, so the
+ring never waits for ever.
+
+12 Floorplan
+============
+
+12.1 Top level
+--------------
+
+The die is 500.04 by 260.28 um, long side west to east, and the core lies
+2.16 um inside each edge. The core holds three bands, listed below from south
+to north.
+
+=============  ==================  ============================================
+Band           y (um)              Contents
+=============  ==================  ============================================
+South band     2.16 to 20.25       Four return registers of 130 bits and three receive stages of 257 bits
+Partition row  20.25 to 206.01     ``u_subblock0`` to ``u_subblock3``, west to east
+North strip    206.01 to 258.12    Ingress, allocation unit, tagger, generator, symbol controller, ring node, register file, trunk and stations
+=============  ==================  ============================================
+
+The four partitions stand R0 in one row, subblock 0 on the west, so each
+write port drops straight from its station into the partition's north edge,
+and each lane leaves the partition's south edge straight into its return
+register. The row is centred in the core with its origins on the 0.048 um M5
+track pitch, so every copy's pins fall on the top's tracks. The west edges of
+the partitions lie at x = 8.160, 131.088, 254.016 and 376.944 um. The three
+channels between them are 8.016 um wide and carry routing only. A hard
+placement blockage covers the channels and the slivers at the ends of the
+row, and the standard-cell rows of the partition row are removed.
+
+The top's SRAMs lie in the north strip, flush with the north edge of the
+core, with their pins facing their logic, as listed below.
+
+=================  =============  =====  ==========================================
+Macro              Size (um)      Count  Place
+=================  =============  =====  ==========================================
+fakeram_256x64     16.72 x 42.0   2      West end of the strip, a pair facing across a 20 um channel (MY, channel, R0)
+fakeram7_256x32    8.36 x 42.0    1      Just west of the middle, MY, pins facing east to the tagger and the trunk
+=================  =============  =====  ==========================================
+
+The receive bus runs in the south band on M4 and M6, with its stages near a
+quarter, a half and three quarters of the width. Nothing horizontal crosses
+a partition, because the top routes over the partitions on M7 alone, and M7
+is vertical.
+
+12.2 Partition
+--------------
+
+The partition is 114.912 by 185.76 um. Its eight tone-grid SRAMs, 16.72 by
+84 um each, stand in two rows against its south edge. Banks 0 and 1 form the
+north row and banks 2 and 3 the south row. Each bank is a pair: buffer 0
+mirrored with its pins facing east, the bank's logic channel, then buffer 1
+in R0 with its pins facing west. The bank's queue, write register and read
+register sit in that channel between its two macros. The outer macros are
+flush with the west and east edges, and the two pairs of a row stand back to
+back in the middle. The lower-left corners are given below in partition
+coordinates.
+
+====  ======  ==========  ==========  ===========
+Bank  Buffer  x (um)      y (um)      Orientation
+====  ======  ==========  ==========  ===========
+0     0       0           84          MY
+0     1       40.736      84          R0
+1     0       57.456      84          MY
+1     1       98.192      84          R0
+2     0       0           0           MY
+2     1       40.736      0           R0
+3     0       57.456      0           MY
+3     1       98.192      0           R0
+====  ======  ==========  ==========  ===========
+
+The two logic channels are 24.016 um wide, and every SRAM has a 1.5 um halo.
+The north band above the SRAMs is 17.76 um tall and holds only the port
+register and the lane steering, because the queues would not fit in it
+(Hamster-TXA design review record, item R4). The read datapath sits at the
+south ends of the channels.
+
+12.3 Pins and layers
+--------------------
+
+The partition's pins lie on its north and south edges only, on M5, so a
+mirrored placement would change only their order along an edge. The write
+port, ``ctl_``, clock, reset and test pins are on the north edge, and the
+lane and status pins on the south edge. The top's pins are on M5 on the north
+and south edges, and on M4 and M6 on the west and east edges. Their spans are
+given in the integration notes (Hamster-TXA integration notes, section 3).
+
+The layers of each level are listed below. M8 and M9 carry power only.
+
+=========  ==========  ===========================================================
+Level      Signals     Power
+=========  ==========  ===========================================================
+Partition  M1 to M6    M1 and M2 rails, M5 and M6 straps
+Top        M1 to M7    M1 and M2 rails with M5 and M6 straps outside the partitions, M8 and M9 mesh
+=========  ==========  ===========================================================
+
+13 Clock tree and power
+=======================
+
+13.1 Clock tree
+---------------
+
+There is one clock tree per level. The top's ``clk`` tree starts at the
+``clk`` pin on the north edge and feeds the strip, the stations and the four
+partition clock pins. It reaches the south band over the middle channel on
+M7, where it is buffered again. Each partition clock pin is driven early by
+that partition's own insertion delay, read from its timing view, so that
+stations, partition flops and return registers share one arrival. The SRAM
+clock pins hang on the register tree. ``ring_clk`` clocks only the ring
+domain, the ring node and its reset synchronizer, in the north strip.
+
+The clock targets are listed below. They are measured by the project's
+scripts.
+
+=====================================================  ==========
+Target                                                 Limit
+=====================================================  ==========
+``clk`` insertion delay at SS, partition               250 ps
+``clk`` insertion delay at SS, flat                    450 ps
+Skew between registers that talk across a boundary     30 ps
+=====================================================  ==========
+
+The skew limit holds at every corner, between the stations, the partitions'
+port registers and the return registers.
+
+13.2 Power grid
+---------------
+
+The partition's grid has M1 and M2 rails along the cell rows, and M5 straps
+0.120 um wide and M6 straps 0.288 um wide, both on a 5.4 um pitch. Its M6
+straps are its supply pins. Each tone-grid SRAM carries its own supply
+stripes on M4, which meet the M5 straps that cross it.
+
+The top has the same rails and M5 and M6 straps in the strip and the band.
+Its M9 straps, 1.6 um wide, follow the bumps, with each net on a 50 um pitch
+and the two nets 25 um apart, and they are the top's supply pins. M8 straps
+of the same pitch lie over the partition row only, because over the strip
+and the band they would stand in the way of the stacks from M6 to M9. The
+partitions' M6 straps are reached from the M9 straps by stacked vias through
+M7 and M8. These stacks and the M8 to M9 vias use wider cut pitches than the
+tool's default arrays, which break the deck's V6 and V8 spacing. A 6 um side
+halo keeps the core grid out of the channels.
+
+Static IR drop is analysed with all 35 SRAMs active and with power entering
+from bumps of each net on the 50 um grid, each bump modelled by the M9 strap
+segments under its 16 um pad. The limit, its shares and the SRAM powers are
+given in section 15.7.
+
+14 Scan and test
+================
+
+Flops are swapped for scan flops (SDFH) after the floorplan and stitched into
+chains by location after global placement, by the project's own script,
+because the flow's scan insertion does not serve ASAP7. Synchronizer flops
+are kept off the chains. Every clock gate takes ``scan_en`` or ``test_mode``
+on its test enable, so every gated register shifts. In the ``shift`` mode
+both clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+The chains are listed below.
+
+=========  =========  ========  ==========================================================
+Level      Chains     Clock     Path
+=========  =========  ========  ==========================================================
+Partition  0 to 7     clk       ``scan_in[i]`` to ``scan_out[i]`` through the partition's flops
+Top        0 to 7     clk       ``scan_in[i]``, the top's own flops, then chain i of ``u_subblock0`` to ``u_subblock3`` in turn, to ``scan_out[i]``
+Top        8          ring_clk  ``scan_in[8]``, the ring domain's flops, to ``scan_out[8]``
+=========  =========  ========  ==========================================================
+
+A lockup latch is placed wherever a chain crosses a level boundary. In the
+RTL the chains are still open: each partition drives its ``scan_out`` with
+zeros, and so does the top on ``scan_out[8]``, so a scan simulation must run
+on the stitched netlist. The project's scan shift simulation must pass a
+pattern through every chain.
+
+15 Sizes and margins
+====================
+
+Figures marked as estimates rest on the plan's cell counts or on the SRAMs'
+typical-only timing views, and are replaced by measured figures in the run
+records.
+
+15.1 Period budget
+------------------
+
+The time left for a register-to-register path at SS is derived below.
+
+===================================================  ========
+Item                                                 ps
+===================================================  ========
+Clock period                                         892.8
+Setup uncertainty                                    -27
+Scan-flop setup at SS (estimate)                     -30
+Derates on unshared clock branches (estimate)        -7
+Sum                                                  828.8
+After the 5% late derate on the data path            789
+===================================================  ========
+
+About 790 ps therefore remain for clock-to-output, logic and wire. The RTL is
+pipelined so that its paths fit about 750 ps at placement, and placed timing
+with scan flops and clock gates must be within 5% of the period before the
+first routing. The 40 ps between the two figures is kept for routing detours
+and clock-tree skew.
+
+15.2 Tone latency
+-----------------
+
+The path of section 9.1 takes 12 edges of the 14 allowed, so two edges are in
+reserve. One more register stage on the trunk or on the return path, should
+flat timing need it, would still meet the limit.
+
+15.3 Fill
+---------
+
+A beat carries four points, so fill can be at most 4.0 tones per cycle, and
+it must be at least 3.6. The mapper sends data tones only. The tagger walks
+five tones a cycle and skips the pilots among them, and since pilots lie at
+least 12 tones apart a group holds one at most. The walk therefore yields at
+least four data tones a cycle on every RU size (exactly four on 26-tone RUs),
+and a pilot costs no beat. Fill is lost in two ways:
+
+* the last beat of a symbol may be part full;
+* a beat is held while it would overflow a bank queue.
+
+A pilot skip or a gap between runs can put two points of one beat into one
+bank, and that queue drains only in a cycle in which its bank gets no point.
+On an 80 MHz 996-tone RU, whose pilots are all even, banks 1 and 3 end each
+symbol with four tones queued (Hamster-TXA design review record, item R1).
+That is below the depth of 6, so no beat is held. On in-order traffic fill
+is estimated at about 3.9 tones per cycle, which leaves about 0.3 of margin.
+The workload run measures it (section 16.2).
+
+15.4 Utilization and outline
+----------------------------
+
+Partition utilization is standard-cell area, taps included and fill
+excluded, over the core area left after the SRAMs and their halos. It is
+measured by the project's script and must be 52% within 2 points on the
+routed database. The sign-off tool's ``utilisation_pct`` counts the SRAMs too
+and reads far higher.
+
+The SRAM columns fix the outline, which is 4 x 16.72 um of SRAM and two
+logic channels wide. The areas of the present outline are derived below.
+
+==================================================  ==============
+Quantity                                            um2
+==================================================  ==============
+Outline, 114.912 x 185.76 um                        21,346
+SRAMs with halos, 72.88 x 169.5 um                  12,353
+Core left for cells                                 8,993
+Cell area for 52%                                   4,676
+Cells, 5,400 flops and 16,600 others (estimate)     3,300
+==================================================  ==============
+
+The estimated cells fill about 37% of the present core. Each micron added
+to both channels adds about 371 um2 of core (2 x 169.5 um in the channels and
+2 x 16.26 um in the north band), so 52% on the estimate would need channels
+of about 17 um, below the 20 to 24 um planned for a bank's logic. The channel width is
+therefore set from the first placed cell area, and the outline of both levels
+is fixed at RTL freeze. The die's aspect ratio is then kept near 2:1.
+
+15.5 Memories
+-------------
+
+All 35 SRAMs are ASAP7 fakeram views. They are single-port, so the double
+buffer keeps the reads of one symbol and the writes of the next on different
+macros. Their timing views are typical only, so they take a 10% derate each
+way, and every figure that rests on them is an estimate. Each size follows
+from the contents listed below.
+
+=================  ===========  =====  =====================================================
+Macro              Words        Count  Sizing
+=================  ===========  =====  =====================================================
+fakeram_256x128    256 x 128    32     A subblock is 1,024 tones of 128 bits, four banks of 256 words. Two buffers give 8 per partition
+fakeram7_256x32    256 x 32     1      One run a word. The largest legal vector has 152 runs, so 104 words are spare
+fakeram_256x64     256 x 64     2      SRAM 0 holds L-STF and L-LTF (128 words), SRAM 1 three signal-field maps (192 words)
+=================  ===========  =====  =====================================================
+
+The largest legal vector is 37 26-tone RUs in each of four segments, with the
+four centre RUs giving two runs each, so 4 x 38 = 152 runs.
+
+15.6 Bank queues
+----------------
+
+A queue entry holds a 128-bit point, an 8-bit word address and the buffer
+bit, 137 bits in all. At ``REORDER_DEPTH`` = 6 the four queues of a
+partition hold 4 x 6 x 137 = 3,288 flops besides their head, tail and
+occupancy flags, and each step of depth adds 548 flops. The depth may lie
+between 4 and 8. It is set once, from the cell count of the first synthesis,
+to the depth that comes nearest the partition estimate of 22,000 cells while
+fill stays above its floor (section 16.2). The largest end-of-symbol backlog of section
+15.3, four tones, leaves two entries spare at depth 6.
+
+15.7 IR-drop shares
+-------------------
+
+Static IR drop must stay within 3% per rail. The drop from a bump to a cell
+passes the top's grid to a partition pin and then the partition's grid, so
+the two drops add. The limit is shared out as 2.0% for the top (bumps to
+partition pins and top cells) and 1.0% for the partition (its pins to its
+cells). The top takes the larger share because its current passes the mesh
+and the via stacks, while the partition's M6 supply pins lie every 5.4 um
+over its cells. The SRAM powers used for the analysis are listed below.
+
+=================  ======  =====  ========
+Macro              Power   Count  Total
+=================  ======  =====  ========
+fakeram_256x128    4.0 mW  32     128.0 mW
+fakeram_256x64     2.0 mW  2      4.0 mW
+fakeram7_256x32    1.2 mW  1      1.2 mW
+=================  ======  =====  ========
+
+16 Test plan
+============
+
+16.1 Bench runs
+---------------
+
+The self-checking testbench ``txa_tb`` drives ``txa_top`` from one case of
+``tests/cases``, named by the plusarg ``+test=NAME``. The reference model
+writes each case's stimulus and expected output. In every run the bench
+checks every tone of every lane against the model, every ring response and
+passing flit, ``rx_out_`` against ``rx_in_``, the ready outputs and
+``sm_valid`` during resets, and that no TX vector header is taken before the
+last beat of the PPDU ahead. The partition's read-after-write assertion is
+active in every run. The last line of a run is ``BENCH PASS`` or
+``BENCH FAIL``.
+
+The runs and what each covers are listed below.
+
+==============  ===============================================================
+Run             Coverage
+==============  ===============================================================
+workload        Sustained mixed traffic at every bandwidth, the mapper always offering, ``ring_clk`` at 10 ns. Fill figure and the activity for power
+latency         Tone latency on real traffic with no start held: 996-tone RU at 80 and 320 MHz, 4x996, a full 26-tone allocation (sections 6.3, 9.1)
+preeht          Pre-EHT fields at every bandwidth with 0 to 15 signal fields, all three signal-field maps, punctured subchannels, every rotation code and full-scale values that saturate when negated (sections 7.2, 8)
+puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MHz with subchannel 0 punctured, and puncture bits outside the bandwidth (sections 4.2, 7.2)
+ofdma           Small RUs and MRUs out of frequency order, unassigned RUs, two users on one RU, every rotation code, random stalls, part-filled beats, inputs that change while their valid is low (sections 4, 5)
+back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back 80 MHz symbols on one 996-tone RU after idle (sections 4.3, 6)
+reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset, the receive bus running through it, a short reset against an access in flight (section 10)
+reset_ring      Ring-domain resets with an access in flight, the main domain running on, an access in the first cycle after each reset (section 10)
+malformed       TX vectors rejected for each reason, each with stale beats and followed by a good PPDU (section 4.2)
+mapper_errors   Short symbols, excess points, beats of another ``ppdu_id``, beats after the last symbol, short and long signal fields, random stalls (sections 5.1, 8)
+ring            Boot load, read-back of both SRAMs, LSEQ_LO, unmapped addresses, an access while another is served, STATUS clearing, SRAM accesses while the generator reads (interface specification, registers and ring)
+==============  ===============================================================
+
+16.2 Figures
+------------
+
+The runs print the figures below as ``FIGURE`` lines, and sign-off holds each
+to its limit.
+
+=======================  ==========  =============
+Figure                   Run         Limit
+=======================  ==========  =============
+fill_tones_per_cycle     workload    At least 3.6
+tone_latency_cycles      latency     At most 14
+rx_latency_cycles        every run   Exactly 3
+=======================  ==========  =============
+
+``fill_tones_per_cycle`` is the EHT data points accepted divided by the
+cycles from the first to the last beat of each EHT data symbol, both
+included, summed over the run. ``tone_latency_cycles`` is the largest count
+of edges from the one that accepts a symbol's last beat to the one that
+launches its first tone on ``sm_`` (section 9.1). ``rx_latency_cycles`` is
+the count of ``clk`` edges from ``rx_in_`` to ``rx_out_``. Every run also
+prints ``FIGURE cycles``, its length, which has no limit.
