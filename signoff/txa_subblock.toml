@@ -21,6 +21,16 @@ name = "shift"
 sdc  = ["flow/sdc/txa_subblock.sdc"]
 vars = { TIMING_MODE = "shift" }
 
+# ---------------------------------------------------------------- port budgets
+# One constraint set serves all four placements: the outside takes 60% of the
+# period on every input and output, from the mean clock arrival.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "fakeram_256x128"

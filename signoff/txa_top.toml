@@ -21,6 +21,12 @@ name = "shift"
 sdc  = ["flow/sdc/txa_top.sdc"]
 vars = { TIMING_MODE = "shift" }
 
+# ---------------------------------------------------------------- drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name = "fakeram_256x128"
@@ -35,7 +41,7 @@ name = "fakeram7_256x32"
 name = "txa_subblock"
 lef  = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock.lef"
 gds  = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.gds"
-lib  = { slow = "build/flow/txa_subblock/views/txa_subblock_slow.lib", fast = "build/flow/txa_subblock/views/txa_subblock_fast.lib" }
+lib  = { slow = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_slow.lib", typical = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_typ.lib", fast = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_fast.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]

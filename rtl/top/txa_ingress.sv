@@ -30,9 +30,11 @@ module txa_ingress (
   logic [511:0] spare_data;
   logic [6:0]   spare_tag;
   logic         spare_match;
+  logic         spare_open;
   logic         map_match;
   logic         head_load;
   logic         spare_load;
+  logic         head_from_map;
   logic         spare_valid_next;
   logic         closing;
   logic         closing_next;
@@ -44,10 +46,13 @@ module txa_ingress (
   assign accept    = map_valid && map_ready;
 
   // The PPDU match is taken as the beat is accepted, against the identifier
-  // and open state of the next cycle.
+  // and open state of the next cycle. A rejected vector closes its PPDU while
+  // beats wait for it, so a held beat keeps its match only while the PPDU
+  // stays open, in flops outside the head and spare clock gates.
   assign map_match = ppdu_open && map_tag[10:7] == ppdu_id;
 
   assign head_load        = (!beat_valid || beat_take) && (spare_valid || accept);
+  assign head_from_map    = head_load && !spare_valid;
   assign spare_load       = accept && beat_valid && !beat_take;
   assign spare_valid_next = spare_load || (spare_valid && beat_valid && !beat_take);
 
@@ -71,6 +76,12 @@ module txa_ingress (
     end
   end
 
+  // Both are read only with a valid beat, so they need no reset
+  always_ff @(posedge clk) begin
+    beat_match <= head_from_map ? map_match : ppdu_open && (head_load ? spare_match && spare_open : beat_match);
+    spare_open <= spare_load || (spare_open && ppdu_open);
+  end
+
   // ---------------------------------------------------------------- beat registers
   txa_clock_gate u_head_gate (
     .clk         (clk),
@@ -89,7 +100,6 @@ module txa_ingress (
   always_ff @(posedge head_clock) begin
     beat_data  <= spare_valid ? spare_data : map_data;
     beat_tag   <= spare_valid ? spare_tag : map_tag[6:0];
-    beat_match <= spare_valid ? spare_match : map_match;
   end
 
   always_ff @(posedge spare_clock) begin

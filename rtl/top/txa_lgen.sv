@@ -188,12 +188,14 @@ module txa_lgen
 
   assign cand_value = (needs_point && !last_seen) ? beat_point : {LANES{word_value}};
 
-  // Lane fields, empty for the start word after draining
+  // Lane fields, empty for the start word after draining. Every tone counts
+  // as early for the start rule because bank 0 is read for 64 cycles in a
+  // row.
   for (genvar p = 0; p < 4; p++) begin : g_partition
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       assign cand_lane_valid[p][lane] = !draining && ppdu_live[p];
       assign cand_append[p][lane]     = {2'b00, !draining && ppdu_live[p]};
-      assign cand_low[p][lane]        = lane == 0 && !draining && ppdu_live[p] && !tone[5];
+      assign cand_low[p][lane]        = !draining && ppdu_live[p];
     end
   end
 

@@ -11,7 +11,7 @@ module txa_shadow
   input  logic                 cand_valid,
   input  logic                 cand_start,
   input  logic [3:0][3:0][2:0] cand_append,
-  input  logic [3:0][3:0]      cand_low,
+  input  logic [3:0][3:0][2:0] cand_early,
   output logic                 cand_send,
 
   input  logic                 map_loaded,
@@ -112,13 +112,13 @@ module txa_shadow
 
   logic [3:0][3:0][3:0] count;
   logic [3:0][3:0][3:0] older;
-  logic [3:0][3:0]      low_held;
+  logic [3:0][3:0][3:0] early;
   logic [3:0][3:0][3:0] room_at_least;
   logic [3:0][3:0]      fits;
+  logic [3:0][3:0]      early_left_hold;
+  logic [3:0][3:0]      early_left_send;
   logic                 start_pending;
-  logic                 low_before;
-  logic                 low_added;
-  logic                 low_queued;
+  logic                 early_queued;
   logic                 start_ok;
   logic                 start_alone;
   logic                 start_with_beat;
@@ -141,8 +141,9 @@ module txa_shadow
       logic [3:0] room_send;
       logic [3:0] older_hold;
       logic [3:0] older_send;
-      logic       low_hold;
-      logic       low_send;
+      logic [3:0] early_appended;
+      logic [3:0] early_hold;
+      logic [3:0] early_send;
 
       // Append, then the oldest entry writes unless the read takes this bank
       // in its buffer. Entries of the symbol under read (older) always sit
@@ -166,8 +167,17 @@ module txa_shadow
       assign room_send  = start_with_beat ? room_send_start : room_send_run;
       assign older_hold = start_alone ? count_hold : older_kept;
       assign older_send = start_with_beat ? count_send : older_kept;
-      assign low_hold   = count_hold != 4'd0 && low_held[p][j];
-      assign low_send   = count_send != 4'd0 && (low_held[p][j] || cand_low[p][j]);
+
+      // Depth of the youngest early tone, 1 at the head and 0 for none. An
+      // early tone lies no deeper than the count, so a queue holding one
+      // writes in both outcomes alike.
+      assign early_appended = count[p][j] + {1'b0, cand_early[p][j]};
+      assign early_hold     = early[p][j] - {3'd0, early[p][j] != 4'd0 && write_hold};
+      assign early_send     = cand_early[p][j] != 3'd0 ? early_appended - {3'd0, write_send} : early_hold;
+
+      // Early tone left after this cycle, decided without the subtraction
+      assign early_left_hold[p][j] = early[p][j] > 4'd1 || (early[p][j] == 4'd1 && blocked_near);
+      assign early_left_send[p][j] = cand_early[p][j] != 3'd0 ? count[p][j] != 4'd0 || cand_early[p][j] > 3'd1 : early_left_hold[p][j];
 
       // Fit test, room_at_least[k] is room above k
       always_comb begin
@@ -185,12 +195,12 @@ module txa_shadow
         if (rst) begin
           count[p][j]         <= 4'd0;
           older[p][j]         <= 4'd0;
-          low_held[p][j]      <= 1'b0;
+          early[p][j]         <= 4'd0;
           room_at_least[p][j] <= 4'b1111;
         end else begin
           count[p][j]         <= cand_send ? count_send : count_hold;
           older[p][j]         <= cand_send ? older_send : older_hold;
-          low_held[p][j]      <= cand_send ? low_send : low_hold;
+          early[p][j]         <= cand_send ? early_send : early_hold;
           room_at_least[p][j] <= cand_send ? at_least(room_send) : at_least(room_hold);
         end
       end
@@ -201,28 +211,24 @@ module txa_shadow
   // Send and start
   // ==========================================================================
 
-  // low_held marks a queue that took a tone among the first 32 of the read
-  // order and has not emptied since, and the start waits while any is set.
-  // The test reads last cycle's flags and the last word sent from flops. It
-  // may hold a start a little longer than needed but never too short.
-  assign low_queued = low_before || low_added;
-
-  // A start whose last beat carries such a tone lets the beat go and follows
-  // on an empty word. Both outcomes are known before the send itself.
-  assign start_ok        = map_loaded && read_allows_start && !low_queued;
+  // The start waits while a queue holds an early tone, and early_queued
+  // gives that state for this cycle from a flop. Every pre-EHT tone counts
+  // as early, so a pre-EHT start finds its queues empty and the last word
+  // passes straight to the SRAMs. An EHT start whose last word carries an
+  // early tone lets the word go and follows on an empty word. Both outcomes
+  // are known before the send itself.
+  assign start_ok        = map_loaded && read_allows_start && !early_queued;
   assign start_alone     = start_pending && start_ok;
-  assign start_with_beat = cand_start && start_ok && !(|cand_low);
+  assign start_with_beat = cand_start && start_ok && (start_kind || !(|cand_early));
   assign cand_send       = cand_valid && !start_pending && &fits;
   assign start_fire      = start_alone || (cand_send && start_with_beat);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_pending <= 1'b0;
-      low_before    <= 1'b0;
-      low_added     <= 1'b0;
+      early_queued  <= 1'b0;
     end else begin
-      low_before    <= |low_held;
-      low_added     <= cand_send && |cand_low;
+      early_queued  <= cand_send ? |early_left_send : |early_left_hold;
       start_pending <= (start_pending && !start_ok) || (cand_send && cand_start && !start_with_beat);
     end
   end

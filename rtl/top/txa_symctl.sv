@@ -83,6 +83,7 @@ module txa_symctl
   logic [11:0]  write_data_left;
   logic [3:0]   ppdu_n_sig;
   logic         header_take;
+  logic         ppdu_reject;
 
   logic [4:0]   start_preamble_left;
   logic [11:0]  start_data_left;
@@ -175,9 +176,12 @@ module txa_symctl
   end
 
   // A beat that arrives while no PPDU is open is dropped whatever opens
-  // later. Closing needs no care here because the head drops every beat
-  // once the write side is idle.
-  assign ppdu_open_next = write_state != WRITE_IDLE || header_take || desc_take;
+  // later. A rejected vector closes its PPDU in the cycle of ev_reject, and
+  // the port then clears the match of the beats it holds, because the next
+  // header can follow after a single idle cycle. The end of a PPDU needs no
+  // such care since the port stays closed after its last beat.
+  assign ppdu_reject    = write_state == WRITE_DECODE && ev_reject && !desc_take;
+  assign ppdu_open_next = (write_state != WRITE_IDLE && !ppdu_reject) || header_take || desc_take;
 
   always_comb begin
     if (header_take)

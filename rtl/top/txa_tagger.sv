@@ -57,7 +57,7 @@ module txa_tagger
   logic                 cand_valid;
   logic                 cand_start;
   logic [3:0][3:0][2:0] cand_append;
-  logic [3:0][3:0]      cand_low;
+  logic [3:0][3:0][2:0] cand_early;
 
   // ==========================================================================
   // Run fetch
@@ -353,7 +353,7 @@ module txa_tagger
   logic [LANES-1:0]        form_last;
   logic [LANES-1:0][9:0]   form_index;
   logic [3:0][3:0][2:0]    form_append;
-  logic [3:0][3:0]         form_low;
+  logic [3:0][3:0][2:0]    form_early;
 
   assign form_ready = stream_count >= 5'd4 && cand_room;
   assign pad        = mode == MODE_PAD;
@@ -410,23 +410,40 @@ module txa_tagger
 
   // Bank counts by stream entry
   logic [3:0] entry_taken;
-  logic [3:0] entry_early;
+  logic [3:0] head_early;
 
   for (genvar e = 0; e < 4; e++) begin : g_taken
     assign entry_taken[e] = mode != MODE_EXHAUSTED && 3'(e) < consumed;
-    assign entry_early[e] = head_tone[e][9:5] == 5'd0;
+    assign head_early[e]  = head_tone[e][9:5] == 5'd0;
   end
 
+  // form_early is the place, among the word's appends to a queue, of the
+  // last tone among the first 32 of the read order, and 0 for none.
   for (genvar p = 0; p < 4; p++) begin : g_append_partition
     for (genvar j = 0; j < 4; j++) begin : g_append_bank
-      logic [3:0] hit;
+      logic [3:0]      hit;
+      logic [3:0][2:0] place;
+      logic [2:0]      early_place;
 
       for (genvar e = 0; e < 4; e++) begin : g_entry_hit
         assign hit[e] = entry_taken[e] && head_tone[e][11:10] == 2'(p) && head_tone[e][1:0] == 2'(j);
       end
 
-      assign form_append[p][j] = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
-      assign form_low[p][j]    = |(hit & entry_early);
+      assign place[0] = 3'(hit[0]);
+      assign place[1] = place[0] + 3'(hit[1]);
+      assign place[2] = place[1] + 3'(hit[2]);
+      assign place[3] = place[2] + 3'(hit[3]);
+
+      always_comb begin
+        early_place = 3'd0;
+        for (int e = 0; e < 4; e++) begin
+          if (hit[e] && head_early[e])
+            early_place = place[e];
+        end
+      end
+
+      assign form_append[p][j] = place[3];
+      assign form_early[p][j]  = early_place;
     end
   end
 
@@ -495,11 +512,12 @@ module txa_tagger
   logic [1:0][LANES-1:0][9:0]     entry_index;
   logic [1:0][LANES-1:0][TONE_BITS-1:0] entry_data;
   logic [1:0][3:0][3:0][2:0]      entry_append;
-  logic [1:0][3:0][3:0]           entry_low;
+  logic [1:0][3:0][3:0][2:0]      entry_early;
   logic                           head_take;
   logic                           incoming_start;
   logic [3:0][3:0][2:0]           incoming_append;
-  logic [3:0][3:0]                incoming_low;
+  logic [3:0][3:0][2:0]           generator_early;
+  logic [3:0][3:0][2:0]           incoming_early;
   logic                           replicate;
   logic [TONE_BITS-1:0]           replicated_value;
 
@@ -533,7 +551,7 @@ module txa_tagger
     logic [LANES-1:0][9:0]              held_index;
     logic [LANES-1:0][TONE_BITS-1:0]    held_data;
     logic [3:0][3:0][2:0]               held_append;
-    logic [3:0][3:0]                    held_low;
+    logic [3:0][3:0][2:0]               held_early;
 
     txa_clock_gate u_entry_gate (
       .clk         (clk),
@@ -545,7 +563,7 @@ module txa_tagger
     always_ff @(posedge entry_clock) begin
       held_start  <= incoming_start;
       held_append <= incoming_append;
-      held_low    <= incoming_low;
+      held_early  <= incoming_early;
       held_data   <= replicate ? {LANES{replicated_value}} : beat_data;
       if (generator_phase) begin
         held_lane_valid <= generator_lane_valid;
@@ -564,7 +582,7 @@ module txa_tagger
     assign entry_index[k]      = held_index;
     assign entry_data[k]       = held_data;
     assign entry_append[k]     = held_append;
-    assign entry_low[k]        = held_low;
+    assign entry_early[k]      = held_early;
   end
 
   assign cand_valid      = cand_count != 2'd0;
@@ -578,18 +596,25 @@ module txa_tagger
   assign head_take       = cand_send || cand_count == 2'd0;
   assign incoming_start  = generator_phase ? generator_start : tagger_start;
   assign incoming_append = generator_phase ? generator_append : form_append;
-  assign incoming_low    = generator_phase ? generator_low : form_low;
+  assign incoming_early  = generator_phase ? generator_early : form_early;
+
+  // The generator appends one tone a queue at most
+  for (genvar p = 0; p < 4; p++) begin : g_generator_partition
+    for (genvar j = 0; j < 4; j++) begin : g_generator_bank
+      assign generator_early[p][j] = {2'b00, generator_low[p][j]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (head_take) begin
       if (cand_count == 2'd2) begin
         cand_start  <= entry_start[!cand_read_pointer];
         cand_append <= entry_append[!cand_read_pointer];
-        cand_low    <= entry_low[!cand_read_pointer];
+        cand_early  <= entry_early[!cand_read_pointer];
       end else begin
         cand_start  <= incoming_start;
         cand_append <= incoming_append;
-        cand_low    <= incoming_low;
+        cand_early  <= incoming_early;
       end
     end
   end
@@ -604,7 +629,7 @@ module txa_tagger
     .cand_valid    (cand_valid),
     .cand_start    (cand_start),
     .cand_append   (cand_append),
-    .cand_low      (cand_low),
+    .cand_early    (cand_early),
     .cand_send     (cand_send),
     .map_loaded    (map_loaded),
     .start_kind    (start_kind),
