@@ -305,7 +305,7 @@ whose tones lie in its subblock, with that partition's ``ctl_`` fields.
 6.1 Queue rule
 --------------
 
-Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (6). An
+Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (5). An
 entry holds the point, the word address and the buffer. In every cycle ``n``
 the following happens, in order, whether or not a beat stands in the
 partition's input register:
@@ -908,13 +908,25 @@ four centre RUs giving two runs each, so 4 x 38 = 152 runs.
 ----------------
 
 A queue entry holds a 128-bit point, an 8-bit word address and the buffer
-bit, 137 bits in all. At ``REORDER_DEPTH`` = 6 the four queues of a
-partition hold 4 x 6 x 137 = 3,288 flops besides their head, tail and
+bit, 137 bits in all. At ``REORDER_DEPTH`` = 5 the four queues of a
+partition hold 4 x 5 x 137 = 2,740 flops besides their head, tail and
 occupancy flags, and each step of depth adds 548 flops. The depth may lie
-between 4 and 8. It is set once, from the cell count of the first synthesis,
+between 4 and 8. It was set once, from the cell count of the first synthesis,
 to the depth that comes nearest the partition estimate of 22,000 cells while
-fill stays above its floor (section 16.2). The largest end-of-symbol backlog of section
-15.3, four tones, leaves two entries spare at depth 6.
+fill stays above its floor (section 16.2). The first synthesis at each depth
+and the workload's fill at it are given below (run record "Reorder depth").
+
+=====  ================  ==================  =============
+Depth  Partition cells   Fill, tones/cycle   Tone latency
+=====  ================  ==================  =============
+4      18,223            3.989               12
+5      20,855            3.991               12
+6      23,867            3.994               12
+8      29,100            3.996               12
+=====  ================  ==================  =============
+
+Depth 5 comes nearest 22,000 cells and keeps fill far above 3.6. The largest
+end-of-symbol backlog of section 15.3, four tones, leaves one entry spare.
 
 15.7 IR-drop shares
 -------------------
