@@ -35,6 +35,13 @@ load_ff    = 4
 [[macro]]
 name = "fakeram_256x128"
 
+# The top's SRAMs, which the top-level bench around the partition needs
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

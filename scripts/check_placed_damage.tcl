@@ -1,0 +1,43 @@
+# ============================================================================
+# check_placed_damage.tcl : damaged copy of a placed partition
+# ============================================================================
+
+read_db $::env(DAMAGE_IN)
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+switch -- $::env(DAMAGE) {
+  sram_orientation {
+    # Bank 0's buffer 0 turned R0 in place, pins facing away from its channel
+    set inst [$block findInst {g_bank\[0\].u_bank.g_buffer\[0\].u_sram.u_macro}]
+    set box  [$inst getBBox]
+    set west [$box xMin]
+    set south [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    $inst setLocation $west $south
+    $inst setPlacementStatus FIRM
+    puts "[$inst getName] [$inst getOrient] at [[$inst getBBox] xMin] [[$inst getBBox] yMin]"
+  }
+  pin_east {
+    # wr_valid[0] moved from the north edge to the middle of the east edge
+    set bterm [$block findBTerm {wr_valid[0]}]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box getDX]
+    set depth [$box getDY]
+    odb::dbBPin_destroy $bpin
+
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {[$die xMax] - $depth}] $middle [$die xMax] [expr {$middle + $width}]
+    $bpin setPlacementStatus PLACED
+    puts "[$bterm getName] on [$layer getName] at the east edge, y $middle"
+  }
+  default {
+    error "DAMAGE must be sram_orientation or pin_east"
+  }
+}
+
+write_db $::env(DAMAGE_OUT)

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_placed_test.sh : placed-partition check against damaged copies
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+original=$1
+work=$CHECK_WORK
+failures=0
+
+run_check() {
+  local database=$1 log=$2 pending=$3
+  ( . "$CHECK_SETTINGS_FILE" &&
+    CHECK_LEVEL=txa_subblock CHECK_DB=$database CHECK_PENDING=$pending \
+    openroad -exit -no_init -threads 2 scripts/check_placed.tcl ) > "$log" 2>&1
+}
+
+damage() {
+  DAMAGE=$1 DAMAGE_IN=$2 DAMAGE_OUT=$3 \
+    openroad -exit -no_init -threads 2 scripts/check_placed_damage.tcl > "${3%.odb}_damage.log" 2>&1
+}
+
+expect() {
+  local log=$1 pattern=$2 what=$3
+  if grep -qE "$pattern" "$log"; then
+    echo "PASS $what"
+  else
+    echo "FAIL $what ($(basename "$log"))"
+    failures=1
+  fi
+}
+
+expect_exit() {
+  local status=$1 log=$2
+  if [ "$status" -ne 1 ] || ! grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$log"; then
+    echo "FAIL $(basename "$log") exit $status, expected 1 with its closing line"
+    failures=1
+  fi
+}
+
+# ---------------------------------------------------------------- undamaged
+# The items under test must pass here, or a damaged copy proves nothing.
+: > "$work/empty.pending"
+run_check "$original" "$work/undamaged.log" "$work/empty.pending"
+expect "$work/undamaged.log" '^PASS macro_placement ' "undamaged partition passes macro_placement"
+expect "$work/undamaged.log" '^PASS pin_edges ' "undamaged partition passes pin_edges"
+
+# ---------------------------------------------------------------- SRAM turned
+# Bank 0's buffer 0 stands R0 where MY is planned.
+turned=$work/damaged_sram.odb
+if damage sram_orientation "$original" "$turned"; then
+  status=0
+  run_check "$turned" "$work/damaged_sram.log" "$work/empty.pending" || status=$?
+  expect_exit $status "$work/damaged_sram.log"
+  expect "$work/damaged_sram.log" '^FAIL macro_placement .*bank 0 buffer 0 R0' "turned SRAM fails macro_placement"
+else
+  echo "FAIL SRAM damage not applied"
+  failures=1
+fi
+
+# ---------------------------------------------------------------- pin moved
+# wr_valid[0] moves to the east edge of the turned copy. The pending list
+# covers the turned SRAM, which must then be listed, and the routing layer,
+# whose row covers nothing and must be reported stale.
+moved=$work/damaged_pin.odb
+cat > "$work/test.pending" <<ROWS
+check_placed.txa_subblock.macro_placement SRAM turned on purpose
+check_placed.txa_subblock.routing_layer covers nothing
+ROWS
+if [ -f "$turned" ] && damage pin_east "$turned" "$moved"; then
+  status=0
+  run_check "$moved" "$work/damaged_pin.log" "$work/test.pending" || status=$?
+  expect_exit $status "$work/damaged_pin.log"
+  expect "$work/damaged_pin.log" '^FAIL pin_edges .*wr_valid\[0\] east' "moved pin fails pin_edges"
+  expect "$work/damaged_pin.log" '^MISS macro_placement .* listed$' "pending row lists macro_placement"
+  expect "$work/damaged_pin.log" '^FAIL stale pending row check_placed.txa_subblock.routing_layer ' \
+    "pending row without a failure is stale"
+else
+  echo "FAIL pin damage not applied"
+  failures=1
+fi
+
+grep -hE '^(FAIL|MISS) (macro_placement|pin_edges|stale)' "$work/damaged_sram.log" "$work/damaged_pin.log"
+exit $failures
