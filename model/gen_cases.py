@@ -268,8 +268,11 @@ def case_ofdma():
 def case_back_to_back():
     case = Case("back_to_back", "Back-to-back PPDUs with each TX vector offered at the "
                 "earliest cycle (4x996, then 26-tone OFDMA with unassigned RUs), "
-                "back-to-back 320 MHz symbols with the mapper never stalling, and "
-                "back-to-back 80 MHz symbols on one 996-tone RU after idle.",
+                "back-to-back 320 MHz symbols with the mapper never stalling, and a "
+                "996-tone RU in each subblock whose symbol after idle starts with tones "
+                "queued and is followed at once by the next. Symbols whose start is held "
+                "by the first-32-tones rule, or by the read before until just after their "
+                "last beat, have their first tone checked to the cycle.",
                 seed=16)
     ids = Ids()
     case.boot()
@@ -281,8 +284,31 @@ def case_back_to_back():
     case.ppdu(Vector(ids(), BW_320, [(RU_4X996, 0)], n_sig=0, n_data=4))
     case.ppdu(Vector(ids(), BW_160, [(RU_484, 1), (RU_996, 1), (RU_242, 0)], n_sig=1,
                      n_data=2))
+
+    # After idle, the queued tones of banks 1 and 3 wait for the read
+    idle = {"idle": 0, "timed": True}
     case.ppdu(Vector(ids(), BW_80, [(RU_996, 0)], n_sig=0, n_data=5),
-              txv_gate=case.gate_output())
+              txv_gate=case.gate_output(), data={0: idle, 2: idle, 4: idle})
+    for bw, index in ((BW_160, 1), (BW_320, 2), (BW_320, 3)):
+        case.ppdu(Vector(ids(), bw, [(RU_996, index)], n_sig=0, n_data=2), data={0: idle})
+
+    # Start held by the first-32-tones rule: small RUs in descending order
+    descending = [(RU_26, n) for n in reversed(range(9))]
+    case.ppdu(Vector(ids(), BW_80, descending, n_sig=0, n_data=3),
+              data={0: idle, 1: dict(idle, widths=[3, 4, 2] * 20), 2: idle})
+    case.ppdu(Vector(ids(), BW_320, [(RU_26, 37 * s + n) for s in range(4) for n in (2, 1, 0)],
+                     n_sig=0, n_data=2), data={0: idle, 1: idle})
+
+    # Start held by the read before: each second symbol comes one cycle later
+    # than the last, so the start its last beat allows falls from about ten
+    # cycles to one cycle before the read ends. Subblock 3 then still holds
+    # queued tones, and the first tones of its next symbol are early ones.
+    data = {}
+    for n in range(10):
+        data[2 * n] = idle
+        data[2 * n + 1] = {"gap": 890 + n, "timed": True}
+    case.ppdu(Vector(ids(), BW_320, [(RU_26, 111), (RU_484, 7)], n_sig=0, n_data=20),
+              data=data)
     case.check_registers()
     return case
 

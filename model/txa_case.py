@@ -9,7 +9,7 @@ from txa_model import (
     Allocation, EHT_READ, PRE_EHT_READ, REG_DROP_COUNT, REG_ID, REG_LSEQ_LO,
     REG_REJECT_COUNT, REG_ROT, REG_SHORT_COUNT, REG_STATUS, RegisterFile,
     bw_class, legacy_tone, live_subblocks, pilot_polarity, read_eht,
-    read_pre_eht)
+    read_pre_eht, start_latency)
 
 # ---------------------------------------------------------------- file formats
 
@@ -351,29 +351,42 @@ class Case:
             if pace:
                 next_gate = (GATE_SYMBOLS, len(self.symbols), 0)
             variant = (data or {}).get(n, {})
+            if "idle" in variant:
+                next_gate = (GATE_SYMBOLS, len(self.symbols), variant["idle"])
+            if "gap" in variant:
+                next_gate = (GATE_BEATS, len(self.map), variant["gap"])
             count = variant.get("points", len(tones))
             assert count > 0
             points = [self.random_point() for _ in range(count)]
             symbol = len(self.symbols)
             first_beat = len(self.map)
-            self.eht_beats(points, vector.ppdu_id, next_gate, symbol,
-                           variant.get("lanes", lanes), variant.get("stale"), noise)
+            widths = self.eht_beats(points, vector.ppdu_id, next_gate, symbol,
+                                    variant.get("lanes", lanes), variant.get("stale"), noise,
+                                    variant.get("widths"))
             info["beats"].append((first_beat, len(self.map)))
             next_gate = NO_GATE
             grid = dict(zip(tones, points))
             if count < len(tones):
                 self.registers.count_short()
             self.registers.count_drop(max(0, count - len(tones)))
+            latency = 0
+            if variant.get("timed"):
+                latency = self.timed_latency(tones, widths, variant, mask)
             self.add_symbol(read_eht(allocation, grid, pilot_polarity(n), rot),
-                            mask, EHT_READ[bw_class(bw)], True, abortable, info)
+                            mask, EHT_READ[bw_class(bw)], True, abortable, info, latency)
         self.last_end = (self.epoch, len(self.map))
         return info
 
-    def eht_beats(self, points, ppdu_id, gate, symbol, lanes, stale, noise):
+    def eht_beats(self, points, ppdu_id, gate, symbol, lanes, stale, noise, widths=None):
         groups = []
         n = 0
         while n < len(points):
-            width = 4 if lanes is None else min(4, self.rng.randint(*lanes))
+            if widths is not None:
+                width = widths[len(groups)] if len(groups) < len(widths) else 4
+            elif lanes is None:
+                width = 4
+            else:
+                width = min(4, self.rng.randint(*lanes))
             groups.append(points[n:n + width])
             n += width
         inserts = {}
@@ -398,10 +411,25 @@ class Case:
             self.beat((1 << len(group)) - 1, group, KIND_EHT, n == len(groups) - 1,
                       ppdu_id, gate, flags, symbol, noise)
             gate = NO_GATE
+        return [len(group) for group in groups]
 
-    def add_symbol(self, lanes, mask, count, eht, abortable, info):
+    def timed_latency(self, tones, widths, variant, mask):
+        # The bench expects the first tone of a timed symbol at this latency
+        # after its last beat, or at the end of the read before it if that is
+        # later. A timed symbol therefore carries all its tones, no beat of
+        # another PPDU, and the lanes of the symbol before.
+        assert "points" not in variant and "stale" not in variant
+        assert self.symbols and self.symbols[-1][3] == mask
+        beats = []
+        first = 0
+        for width in widths:
+            beats.append(tones[first:first + width])
+            first += width
+        return start_latency(beats)
+
+    def add_symbol(self, lanes, mask, count, eht, abortable, info, latency=0):
         info["symbols"].append(len(self.symbols))
-        self.symbols.append((self.epoch, eht, abortable, mask, count))
+        self.symbols.append((self.epoch, eht, abortable, mask, count, latency))
         for subblock, tones in lanes.items():
             assert len(tones) == count
             self.lanes[subblock].extend(tones)
@@ -434,7 +462,7 @@ class Case:
     #   map.hex      gate 32, delay 16, flags 8, epoch 4, symbol 12, tag 16, data 512
     #   ring.hex     gate 32, delay 16, kind 8, flags 8, flit 64, read data 32, aux 32
     #   resets.hex   gate 32 (bit 0: not held), delay 16, length 16
-    #   symbols.hex  epoch 4, abortable and EHT 4, lanes 4, 4, tones 16
+    #   symbols.hex  latency 8, epoch 4, abortable and EHT 4, lanes 4, 4, tones 16
     # A gate is its kind in bits 31:28 and its value in bits 27:8.
     def save(self, root):
         assert len(self.txv) <= 8192 and len(self.map) <= 65536
@@ -460,9 +488,9 @@ class Case:
             for gate, kind, flags, flit, expected, aux in self.ring])
         dump("resets.hex", ["%08x%04x%04x" % (gate_word(gate) | flags, gate[2], length)
                             for gate, length, flags in self.resets])
-        dump("symbols.hex", ["%01x%01x%01x%01x%04x" % (
-            epoch, int(eht) | (int(abortable) << 1), mask, 0, count)
-            for epoch, eht, abortable, mask, count in self.symbols])
+        dump("symbols.hex", ["%02x%01x%01x%01x%01x%04x" % (
+            latency, epoch, int(eht) | (int(abortable) << 1), mask, 0, count)
+            for epoch, eht, abortable, mask, count, latency in self.symbols])
         # Zero tones are left out: the bench clears its arrays before loading
         for n, lane in enumerate(self.lanes):
             lines = []

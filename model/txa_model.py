@@ -446,6 +446,40 @@ def signal_map(field):
     return 0 if field < 2 else 1 if field < 4 else 2
 
 
+# ---------------------------------------------------------------- start rule
+
+REORDER_DEPTH = 5
+EARLY_TONES = 32
+UNHELD_LATENCY = 12
+
+
+def start_latency(beats):
+    """Tone latency of an EHT data symbol whose beats (lists of global tones)
+    reach the partitions in consecutive cycles into empty queues, with no read
+    running. Each cycle appends its beat and then writes the oldest entry of
+    every queue. The start stands beside the last beat, or in the first later
+    cycle, once no tone among the first 32 of its subblock is queued after
+    the appends."""
+    queues = {}
+    cycle = 0
+    while True:
+        if cycle < len(beats):
+            for tone in beats[cycle]:
+                queues.setdefault((tone // SEGMENT, tone % 4), []).append(tone)
+        if cycle >= len(beats) - 1:
+            early = [tone for queue in queues.values() for tone in queue
+                     if tone % SEGMENT < EARLY_TONES]
+            if not early:
+                return UNHELD_LATENCY + cycle - (len(beats) - 1)
+        for key, queue in queues.items():
+            if queue:
+                queue.pop(0)
+            # A fuller queue would hold a beat back, so the timing would no
+            # longer follow from the beats alone.
+            assert len(queue) <= REORDER_DEPTH, "queue %s overflows at cycle %d" % (key, cycle)
+        cycle += 1
+
+
 # ---------------------------------------------------------------- registers
 
 class RegisterFile:

@@ -143,6 +143,7 @@ module txa_tb;
   logic           last_event;
   int             last_symbol;
   longint         last_cycle;
+  logic           last_consecutive;
 
   int             symbols_done;
   logic           lanes_done;
@@ -194,7 +195,8 @@ module txa_tb;
     .fill_cycles    (fill_cycles),
     .last_event     (last_event),
     .last_symbol    (last_symbol),
-    .last_cycle     (last_cycle)
+    .last_cycle     (last_cycle),
+    .last_consecutive (last_consecutive)
   );
 
   txa_tb_lanes u_lanes (
@@ -212,7 +214,11 @@ module txa_tb;
     .tones_checked  (tones_checked),
     .start_event    (start_event),
     .start_symbol   (start_symbol),
-    .start_cycle    (start_cycle)
+    .start_cycle    (start_cycle),
+    .last_event     (last_event),
+    .last_symbol    (last_symbol),
+    .last_cycle     (last_cycle),
+    .last_consecutive (last_consecutive)
   );
 
   txa_tb_ring u_ring (

@@ -20,13 +20,18 @@ module txa_tb_lanes
   output longint           tones_checked,
   output logic             start_event,
   output int               start_symbol,
-  output longint           start_cycle
+  output longint           start_cycle,
+
+  input  logic             last_event,
+  input  int               last_symbol,
+  input  longint           last_cycle,
+  input  logic             last_consecutive
 );
 
-  // symbols.hex: 31:28 epoch, 25 abortable, 24 EHT data, 23:20 lanes,
-  // 15:0 tones. Lane files leave out zero tones, so the arrays are cleared
-  // first.
-  logic [31:0]  symbols [MAX_SYMBOLS];
+  // symbols.hex: 39:32 start latency of a timed symbol, 31:28 epoch,
+  // 25 abortable, 24 EHT data, 23:20 lanes, 15:0 tones. Lane files leave
+  // out zero tones, so the arrays are cleared first.
+  logic [39:0]  symbols [MAX_SYMBOLS];
   logic [127:0] expected0 [MAX_TONES];
   logic [127:0] expected1 [MAX_TONES];
   logic [127:0] expected2 [MAX_TONES];
@@ -40,6 +45,11 @@ module txa_tb_lanes
   int           base [4];
   int           position [4];
   logic [3:0]   seen_epoch;
+
+  // Last beat and first tone of each symbol
+  longint       accepted [MAX_SYMBOLS];
+  logic         consecutive [MAX_SYMBOLS];
+  longint       first_tone [MAX_SYMBOLS];
 
   function automatic logic [3:0] symbol_mask(int s);
     return symbols[s][23:20];
@@ -94,6 +104,11 @@ module txa_tb_lanes
       base[n]     = 0;
       position[n] = 0;
     end
+    for (int s = 0; s < MAX_SYMBOLS; s++) begin
+      accepted[s]    = -1;
+      consecutive[s] = 1'b0;
+      first_tone[s]  = -1;
+    end
     seen_epoch    = '0;
     symbols_done  = 0;
     errors        = 0;
@@ -110,6 +125,40 @@ module txa_tb_lanes
     if (errors <= MAX_REPORTS)
       $display("MISMATCH cycle %0d: %s", cycle, text);
   endtask
+
+  // ---------------------------------------------------------------- start timing
+  // The first tone of a timed symbol comes at the model's latency after its
+  // last beat, or at the end of the read before it if that is later. The
+  // model's figure holds only for beats taken in consecutive cycles.
+  task automatic check_start(int s);
+    longint want;
+    longint read_end;
+    first_tone[s] = cycle;
+    if (symbols[s][39:32] == '0 || accepted[s] < 0)
+      return;
+    if (!consecutive[s]) begin
+      report($sformatf("symbol %0d: beats not taken in consecutive cycles, start not timed", s));
+      return;
+    end
+    want = accepted[s] + longint'(symbols[s][39:32]);
+    read_end = -1;
+    if (s > 0 && symbols[s-1][31:28] == symbols[s][31:28] && symbol_mask(s - 1) == symbol_mask(s)) begin
+      if (first_tone[s-1] < 0)
+        report($sformatf("symbol %0d: started before symbol %0d", s, s - 1));
+      read_end = first_tone[s-1] + longint'(symbol_tones(s - 1));
+      if (read_end > want)
+        want = read_end;
+    end
+    if (cycle != want)
+      report($sformatf("symbol %0d: first tone at cycle %0d, expected %0d (last beat taken at %0d, start latency %0d, previous read ends at %0d)",
+                       s, cycle, want, accepted[s], symbols[s][39:32], read_end));
+  endtask
+
+  always @(posedge clk)
+    if (last_event) begin
+      accepted[last_symbol]    = last_cycle;
+      consecutive[last_symbol] = last_consecutive;
+    end
 
   // ---------------------------------------------------------------- epoch change
   // A main reset aborts the PPDU in flight, so each lane moves on to the
@@ -178,6 +227,8 @@ module txa_tb_lanes
     // Every live lane of a symbol starts in the same cycle
     for (int n = 0; n < 4; n++) begin
       if (started[n]) begin
+        if (first_tone[started_symbol[n]] < 0)
+          check_start(started_symbol[n]);
         for (int m = 0; m < 4; m++)
           if (symbol_mask(started_symbol[n])[m] && started_symbol[m] != started_symbol[n])
             report($sformatf("symbol %0d: lane %0d started, lane %0d did not",

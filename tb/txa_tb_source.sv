@@ -31,7 +31,8 @@ module txa_tb_source
   output longint           fill_cycles,
   output logic             last_event,
   output int               last_symbol,
-  output longint           last_cycle
+  output longint           last_cycle,
+  output logic             last_consecutive
 );
 
   // txv.hex: 159:128 beats that must precede a header, 127:124 gate kind,
@@ -51,6 +52,7 @@ module txa_tb_source
   int           map_delay;
   longint       window_start;
   longint       window_points;
+  longint       window_beats;
   logic [3:0]   flush_epoch;
   bit           fill_detail;
 
@@ -73,6 +75,7 @@ module txa_tb_source
     map_delay      = 0;
     window_start   = 0;
     window_points  = 0;
+    window_beats   = 0;
     vectors_taken  = 0;
     errors         = 0;
     beats_accepted = 0;
@@ -83,6 +86,7 @@ module txa_tb_source
     last_event     = 1'b0;
     last_symbol    = 0;
     last_cycle     = 0;
+    last_consecutive = 1'b0;
     map_valid      = 1'b0;
     map_data       = '0;
     map_tag        = '0;
@@ -175,8 +179,10 @@ module txa_tb_source
         if (flags[0]) begin
           window_start  = cycle;
           window_points = 0;
+          window_beats  = 0;
         end
         window_points = window_points + longint'(points);
+        window_beats  = window_beats + 1;
         if (flags[1]) begin
           if (fill_detail)
             $display("txa_tb: symbol %0d, %0d points in %0d cycles", item[539:528],
@@ -186,6 +192,7 @@ module txa_tb_source
           last_event  <= 1'b1;
           last_symbol <= int'(item[539:528]);
           last_cycle  <= cycle;
+          last_consecutive <= cycle - window_start + 1 == window_beats;
         end
       end
       map_index = map_index + 1;

@@ -1,0 +1,89 @@
+# ============================================================================
+# txa_subblock.sdc : partition constraints, func and shift modes
+# ============================================================================
+
+# ---------------------------------------------------------------- mode
+# TIMING_MODE selects func or shift for sign-off. The implementation flow
+# runs in mode flow, which times the func clock with scan_en and test_mode
+# left free, so that shift paths are repaired for hold as well.
+if {[info exists ::env(TIMING_MODE)] && $::env(TIMING_MODE) ne ""} {
+  set timing_mode $::env(TIMING_MODE)
+} else {
+  set timing_mode flow
+}
+
+switch -- $timing_mode {
+  func    { set main_period   892.8 }
+  flow    { set main_period   892.8 }
+  shift   { set main_period 10000.0 }
+  default { error "TIMING_MODE must be func, shift or flow, not $timing_mode" }
+}
+
+# ---------------------------------------------------------------- clk
+create_clock -name clk -period $main_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ---------------------------------------------------------------- derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The tone-grid SRAMs have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ---------------------------------------------------------------- test controls
+if {$timing_mode eq "func"} {
+  # Functional mode holds scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode holds test mode off
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$timing_mode eq "shift"} {
+  # Shift mode holds scan shift on
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode holds test mode on
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # In the flow both controls stay free so that shift paths get hold
+  # repair. They change only between patterns, at the shift clock, so their
+  # setup paths are not timed against the func clock.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
+# ---------------------------------------------------------------- drivers and loads
+# Timing views are written with TIMING_VIEW=1 and no driving cell, because
+# write_timing_model would add the clock port's driver to every arc.
+if {!([info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# ---------------------------------------------------------------- port budgets
+# One budget serves all four placements. The outside takes 60% of the
+# period on every input and output, counted from the mean clock arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget  [expr {0.6 * $main_period}]
+
+# write port, control and reset, north
+set write_port [get_ports {wr_valid[*] wr_last[*] wr_index[*] wr_data[*] ctl_* rst_n}]
+set_input_delay  {*}$outside -max $budget $write_port
+set_input_delay  {*}$outside -min 0       $write_port
+
+# lane and status, south
+set lane [get_ports {out_valid out_first out_data[*] status_*}]
+set_output_delay {*}$outside -max $budget $lane
+set_output_delay {*}$outside -min 0       $lane
+
+# test, north
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$outside -max $budget $test_inputs
+set_input_delay  {*}$outside -min 0       $test_inputs
+set_output_delay {*}$outside -max $budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0       [get_ports {scan_out[*]}]

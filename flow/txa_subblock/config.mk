@@ -1,0 +1,55 @@
+# ============================================================================
+# config.mk : partition flow settings, ASAP7
+# ============================================================================
+
+export DESIGN_NAME     = txa_subblock
+export DESIGN_NICKNAME = txa_subblock
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------- libraries and corners
+# The first Vt named gives the flops, ties and clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Typical corner, for the typical timing view only
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+export VERILOG_FILES          = $(PROJECT_DIR)/rtl/txa_pkg.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_clock_gate.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_sram_256x128.sv \
+                                $(sort $(wildcard $(PROJECT_DIR)/rtl/subblock/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(FLOW_DIR)/sdc/txa_subblock.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 892.8
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+# ABC maps the adders, because the stock full and half adders are slow at SS.
+export ADDER_MAP_FILE         =
+
+# ---------------------------------------------------------------- floorplan
+export DIE_AREA            = 0 0 114.912 185.76
+export CORE_AREA           = 0 0 114.912 185.76
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/txa_subblock/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.5
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/txa_subblock/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/txa_subblock/pdn.tcl
+
+# ---------------------------------------------------------------- placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.62
+export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
+
+# ---------------------------------------------------------------- routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

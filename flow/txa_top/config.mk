@@ -1,0 +1,66 @@
+# ============================================================================
+# config.mk : top-level flow settings, ASAP7
+# ============================================================================
+
+export DESIGN_NAME     = txa_top
+export DESIGN_NICKNAME = txa_top
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG))..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+PARTITION   := $(abspath $(FLOW_DIR)/../build/flow/txa_subblock/results/asap7/txa_subblock/base)
+
+# ---------------------------------------------------------------- libraries and corners
+# The partition enters as its abstract and its own views of each corner.
+# The first Vt named gives the flops, ties and clock buffers.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PARTITION)/txa_subblock.lef
+SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION)/txa_subblock_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION)/txa_subblock_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PARTITION)/txa_subblock_fast.lib
+
+# ---------------------------------------------------------------- synthesis
+# The partition enters synthesis as the black box of its timing view, so
+# neither its RTL nor its SRAM wrapper is read here.
+export VERILOG_FILES          = $(PROJECT_DIR)/rtl/txa_pkg.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_sync.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_clock_gate.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_sram_256x64.sv \
+                                $(PROJECT_DIR)/rtl/common/txa_sram_256x32.sv \
+                                $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND     = slang
+export SDC_FILE               = $(FLOW_DIR)/sdc/txa_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 892.8
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+# ABC maps the adders, because the stock full and half adders are slow at SS.
+export ADDER_MAP_FILE         =
+
+# ---------------------------------------------------------------- floorplan
+export DIE_AREA             = 0 0 500.04 260.28
+export CORE_AREA            = 2.16 2.16 497.88 258.12
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/txa_top/macros.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+# Synchronizer stages stay off the scan chains
+export SCAN_KEEP            = *_sync.*
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/txa_top/pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/txa_top/pdn.tcl
+
+# ---------------------------------------------------------------- placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5
+export PLACE_DENSITY         = 0.55
+export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
+
+# ---------------------------------------------------------------- routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

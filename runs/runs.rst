@@ -1,0 +1,70 @@
+================
+Hamster-TXA runs
+================
+
+1 Run table
+===========
+
+Each flow run that decided something is listed below, with a record of its
+own where one exists. Timing is at SS (0.63 V, 100 C) in the ``func`` mode
+with 5% derates and 27 ps of setup uncertainty, on ideal clocks before the
+clock tree. Hold is the worst of SS and FF. Overflow comes from a trial
+global route of the placed database. Area is standard-cell area, taps
+included, macros and the partitions excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - txa_subblock, depth 6
+     - detailed placement
+     - +15.6
+     - 0
+     - +11.4 (SS)
+     - 0
+     - not routed
+     - 4,171
+     - placement_first.rst
+   * - P2
+     - txa_subblock, depth 5
+     - detailed placement
+     - +20.0
+     - 0
+     - -11.9 (FF)
+     - not run
+     - not routed
+     - 3,655
+     - placement_first.rst
+   * - T1
+     - txa_top
+     - global placement
+     - -46.3
+     - -7,617
+     - not run
+     - 1,035 (first netlist)
+     - not routed
+     - not measured
+     - placement_first.rst
+   * - T2
+     - txa_top
+     - detailed placement
+     - +14.8
+     - 0
+     - -0.9 (FF)
+     - not run
+     - not routed
+     - 6,408
+     - placement_first.rst
+
+The reorder-depth study (reorder_depth.rst) ran synthesis and the bench
+only.
