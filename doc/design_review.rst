@@ -48,7 +48,9 @@ test or run that covers it. A bench run is named by its plusargs.
      - medium
      - Each bank's queue sits in its own channel between the bank's two
        macros; the north band holds the port register and lane steering.
-     - First placement of ``txa_subblock`` and its layout picture
+     - Runs P1 and P2 (run record "first placement of both levels"): the
+       north band holds the port register and lane steering, the queues sit
+       in the channels
    * - R5
      - Zeroing punctured subchannels by frequency removes tones -258 and -257
        of a live 242-tone RU.
@@ -79,13 +81,15 @@ test or run that covers it. A bench run is named by its plusargs.
      - Utilization is defined as standard cells over the core left after
        macros and halos, measured by the project's script; the outline is
        sized from the first placed area.
-     - First placement of ``txa_subblock`` and the floorplan check
+     - Runs P1 and P2 with ``scripts/check_placed.tcl``: 40.6% at the first
+       placement, a listed miss until the outline is fixed at RTL freeze
    * - R10
      - The register-to-register budget was 50 ps too generous.
      - medium
      - About 790 ps remain for logic at SS; the target at placement is about
        750 ps.
-     - Placed timing at SS of both levels
+     - Runs P2 and T2: +20.0 ps and +14.8 ps at SS on ideal clocks, scan
+       flops and clock gates in place
    * - R11
      - A partition that holds none of a symbol's last tones wrote the next
        symbol into the wrong buffer.
@@ -119,7 +123,8 @@ A second reading of the plan and the requirements gave the cases below.
      - high
      - The queue rule and the shadow model both include the cycles in which
        the read blocks a queue (sections 6.1, 6.2, 7.1).
-     - ``test=back_to_back``
+     - ``test=back_to_back``: after idle, each subblock's first symbol
+       starts with tones queued in banks 1 and 3 that the read blocks
    * - S2
      - With 450 ps of clock insertion the ``sm_`` and ``rx_out_`` output
        budgets looked impossible.
@@ -127,21 +132,22 @@ A second reading of the plan and the requirements gave the cases below.
      - Not a fault of the plan: port budgets count from the mean clock
        arrival at the block's registers, so the insertion delay cancels. The
        return registers and receive stages must stay within 30 ps of that
-       mean, which the clock tree run measures.
-     - Port skew at the first clock tree
+       mean (specification, section 13.1), which the first clock tree run
+       measures.
+     - Not built yet: sign-off's port-skew check after the clock tree
    * - S3
      - Points of a rejected or reset PPDU were taken as the next PPDU's data.
      - high
      - The TX vector and ``map_tag`` carry a PPDU identifier; beats of
        another PPDU are accepted and dropped (section 5.1).
-     - ``test=malformed``, ``test=reset_main``
+     - ``test=malformed``, ``test=mapper_errors``, ``test=reset_main``
    * - S4
      - A symbol whose last beat came early transmitted stale tones of an
        earlier symbol.
      - high
      - The tagger writes zeros into the remaining data tones before the
        start and counts the symbol as short (section 5.1).
-     - ``test=malformed``
+     - ``test=mapper_errors``
    * - S5
      - The asynchronously gated ready outputs could make the mapper's flops
        metastable.

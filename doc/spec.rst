@@ -749,6 +749,14 @@ Skew between registers that talk across a boundary     30 ps
 The skew limit holds at every corner, between the stations, the partitions'
 port registers and the return registers.
 
+Port budgets count from the mean clock arrival at the block's registers, so
+the insertion delay itself does not shorten them. The registers on port paths
+(the mapper ingress and ``map_ready`` registers, the return registers and the
+last receive stage) must therefore lie within 30 ps of that mean at every
+corner. With a 490 ps output delay on ``sm_`` a return register then keeps
+892.8 - 27 - 490 = 375.8 ps for its clock-to-output delay and the wire to the
+pin, and the last receive stage keeps 510.8 ps against 355 ps.
+
 13.2 Power grid
 ---------------
 

@@ -103,7 +103,7 @@ Partition WNS at SS (P1, P2)       +15.6 ps     +20.0 ps
 Partition utilization (P1, P2)     46.4%        40.6%
 Partition SLVT share               not read     8.6%
 Top WNS at SS (T1, T2)             -46.3 ps     +14.8 ps
-Top SLVT share (T2)                            4.4%
+Top SLVT share (T1, T2)            not read     4.4%
 =================================  ===========  ===========
 
 5 Not checked

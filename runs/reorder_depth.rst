@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run record: reorder depth of the queues
-=====================================
+=======================================
 
 1 Purpose
 =========
