@@ -68,7 +68,7 @@ flow-subblock-views: flow-subblock-place
 	$(call flow_view,fast)
 
 # ---------------------------------------------------------------- top
-.PHONY: flow-top-synth flow-top-floorplan flow-top-global-place flow-top-report
+.PHONY: flow-top-synth flow-top-floorplan flow-top-global-place flow-top-place flow-top-report
 
 flow-top-synth: flow-subblock-views
 	$(call flow_orfs,txa_top) synth
@@ -79,6 +79,9 @@ flow-top-floorplan: flow-subblock-views
 flow-top-global-place: flow-subblock-views
 	$(call flow_orfs,txa_top) $(call flow_results,txa_top)/3_3_place_gp.odb
 	cp $(call flow_results,txa_top)/3_3_place_gp.odb $(FLOW_WORK)/txa_top/placed.odb
+
+flow-top-place: flow-subblock-views
+	$(call flow_orfs,txa_top) place
 
 flow-top-report: flow-top-global-place
 	$(call flow_timing,txa_top,3_3_place_gp,func)

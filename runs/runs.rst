@@ -66,5 +66,26 @@ included, macros and the partitions excluded.
      - 6,408
      - placement_first.rst
 
+   * - P3
+     - txa_subblock, depth 5
+     - detailed placement, chains stitched
+     - +30.9
+     - 0
+     - +8.2 (SS)
+     - not run
+     - not routed
+     - 3,638
+     - scan_stitch.rst
+   * - T3
+     - txa_top
+     - detailed placement, chains stitched
+     - +3.3
+     - 0
+     - +8.6 (SS)
+     - not run
+     - not routed
+     - not measured
+     - scan_stitch.rst
+
 The reorder-depth study (reorder_depth.rst) ran synthesis and the bench
 only.

@@ -1,7 +1,11 @@
 # ============================================================================
-# global_place.tcl : supply pins of cells added in global placement
+# global_place.tcl : late scan chains and supply pins after placement
 # ============================================================================
 
-# Port buffers and the buffers of timing-driven placement come without
-# supply connections, which the flow itself makes only at the final report.
+# Chains that wait for the final placement
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Port buffers, the buffers of timing-driven placement and the scan lockup
+# latches come without supply connections, which the flow itself makes only
+# at the final report.
 global_connect

@@ -45,10 +45,11 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/txa_subblock/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/txa_subblock/pdn.tcl
 
 # ---------------------------------------------------------------- placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
-export IO_PLACER_V           = M5
-export PLACE_DENSITY         = 0.62
-export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/global_place.tcl
+export IO_PLACER_V                   = M5
+export PLACE_DENSITY                 = 0.62
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2

@@ -55,11 +55,12 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/txa_top/pins.tcl
 export PDN_TCL              = $(FLOW_DIR)/txa_top/pdn.tcl
 
 # ---------------------------------------------------------------- placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/global_place.tcl
-export IO_PLACER_H           = M4 M6
-export IO_PLACER_V           = M5
-export PLACE_DENSITY         = 0.55
-export POST_RESIZE_TCL       = $(FLOW_DIR)/common/place_repair.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/global_place.tcl
+export IO_PLACER_H                   = M4 M6
+export IO_PLACER_V                   = M5
+export PLACE_DENSITY                 = 0.55
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2

@@ -12,7 +12,7 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Placed top level](runs/pictures/txa_top_place.png)
+![Placed top level, run T3](runs/pictures/txa_top_stitched.png)
 
 ## Targets and results
 
@@ -33,10 +33,10 @@ design is **not signed off**: the layout has not been routed and no full
 | Mutants caught, all / control, partition | 85% / 70% | 93% / 90% (28 of 30, 18 of 20) | `signoff run --only mutants` |
 | Partition cells, first synthesis | about 22,000 (limit 44,000) | 20,855 | ORFS synthesis, depth 5 |
 | Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 36,500 | ORFS synthesis (first: 35,579) |
-| Placed setup WNS at SS, partition | no worse than -45 ps | +20.0 ps | run P2, detailed placement |
-| Placed setup WNS at SS, top | no worse than -45 ps | -46.3 ps at global placement, +14.8 ps after repair | runs T1, T2 |
-| Partition utilization | 52% within 2 points | 40.6% (listed miss) | run P2, `scripts/check_placed.tcl` |
-| SLVT cells, partition / top | at most 28% | 8.6% / 4.4% | runs P2, T2, `scripts/check_placed.tcl` |
+| Placed setup WNS at SS, partition | no worse than -45 ps | +30.9 ps | run P3, detailed placement, chains stitched |
+| Placed setup WNS at SS, top | no worse than -45 ps | +3.3 ps after repair (-46.3 ps at global placement in T1) | run T3, detailed placement |
+| Partition utilization | 52% within 2 points | 40.5% (listed miss) | run P3, `scripts/check_placed.tcl` |
+| SLVT cells, partition / top | at most 28% | 8.6% / 4.5% | runs P3, T3, `scripts/check_placed.tcl` |
 | Setup and hold at SS and FF, routed | met | not run | |
 | Static IR drop | top 2.0%, partition 1.0% | not run | |
 | DRC and LVS | clean | not run | |
@@ -48,13 +48,16 @@ Closed:
 - RTL of both levels, reference model, test cases and self-checking bench;
   all eleven bench runs pass at both levels, with mutants.
 - Constraints by mode for both levels, ORFS configuration and hooks for
-  floorplan, power grid, scan-flop swap and placement.
+  floorplan, power grid, scan-flop swap, scan stitching by location and
+  placement.
 - Reorder depth set to 5 from the first synthesis (runs/reorder_depth.rst).
 
 Open (the project's own misses stand in signoff/pending with their figures):
-- Scan chains are not stitched; the flops are swapped for scan flops only,
-  so the top's `scan_out` ports have no timing arc yet.
-- Partition utilization is 40.6% against 52%; the outline is fixed at RTL
+- Scan chains: the partition's eight chains are stitched by location and
+  pass the placement check (run P3); at the top, chains 0 to 3 break at a
+  crossing into the partition row (run T3, a listed miss). No shift
+  simulation has run yet.
+- Partition utilization is 40.5% against 52%; the outline is fixed at RTL
   freeze.
 - Clock trees, hold repair, routing, GDS, power and IR drop, DRC and LVS,
   flat timing, coverage, gate-level and scan-shift simulation: not run yet.
