@@ -7,7 +7,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 SO_JOBS ?= 6
 
-.PHONY: all check check-function check-subblock-place check-top-early lint cases
+.PHONY: all check check-function check-subblock-place check-top-early check-fourstate lint cases
 
 all: check
 
@@ -28,6 +28,7 @@ cases:
 
 include flow/flow.mk
 include scripts/check_placed.mk
+include tests/fourstate/fourstate.mk
 
 # ---------------------------------------------------------------- continuous integration
 # Function at both levels, the partition through placement with its early
@@ -36,11 +37,16 @@ include scripts/check_placed.mk
 SUBBLOCK_RESULTS := build/flow/txa_subblock/results/asap7/txa_subblock/base
 TOP_RESULTS      := build/flow/txa_top/results/asap7/txa_top/base
 
-check: check-function check-subblock-place check-top-early
+check: check-function check-fourstate check-subblock-place check-top-early
 
 check-function:
 	$(SIGNOFF) run signoff/txa_top.toml --only lock,design,bench,mutants -j $(SO_JOBS) --out build/signoff/ci_top
 	$(SIGNOFF) run signoff/txa_subblock.toml --only lock,design,bench,mutants -j $(SO_JOBS) --out build/signoff/ci_subblock
+
+# Four-state reset check in Icarus, and its bad-input test
+check-fourstate:
+	$(MAKE) --no-print-directory fourstate
+	$(MAKE) --no-print-directory fourstate-test
 
 check-subblock-place: flow-subblock-place
 	$(SIGNOFF) run signoff/txa_subblock.toml --early $(SUBBLOCK_RESULTS)/3_place.odb -j 2

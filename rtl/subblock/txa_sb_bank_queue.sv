@@ -47,6 +47,7 @@ module txa_sb_bank_queue
   logic [DEPTH-1:0]                   tail_next;
   logic [DEPTH-1:0]                   occupied_next;
   logic [DEPTH+LANES-1:0]             oldest_select;
+  logic [LANES-1:0][7:0]              lane_address;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -55,6 +56,10 @@ module txa_sb_bank_queue
   end
 
   assign empty = ~|occupied;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_address
+    assign lane_address[lane] = lane_index[lane][INDEX_BITS-1:2];
+  end
 
   // ---------------------------------------------------------------- oldest write
   // With the queue empty the oldest write is the beat's first write to this
@@ -72,7 +77,7 @@ module txa_sb_bank_queue
     end
     for (int lane = 0; lane < LANES; lane++) begin
       write_buffer  = write_buffer  | (oldest_select[DEPTH+lane] & beat_buffer);
-      write_address = write_address | ({8{oldest_select[DEPTH+lane]}} & lane_index[lane][INDEX_BITS-1:2]);
+      write_address = write_address | ({8{oldest_select[DEPTH+lane]}} & lane_address[lane]);
       write_data    = write_data    | ({TONE_BITS{oldest_select[DEPTH+lane]}} & lane_data[lane]);
     end
   end
@@ -137,7 +142,7 @@ module txa_sb_bank_queue
       load_address = '0;
       load_data    = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        load_address = load_address | ({8{load_lane[e][lane]}} & lane_index[lane][INDEX_BITS-1:2]);
+        load_address = load_address | ({8{load_lane[e][lane]}} & lane_address[lane]);
         load_data    = load_data    | ({TONE_BITS{load_lane[e][lane]}} & lane_data[lane]);
       end
     end
@@ -167,17 +172,20 @@ module txa_sb_bank_queue
     !(read_hit && holds_write(read_buffer, read_address)));
 
   function automatic logic holds_write(input logic buffer, input logic [7:0] address);
+    logic [LANES-1:0] written;
+    written = '0;
+    for (int k = 0; k < LANES; k++) begin
+      written = written | position_lane[k];
+    end
     holds_write = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       if (occupied[e] && entry_buffer[e] == buffer && entry_address[e] == address) begin
         holds_write = 1'b1;
       end
     end
-    for (int k = 0; k < LANES; k++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (position_lane[k][lane] && beat_buffer == buffer && lane_index[lane][INDEX_BITS-1:2] == address) begin
-          holds_write = 1'b1;
-        end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (written[lane] && beat_buffer == buffer && lane_address[lane] == address) begin
+        holds_write = 1'b1;
       end
     end
   endfunction

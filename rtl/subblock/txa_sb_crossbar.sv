@@ -14,20 +14,16 @@ module txa_sb_crossbar
   // beat to that bank, in lane order, or zero when the bank has fewer writes.
   logic [3:0][LANES-1:0] bank_lanes;
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        bank_lanes[bank][lane] = lane_valid[lane] && lane_index[lane][1:0] == 2'(bank);
-      end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign bank_lanes[bank][lane] = lane_valid[lane] && lane_index[lane][1:0] == 2'(bank);
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int k = 0; k < LANES; k++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          position_lane[bank][k][lane] = bank_lanes[bank][lane] && ones_below(bank_lanes[bank], lane) == k;
-        end
+  for (genvar bank = 0; bank < 4; bank++) begin : g_position
+    for (genvar k = 0; k < LANES; k++) begin : g_write
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign position_lane[bank][k][lane] = bank_lanes[bank][lane] && ones_below(bank_lanes[bank], lane) == k;
       end
     end
   end

@@ -57,6 +57,7 @@ module txa_sb_read_datapath
   logic [1:0]              value_rotation;
 
   logic [TONE_BITS-1:0]    selected_word;
+  logic [7:0][TONE_BITS-1:0] bank_words;
   logic [TONE_BITS-1:0]    pilot_word;
   logic [TONE_BITS-1:0]    rotated_word;
 
@@ -116,13 +117,13 @@ module txa_sb_read_datapath
   end
 
   // ---------------------------------------------------------------- data stage
+  assign bank_words = bank_read_data;
+
   // The select is zero for idle cycles, so an idle word reads as zero.
   always_comb begin
     selected_word = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        selected_word = selected_word | ({TONE_BITS{array_select[2*bank+buffer]}} & bank_read_data[bank][buffer]);
-      end
+    for (int word = 0; word < 8; word++) begin
+      selected_word = selected_word | ({TONE_BITS{array_select[word]}} & bank_words[word]);
     end
   end
 

@@ -124,41 +124,41 @@ module txa_sb_tone_role
   // Lower half of the 80 MHz plan by abs(k80). Gap tones carry the smallest RU
   // that holds them and their reference slot.
   function automatic place_t segment_place(input logic [INDEX_BITS-1:0] distance);
-    case (distance) inside
-      [10'd0:10'd2]:     segment_place = '{1'b1, 3'd0, 5'd0};
-      10'd3:             segment_place = '{1'b0, 3'd6, 5'd0};
-      [10'd4:10'd16]:    segment_place = '{1'b0, 3'd1, 5'd18};
-      10'd17:            segment_place = '{1'b0, 3'd4, 5'd9};
-      [10'd18:10'd43]:   segment_place = '{1'b0, 3'd1, 5'd17};
-      [10'd44:10'd69]:   segment_place = '{1'b0, 3'd1, 5'd16};
-      [10'd70:10'd71]:   segment_place = '{1'b0, 3'd3, 5'd14};
-      [10'd72:10'd97]:   segment_place = '{1'b0, 3'd1, 5'd15};
-      [10'd98:10'd123]:  segment_place = '{1'b0, 3'd1, 5'd14};
-      10'd124:           segment_place = '{1'b0, 3'd4, 5'd9};
-      [10'd125:10'd150]: segment_place = '{1'b0, 3'd1, 5'd13};
-      10'd151:           segment_place = '{1'b0, 3'd4, 5'd9};
-      [10'd152:10'd177]: segment_place = '{1'b0, 3'd1, 5'd12};
-      [10'd178:10'd203]: segment_place = '{1'b0, 3'd1, 5'd11};
-      [10'd204:10'd205]: segment_place = '{1'b0, 3'd3, 5'd9};
-      [10'd206:10'd231]: segment_place = '{1'b0, 3'd1, 5'd10};
-      [10'd232:10'd257]: segment_place = '{1'b0, 3'd1, 5'd9};
-      10'd258:           segment_place = '{1'b0, 3'd4, 5'd9};
-      10'd259:           segment_place = '{1'b0, 3'd4, 5'd0};
-      [10'd260:10'd285]: segment_place = '{1'b0, 3'd1, 5'd8};
-      [10'd286:10'd311]: segment_place = '{1'b0, 3'd1, 5'd7};
-      [10'd312:10'd313]: segment_place = '{1'b0, 3'd3, 5'd5};
-      [10'd314:10'd339]: segment_place = '{1'b0, 3'd1, 5'd6};
-      [10'd340:10'd365]: segment_place = '{1'b0, 3'd1, 5'd5};
-      10'd366:           segment_place = '{1'b0, 3'd4, 5'd0};
-      [10'd367:10'd392]: segment_place = '{1'b0, 3'd1, 5'd4};
-      10'd393:           segment_place = '{1'b0, 3'd4, 5'd0};
-      [10'd394:10'd419]: segment_place = '{1'b0, 3'd1, 5'd3};
-      [10'd420:10'd445]: segment_place = '{1'b0, 3'd1, 5'd2};
-      [10'd446:10'd447]: segment_place = '{1'b0, 3'd3, 5'd0};
-      [10'd448:10'd473]: segment_place = '{1'b0, 3'd1, 5'd1};
-      [10'd474:10'd499]: segment_place = '{1'b0, 3'd1, 5'd0};
-      10'd500:           segment_place = '{1'b0, 3'd4, 5'd0};
-      default:           segment_place = '{1'b1, 3'd0, 5'd0};
+    case (1'b1)
+      distance <= 10'd2:                         segment_place = '{1'b1, 3'd0, 5'd0};
+      distance == 10'd3:                          segment_place = '{1'b0, 3'd6, 5'd0};
+      distance >= 10'd4 && distance <= 10'd16:    segment_place = '{1'b0, 3'd1, 5'd18};
+      distance == 10'd17:                         segment_place = '{1'b0, 3'd4, 5'd9};
+      distance >= 10'd18 && distance <= 10'd43:   segment_place = '{1'b0, 3'd1, 5'd17};
+      distance >= 10'd44 && distance <= 10'd69:   segment_place = '{1'b0, 3'd1, 5'd16};
+      distance >= 10'd70 && distance <= 10'd71:   segment_place = '{1'b0, 3'd3, 5'd14};
+      distance >= 10'd72 && distance <= 10'd97:   segment_place = '{1'b0, 3'd1, 5'd15};
+      distance >= 10'd98 && distance <= 10'd123:  segment_place = '{1'b0, 3'd1, 5'd14};
+      distance == 10'd124:                        segment_place = '{1'b0, 3'd4, 5'd9};
+      distance >= 10'd125 && distance <= 10'd150: segment_place = '{1'b0, 3'd1, 5'd13};
+      distance == 10'd151:                        segment_place = '{1'b0, 3'd4, 5'd9};
+      distance >= 10'd152 && distance <= 10'd177: segment_place = '{1'b0, 3'd1, 5'd12};
+      distance >= 10'd178 && distance <= 10'd203: segment_place = '{1'b0, 3'd1, 5'd11};
+      distance >= 10'd204 && distance <= 10'd205: segment_place = '{1'b0, 3'd3, 5'd9};
+      distance >= 10'd206 && distance <= 10'd231: segment_place = '{1'b0, 3'd1, 5'd10};
+      distance >= 10'd232 && distance <= 10'd257: segment_place = '{1'b0, 3'd1, 5'd9};
+      distance == 10'd258:                        segment_place = '{1'b0, 3'd4, 5'd9};
+      distance == 10'd259:                        segment_place = '{1'b0, 3'd4, 5'd0};
+      distance >= 10'd260 && distance <= 10'd285: segment_place = '{1'b0, 3'd1, 5'd8};
+      distance >= 10'd286 && distance <= 10'd311: segment_place = '{1'b0, 3'd1, 5'd7};
+      distance >= 10'd312 && distance <= 10'd313: segment_place = '{1'b0, 3'd3, 5'd5};
+      distance >= 10'd314 && distance <= 10'd339: segment_place = '{1'b0, 3'd1, 5'd6};
+      distance >= 10'd340 && distance <= 10'd365: segment_place = '{1'b0, 3'd1, 5'd5};
+      distance == 10'd366:                        segment_place = '{1'b0, 3'd4, 5'd0};
+      distance >= 10'd367 && distance <= 10'd392: segment_place = '{1'b0, 3'd1, 5'd4};
+      distance == 10'd393:                        segment_place = '{1'b0, 3'd4, 5'd0};
+      distance >= 10'd394 && distance <= 10'd419: segment_place = '{1'b0, 3'd1, 5'd3};
+      distance >= 10'd420 && distance <= 10'd445: segment_place = '{1'b0, 3'd1, 5'd2};
+      distance >= 10'd446 && distance <= 10'd447: segment_place = '{1'b0, 3'd3, 5'd0};
+      distance >= 10'd448 && distance <= 10'd473: segment_place = '{1'b0, 3'd1, 5'd1};
+      distance >= 10'd474 && distance <= 10'd499: segment_place = '{1'b0, 3'd1, 5'd0};
+      distance == 10'd500:                        segment_place = '{1'b0, 3'd4, 5'd0};
+      default:                                    segment_place = '{1'b1, 3'd0, 5'd0};
     endcase
   endfunction
 
