@@ -19,7 +19,10 @@ and read datapath.
 The table below gives each target against the latest measured figure, with
 the run that produced it. Bench and mutant figures come from the commit that
 carries this README; placement figures come from the runs in runs/runs.rst,
-on the RTL of commit 2441ebc, which later commits leave unchanged. The
+on the RTL of commit 2441ebc. Later commits change only the text of four
+partition files (commit 5a624e4, rewritten for Icarus), and Yosys
+equivalence proves each of them equal to its former text; the flow has not
+been rerun on that text. The
 design is **not signed off**: the layout has not been routed and no full
 `signoff run` has been made. Placed timing is on ideal clocks.
 
