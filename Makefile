@@ -26,6 +26,12 @@ lint:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
+# ---------------------------------------------------------------- bump feed points
+# signoff/txa_top.power.toml is written from the top's floorplan and committed
+power-sources: flow-top-floorplan
+	POWER_DB=$(TOP_RESULTS)/2_floorplan.odb POWER_TOML=signoff/txa_top.power.toml \
+	  openroad -exit -no_init -threads 1 scripts/power_sources.tcl
+
 include flow/flow.mk
 include scripts/check_placed.mk
 include tests/fourstate/fourstate.mk
@@ -40,8 +46,8 @@ TOP_RESULTS      := build/flow/txa_top/results/asap7/txa_top/base
 check: check-function check-fourstate check-subblock-place check-top-early
 
 check-function:
-	$(SIGNOFF) run signoff/txa_top.toml --only lock,design,bench,mutants -j $(SO_JOBS) --out build/signoff/ci_top
-	$(SIGNOFF) run signoff/txa_subblock.toml --only lock,design,bench,mutants -j $(SO_JOBS) --out build/signoff/ci_subblock
+	$(SIGNOFF) run signoff/txa_top.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/txa_subblock.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) --out build/signoff/ci_subblock
 
 # Four-state reset check in Icarus, and its bad-input test
 check-fourstate:

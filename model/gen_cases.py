@@ -359,8 +359,9 @@ def case_reset_main():
 
 def case_reset_ring():
     case = Case("reset_ring", "Ring-domain resets in mid-traffic while an access is in "
-                "flight. The main domain and its tones run on, and a ring access in "
-                "the first cycle after each reset ends is served.",
+                "flight, one of them while a legacy SRAM access waits for the generator. "
+                "The main domain and its tones run on, and a ring access in the first "
+                "cycle after each reset ends is served.",
                 seed=18, ring_period_ps=3000)
     ids = Ids()
     case.boot()
@@ -378,6 +379,13 @@ def case_reset_ring():
     case.read(REG_ID, gate=(GATE_RING_RELEASES, 2, 0))
     case.ppdu(Vector(ids(), BW_20, [(RU_242, 0)], n_sig=1, n_data=2),
               txv_gate=case.gate_ring())
+
+    # The generator holds the legacy SRAM port through the pre-EHT fields, so
+    # the main domain is still serving this read when the next access arrives
+    busy = case.ppdu(Vector(ids(), BW_80, [(RU_996, 0)], n_sig=4, n_data=1))
+    case.ring_reset(0x1000 + 2 * 20, length=5, gate=(GATE_VECTORS, busy["ordinal"], 30))
+    case.read(REG_ID, gate=(GATE_RING_RELEASES, 3, 0))
+    case.read(REG_ROT[BW_80])
     case.check_registers()
     return case
 
@@ -429,7 +437,8 @@ def case_malformed():
 def case_mapper_errors():
     case = Case("mapper_errors", "Short symbols (remaining tones zero), excess points "
                 "(dropped and counted), beats of a wrong ppdu_id, beats after the last "
-                "symbol, and short and long signal fields, with random stalls.",
+                "symbol, short and long signal fields, and signal-field beats for a "
+                "PPDU without signal fields, with random stalls.",
                 seed=20, map_stall=20)
     ids = Ids()
     case.boot()
@@ -442,7 +451,8 @@ def case_mapper_errors():
               sig={0: {"points": 1}}, data={1: {"points": 1}, 2: {"points": 240}})
     case.stale(4, 11, kind=1)
     case.ppdu(Vector(ids(), BW_320, [(RU_4X996, 0)], n_sig=0, n_data=3),
-              data={0: {"points": 3000}, 1: {"points": 3930, "stale": (3, 12)}}, lanes=(1, 4))
+              data={0: {"points": 3000}, 1: {"points": 3930, "stale": (3, 12)}}, lanes=(1, 4),
+              surplus_signal=3)
     case.ppdu(Vector(ids(), BW_160, random_allocation(case.rng, BW_160), n_sig=1, n_data=3),
               data={0: {"stale": (6, 10)}, 2: {"points": 30}}, lanes=(2, 4))
     case.check_registers()

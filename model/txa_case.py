@@ -289,7 +289,7 @@ class Case:
     # ------------------------------------------------------------ PPDU
 
     def ppdu(self, vector, txv_gate=NO_GATE, pace=False, sig=None, data=None,
-             lanes=None, abortable=False, noise=False, expect=True):
+             lanes=None, abortable=False, noise=False, expect=True, surplus_signal=0):
         for stale_id in self.stale_ids:
             assert stale_id != vector.ppdu_id, "stale beats would be tagged"
         self.stale_ids = []
@@ -345,6 +345,17 @@ class Case:
             self.registers.count_drop(max(0, count - len(positions)))
             self.add_symbol(read_pre_eht(bw, values, vector.puncture, rot),
                             mask, PRE_EHT_READ[bw_class(bw)], False, abortable, info)
+
+        # Signal-field beats of a PPDU without signal fields wait for its
+        # training symbols and are dropped there
+        if surplus_signal:
+            assert vector.n_sig == 0
+            for n in range(surplus_signal):
+                self.beat(1, [legacy_tone(0x40004000)], KIND_SIGNAL,
+                          n == surplus_signal - 1, vector.ppdu_id,
+                          next_gate if n == 0 else NO_GATE, noise=noise)
+            self.registers.count_drop(surplus_signal)
+            next_gate = NO_GATE
 
         tones = allocation.data_tones
         for n in range(vector.n_data):

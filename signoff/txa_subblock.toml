@@ -42,6 +42,27 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "txa_sb_bank_queue"
+text   = ["if (overflow) begin"]
+reason = "the tagger's shadow queues hold map_ready low for every beat that would not fit, so a bank queue never overflows"
+
+[[coverage.exclude]]
+module = "txa_subblock"
+text   = ["end else if (|overflow) begin"]
+reason = "the tagger's shadow queues hold map_ready low for every beat that would not fit, so no bank queue raises overflow"
+
+[[coverage.exclude]]
+module = "txa_sb_bank_queue"
+text   = ["if (occupied[e] && entry_buffer[e] == buffer", "if (written[lane] && beat_buffer == buffer"]
+reason = "holds_write serves only the read_after_write assertion, and these arms are taken only in a cycle in which that assertion fails"
+
+[[coverage.exclude]]
+module = "txa_sb_read_sequencer"
+text   = ["if (start && !start_taken) begin"]
+reason = "the shadow read schedule fires a start only while the partition's read is idle or at its last index, so no start meets a running read"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

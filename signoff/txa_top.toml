@@ -2,7 +2,7 @@
 # txa_top.toml : top-level sign-off configuration
 # ============================================================================
 
-include = "signoff/txa_top.limits.toml"
+include = ["signoff/txa_top.limits.toml", "signoff/txa_top.power.toml"]
 design  = "designs/txa_top.json"
 
 [files]
@@ -39,9 +39,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "txa_subblock"
-lef  = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock.lef"
-gds  = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.gds"
-lib  = { slow = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_slow.lib", typical = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_typ.lib", fast = "build/flow/txa_subblock/results/asap7/txa_subblock/base/txa_subblock_fast.lib" }
+lef  = "build/flow/txa_subblock/views/txa_subblock.lef"
+gds  = "build/flow/txa_subblock/views/txa_subblock.gds"
+lib  = { slow = "build/flow/txa_subblock/views/txa_subblock_slow.lib", typical = "build/flow/txa_subblock/views/txa_subblock_typ.lib", fast = "build/flow/txa_subblock/views/txa_subblock_fast.lib" }
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
@@ -54,6 +54,52 @@ reason = "outside resets, synchronized in assertion and release by three flops o
 scheme = "synchroniser"
 from   = ["u_ring.*"]
 reason = "ring request and main acknowledge levels of the four-phase handshake"
+
+# ---------------------------------------------------------------- coverage
+[[coverage.exclude]]
+module = "txa_sb_bank_queue"
+text   = ["if (overflow) begin"]
+reason = "the tagger's shadow queues hold map_ready low for every beat that would not fit, so a bank queue never overflows"
+
+[[coverage.exclude]]
+module = "txa_subblock"
+text   = ["end else if (|overflow) begin"]
+reason = "the tagger's shadow queues hold map_ready low for every beat that would not fit, so no bank queue raises overflow"
+
+[[coverage.exclude]]
+module = "txa_sb_bank_queue"
+text   = ["if (occupied[e] && entry_buffer[e] == buffer", "if (written[lane] && beat_buffer == buffer"]
+reason = "holds_write serves only the read_after_write assertion, and these arms are taken only in a cycle in which that assertion fails"
+
+[[coverage.exclude]]
+module = "txa_sb_read_sequencer"
+text   = ["if (start && !start_taken) begin"]
+reason = "the shadow read schedule fires a start only while the partition's read is idle or at its last index, so no start meets a running read"
+
+[[coverage.exclude]]
+module = "txa_alloc"
+text   = ["end else if (desc_take) begin"]
+reason = "a header is taken only while tag_busy is low and only desc_take raises it, so every descriptor is taken in its first STATE_OFFER cycle"
+
+[[coverage.exclude]]
+module = "txa_regs"
+text   = ["return sum[32] ? 32'hFFFF_FFFF : sum[31:0];"]
+reason = "a counter saturates only after 2^32 counted events, at least a second of traffic at full rate and far beyond any simulation"
+
+[[coverage.exclude]]
+module = "txa_shadow"
+text   = ["3'd3:    fits[p][j]", "default: fits[p][j]"]
+reason = "a tagger word puts at most two tones into one bank queue and a generator word one, so no word appends three or more"
+
+[[coverage.exclude]]
+module = "txa_symctl"
+text   = ["default: begin"]
+reason = "write_state is reset to WRITE_IDLE and no transition produces the unused codes 5 to 7"
+
+[[coverage.exclude]]
+module = "txa_tagger"
+text   = ["end else if (walk_emit && walk_final) begin", "end else if (pilot_write) begin"]
+reason = "a run lasts at least three group cycles and two run slots cover the fetch, so the walk and pilot stages stay valid from the first run until tag_busy falls"
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

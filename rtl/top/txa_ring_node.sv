@@ -150,6 +150,8 @@ module txa_ring_node
 
   logic request_seen;
   logic serving;
+  logic abandoned;
+  logic take;
 
   txa_sync #(
     .WIDTH (1)
@@ -159,20 +161,29 @@ module txa_ring_node
     .q   (request_seen)
   );
 
+  assign take = request_seen && !serving && !acknowledge;
+
   // The acknowledge holds the response until the request falls, so each
-  // request level is served exactly once.
+  // request level is served exactly once. A request that falls while it is
+  // served was cut off by a ring reset, so its response is dropped and a new
+  // request waits until the access ends.
   always_ff @(posedge clk) begin
     if (rst) begin
       serving     <= 1'b0;
+      abandoned   <= 1'b0;
       acknowledge <= 1'b0;
       req_valid   <= 1'b0;
     end else begin
-      req_valid <= request_seen && !serving && !acknowledge;
-      if (request_seen && !serving && !acknowledge)
+      req_valid <= take;
+      if (take)
         serving <= 1'b1;
       else if (resp_valid)
         serving <= 1'b0;
-      if (serving && resp_valid)
+      if (resp_valid)
+        abandoned <= 1'b0;
+      else if (serving && !request_seen)
+        abandoned <= 1'b1;
+      if (serving && resp_valid && request_seen && !abandoned)
         acknowledge <= 1'b1;
       else if (!request_seen)
         acknowledge <= 1'b0;
@@ -181,7 +192,7 @@ module txa_ring_node
 
   // Request and response fields
   always_ff @(posedge clk) begin
-    if (request_seen && !serving && !acknowledge) begin
+    if (take) begin
       req_write <= hold_write;
       req_addr  <= hold_addr;
       req_wdata <= hold_wdata;
