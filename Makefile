@@ -35,6 +35,7 @@ power-sources: flow-top-floorplan
 include flow/flow.mk
 include scripts/check_placed.mk
 include tests/fourstate/fourstate.mk
+include tests/scan/scan.mk
 
 # ---------------------------------------------------------------- continuous integration
 # Function at both levels, the partition through placement with its early
@@ -59,5 +60,59 @@ check-subblock-place: flow-subblock-place
 	$(MAKE) --no-print-directory check-placed-txa_subblock CHECK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-placed-test CHECK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/3_place.odb
 
-check-top-early: flow-top-synth
+# The top is synthesized against views of the placed partition here
+check-top-early:
+	$(MAKE) --no-print-directory flow-top-synth VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/txa_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 2
+
+# ---------------------------------------------------------------- sign-off
+# Both levels to GDS, the partition first, each judged in full by signoff,
+# then the project's own checks on the final databases. A verdict of FAIL or
+# ERROR at one level does not stop the rest; the summary fails instead.
+SIGNOFF_LOGS := build/signoff/logs
+
+.PHONY: signoff signoff-subblock signoff-top signoff-own signoff-summary
+
+signoff: signoff-subblock signoff-top signoff-own
+	$(MAKE) --no-print-directory signoff-summary
+
+signoff-subblock: flow-subblock-views
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/txa_subblock.toml -j $(SO_JOBS) > $(SIGNOFF_LOGS)/txa_subblock.log 2>&1; \
+	  tail -1 $(SIGNOFF_LOGS)/txa_subblock.log
+
+signoff-top: flow-top-final signoff-subblock
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/txa_top.toml -j $(SO_JOBS) > $(SIGNOFF_LOGS)/txa_top.log 2>&1; \
+	  tail -1 $(SIGNOFF_LOGS)/txa_top.log
+
+signoff-own: flow-top-final
+	mkdir -p $(SIGNOFF_LOGS)
+	-$(MAKE) --no-print-directory check-placed-txa_subblock CHECK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/6_final.odb \
+	  > $(SIGNOFF_LOGS)/check_placed_txa_subblock.log 2>&1
+	-$(MAKE) --no-print-directory check-placed-txa_top CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb \
+	  > $(SIGNOFF_LOGS)/check_placed_txa_top.log 2>&1
+	-$(MAKE) --no-print-directory fourstate > $(SIGNOFF_LOGS)/fourstate.log 2>&1
+	-$(MAKE) --no-print-directory scan-sim SCAN_SUBBLOCK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/6_final.odb \
+	  SCAN_TOP_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb > $(SIGNOFF_LOGS)/scan_sim.log 2>&1
+
+# Every verdict and every own check's closing line; FAIL, ERROR or a missing
+# line fails
+signoff-summary:
+	@status=0; \
+	for level in txa_subblock txa_top; do \
+	  line=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1); \
+	  echo "$$level: $${line:-no verdict}"; \
+	  case "$$line" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) status=1 ;; esac; \
+	done; \
+	for level in txa_subblock txa_top; do \
+	  line=$$(grep -h "^SCAN [A-Z]* $$level: " $(SIGNOFF_LOGS)/scan_sim.log 2>/dev/null | tail -1); \
+	  echo "scan shift $$level: $${line:-no verdict}"; \
+	  case "$$line" in "SCAN PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for log in $(SIGNOFF_LOGS)/check_placed_*.log; do \
+	  line=$$(grep -hE '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
+	  echo "$$(basename $$log .log): $${line:-no closing line}"; \
+	  case "$$line" in *" 0 failed") ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status

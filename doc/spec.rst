@@ -624,7 +624,10 @@ The crossing is a four-phase handshake, in these steps:
 
 The ring side also watches a synchronized copy of the main domain's reset
 and ends the access as the interface specification (ring) gives, so the
-ring never waits for ever.
+ring never waits for ever. A request that falls while the main side still
+serves it has been cut off by a ring reset. The main side completes that
+access, drops its response without an acknowledge, and serves the next
+request once the access has ended, so that request gets its own response.
 
 12 Floorplan
 ============
@@ -727,13 +730,19 @@ Top        M1 to M7    M1 and M2 rails with M5 and M6 straps outside the partiti
 ---------------
 
 There is one clock tree per level. The top's ``clk`` tree starts at the
-``clk`` pin on the north edge and feeds the strip, the stations and the four
-partition clock pins. It reaches the south band over the middle channel on
-M7, where it is buffered again. Each partition clock pin is driven early by
-that partition's own insertion delay, read from its timing view, so that
-stations, partition flops and return registers share one arrival. The SRAM
-clock pins hang on the register tree. ``ring_clk`` clocks only the ring
-domain, the ring node and its reset synchronizer, in the north strip.
+``clk`` pin on the north edge and feeds the strip, the stations and the
+south band. The four partition clock pins hang on a spine of their own: a
+buffer at the ``clk`` pin, one above the middle of the row and one beside
+each partition's clock pin, with long wires buffered again. The spine is
+not balanced against the top's registers by the tree builder, because a
+partition's insertion delay is its lead. Each branch can take a number of
+delay buffers (``CTS_PARTITION_DELAY`` in the top's flow settings), chosen
+from the partition's timing view so that stations, partition flops and
+return registers share one arrival. The SRAM clock pins hang on the nearest
+leaf of the register tree after the tree is built, because the tree builder
+would otherwise give them a tree of their own that clocks them well ahead
+of the flops. ``ring_clk`` clocks only the ring domain, the ring node and its
+reset synchronizer, in the north strip.
 
 The clock targets are listed below. They are measured by the project's
 scripts.

@@ -19,6 +19,10 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 
+# Results are kept by the content of their inputs (scripts/flow_stamp.py)
+flow_restore = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py restore $(1)
+flow_record  = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py record $(1) $(2)
+
 # Placed timing of one mode at the slow corner, in logs/.../timing_MODE.log
 flow_timing = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
                 CORNERS=slow TIMING_MODE=$(3) REPORT_SOURCE=$(2) RUN_LOG_NAME_STEM=timing_$(3)
@@ -28,7 +32,7 @@ FLOW_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, \
                asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
                fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef) \
-             $(call flow_results,txa_subblock)/txa_subblock.lef
+             $(FLOW_WORK)/txa_subblock/views/txa_subblock.lef
 flow_picture = $(call flow_orfs,$(1)) $(2).odb.def && \
                klayout -zz -r $(CURDIR)/flow/common/picture.py \
                  -rd def_file=$(call flow_results,$(1))/$(2).odb.def \
@@ -36,18 +40,40 @@ flow_picture = $(call flow_orfs,$(1)) $(2).odb.def && \
                  -rd png=$(FLOW_WORK)/$(1)/$(2).png
 
 # ---------------------------------------------------------------- partition
-.PHONY: flow-subblock-synth flow-subblock-floorplan flow-subblock-place flow-subblock-report
-.PHONY: flow-subblock-views
+.PHONY: flow-subblock-stamp flow-subblock-synth flow-subblock-floorplan flow-subblock-place
+.PHONY: flow-subblock-cts flow-subblock-grt flow-subblock-route flow-subblock-final
+.PHONY: flow-subblock-report flow-subblock-views
 
-flow-subblock-synth:
+flow-subblock-stamp:
+	$(call flow_restore,txa_subblock)
+
+flow-subblock-synth: flow-subblock-stamp
 	$(call flow_orfs,txa_subblock) synth
+	$(call flow_record,txa_subblock,synth)
 
-flow-subblock-floorplan:
+flow-subblock-floorplan: flow-subblock-synth
 	$(call flow_orfs,txa_subblock) floorplan
+	$(call flow_record,txa_subblock,layout)
 
-flow-subblock-place:
+flow-subblock-place: flow-subblock-floorplan
 	$(call flow_orfs,txa_subblock) place
-	cp $(call flow_results,txa_subblock)/3_place.odb $(FLOW_WORK)/txa_subblock/placed.odb
+	$(call flow_record,txa_subblock,layout)
+
+flow-subblock-cts: flow-subblock-place
+	$(call flow_orfs,txa_subblock) cts
+	$(call flow_record,txa_subblock,layout)
+
+flow-subblock-grt: flow-subblock-cts
+	$(call flow_orfs,txa_subblock) grt
+	$(call flow_record,txa_subblock,layout)
+
+flow-subblock-route: flow-subblock-grt
+	$(call flow_orfs,txa_subblock) route
+	$(call flow_record,txa_subblock,layout)
+
+flow-subblock-final: flow-subblock-route
+	$(call flow_orfs,txa_subblock) finish
+	$(call flow_record,txa_subblock,layout)
 
 flow-subblock-report: flow-subblock-place
 	$(call flow_timing,txa_subblock,3_place,func)
@@ -55,35 +81,73 @@ flow-subblock-report: flow-subblock-place
 	$(call flow_picture,txa_subblock,3_place)
 
 # Each timing view is written in a session of its own, because with both
-# corners loaded the fast view takes the slow clock-to-output. A view is
-# written again only when the placed database is newer, so that the top is
-# not synthesized again for nothing.
-flow_view = test $(call flow_results,txa_subblock)/txa_subblock_$(1).lib -nt $(call flow_results,txa_subblock)/3_place.odb || \
-            $(call flow_orfs,txa_subblock) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
-              CORNERS=$(1) VIEW_SOURCE=3_place RUN_LOG_NAME_STEM=views_$(1)
+# corners loaded the fast view takes the slow clock-to-output. The views,
+# the abstract and the GDS that the top reads are copied to views/. CI
+# writes them from the placed partition (VIEW_STAGE=3_place), so that the
+# top can be synthesized without routing the partition.
+SUBBLOCK_VIEWS := $(FLOW_WORK)/txa_subblock/views
+VIEW_STAGE     ?= 6_final
 
-flow-subblock-views: flow-subblock-place
+flow_view = test $(call flow_results,txa_subblock)/txa_subblock_$(1).lib -nt $(call flow_results,txa_subblock)/$(VIEW_STAGE).odb || \
+            $(call flow_orfs,txa_subblock) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
+              CORNERS=$(1) VIEW_SOURCE=$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_$(1)
+
+flow-subblock-views: $(if $(filter 3_place,$(VIEW_STAGE)),flow-subblock-place,flow-subblock-final)
 	$(call flow_view,slow)
 	$(call flow_view,typ)
 	$(call flow_view,fast)
+	mkdir -p $(SUBBLOCK_VIEWS)
+	for file in txa_subblock.lef txa_subblock_slow.lib txa_subblock_typ.lib txa_subblock_fast.lib; do \
+	  cmp -s $(call flow_results,txa_subblock)/$$file $(SUBBLOCK_VIEWS)/$$file || \
+	    cp $(call flow_results,txa_subblock)/$$file $(SUBBLOCK_VIEWS)/$$file; \
+	done
+	if [ $(VIEW_STAGE) = 6_final ]; then \
+	  cmp -s $(call flow_results,txa_subblock)/6_final.gds $(SUBBLOCK_VIEWS)/txa_subblock.gds || \
+	    cp $(call flow_results,txa_subblock)/6_final.gds $(SUBBLOCK_VIEWS)/txa_subblock.gds; \
+	else \
+	  rm -f $(SUBBLOCK_VIEWS)/txa_subblock.gds; \
+	fi
 
 # ---------------------------------------------------------------- top
-.PHONY: flow-top-synth flow-top-floorplan flow-top-global-place flow-top-place flow-top-report
+.PHONY: flow-top-stamp flow-top-synth flow-top-floorplan flow-top-global-place flow-top-place
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final flow-top-report
 
-flow-top-synth: flow-subblock-views
+flow-top-stamp: flow-subblock-views
+	$(call flow_restore,txa_top)
+
+flow-top-synth: flow-top-stamp
 	$(call flow_orfs,txa_top) synth
+	$(call flow_record,txa_top,synth)
 
-flow-top-floorplan: flow-subblock-views
+flow-top-floorplan: flow-top-synth
 	$(call flow_orfs,txa_top) floorplan
+	$(call flow_record,txa_top,layout)
 
-flow-top-global-place: flow-subblock-views
+flow-top-global-place: flow-top-floorplan
 	$(call flow_orfs,txa_top) $(call flow_results,txa_top)/3_3_place_gp.odb
-	cp $(call flow_results,txa_top)/3_3_place_gp.odb $(FLOW_WORK)/txa_top/placed.odb
+	$(call flow_record,txa_top,layout)
 
-flow-top-place: flow-subblock-views
+flow-top-place: flow-top-floorplan
 	$(call flow_orfs,txa_top) place
+	$(call flow_record,txa_top,layout)
 
-flow-top-report: flow-top-global-place
-	$(call flow_timing,txa_top,3_3_place_gp,func)
-	$(call flow_timing,txa_top,3_3_place_gp,shift)
-	$(call flow_picture,txa_top,3_3_place_gp)
+flow-top-cts: flow-top-place
+	$(call flow_orfs,txa_top) cts
+	$(call flow_record,txa_top,layout)
+
+flow-top-grt: flow-top-cts
+	$(call flow_orfs,txa_top) grt
+	$(call flow_record,txa_top,layout)
+
+flow-top-route: flow-top-grt
+	$(call flow_orfs,txa_top) route
+	$(call flow_record,txa_top,layout)
+
+flow-top-final: flow-top-route
+	$(call flow_orfs,txa_top) finish
+	$(call flow_record,txa_top,layout)
+
+flow-top-report: flow-top-place
+	$(call flow_timing,txa_top,3_place,func)
+	$(call flow_timing,txa_top,3_place,shift)
+	$(call flow_picture,txa_top,3_place)

@@ -317,6 +317,17 @@ if {$level eq "txa_subblock"} {
   }
 }
 
+# ---------------------------------------------------------------- outline
+if {$level eq "txa_top"} {
+  check outline "about 2:1 (1.8 to 2.2), long side west to east" {
+    set width  [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    set ratio  [expr {$width / $height}]
+    set ok     [expr {$ratio >= 1.8 && $ratio <= 2.2}]
+    set figure [format "%.2f x %.2f um, %.2f:1, %.0f um2" $width $height $ratio [expr {$width * $height}]]
+  }
+}
+
 # ---------------------------------------------------------------- pin edges
 # Edges come from the port table of the level's chapter in the interface
 # specification, so the check follows the contract rather than pins.tcl.
@@ -396,6 +407,49 @@ check pin_edges "ports on their specified edges[expr {[dict get $target pin_laye
     set figure "$count pins on their edges"
   } else {
     set figure "[llength $problems] wrong: [join [lrange $problems 0 7] {, }][expr {[llength $problems] > 8 ? ", ..." : ""}]"
+  }
+}
+
+# ---------------------------------------------------------------- pin clearance
+# A pin under a supply strap of its own layer is a short, and has no access
+# from the level above.
+check pin_clearance "no pin within a spacing of a supply strap on its layer" {
+  set straps [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set problems {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        incr count
+        if {![dict exists $straps [$layer getName]]} continue
+        set gap [$layer getSpacing]
+        foreach strap [dict get $straps [$layer getName]] {
+          lassign $strap x0 y0 x1 y1
+          if {[$box xMax] + $gap > $x0 && [$box xMin] - $gap < $x1 &&
+              [$box yMax] + $gap > $y0 && [$box yMin] - $gap < $y1} {
+            lappend problems [$bterm getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  set ok [expr {[llength $problems] == 0}]
+  if {$ok} {
+    set figure "$count pin shapes clear of the straps"
+  } else {
+    set figure "[llength $problems] pins on straps: [join [lrange $problems 0 5] {, }][expr {[llength $problems] > 6 ? ", ..." : ""}]"
   }
 }
 
@@ -580,7 +634,9 @@ proc is_tied {inst} {
 }
 
 # Scan inputs reachable from a net through buffers, inverters and lockup
-# latches: SI pins, partition scan_in pins and scan_out ports.
+# latches: SI pins, partition scan_in pins and scan_out ports. Up to eight
+# cells are followed, because placement repair can put two wire buffers
+# ahead of the crossing buffer and the lockup latch.
 proc chain_next {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -597,7 +653,7 @@ proc chain_next {net depth} {
       lappend found [list flop $inst]
     } elseif {$master eq "txa_subblock" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
       lappend found [list partition $inst $index]
-    } elseif {$depth < 3 && [regexp {^(BUF|INV|HB|DHL|DLL)} $master]} {
+    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB|DHL|DLL)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[chain_next [$out getNet] [expr {$depth + 1}]]

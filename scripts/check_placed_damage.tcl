@@ -35,8 +35,35 @@ switch -- $::env(DAMAGE) {
     $bpin setPlacementStatus PLACED
     puts "[$bterm getName] on [$layer getName] at the east edge, y $middle"
   }
+  pin_on_strap {
+    # wr_valid[0] moved along the north edge onto the first M5 strap
+    set strap ""
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "POWER" || $strap ne ""} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {$strap eq "" && ![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+            set strap $box
+          }
+        }
+      }
+    }
+    set bterm [$block findBTerm {wr_valid[0]}]
+    set bpin  [lindex [$bterm getBPins] 0]
+    set box   [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set width [$box getDX]
+    set depth [$box getDY]
+    odb::dbBPin_destroy $bpin
+
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [$strap xMin] [expr {[$die yMax] - $depth}] \
+      [expr {[$strap xMin] + $width}] [$die yMax]
+    $bpin setPlacementStatus PLACED
+    puts "[$bterm getName] on the M5 strap at x [$strap xMin]"
+  }
   default {
-    error "DAMAGE must be sram_orientation or pin_east"
+    error "DAMAGE must be sram_orientation, pin_east or pin_on_strap"
   }
 }
 

@@ -45,6 +45,7 @@ expect_exit() {
 run_check "$original" "$work/undamaged.log" "$work/empty.pending"
 expect "$work/undamaged.log" '^PASS macro_placement ' "undamaged partition passes macro_placement"
 expect "$work/undamaged.log" '^PASS pin_edges ' "undamaged partition passes pin_edges"
+expect "$work/undamaged.log" '^PASS pin_clearance ' "undamaged partition passes pin_clearance"
 
 # ---------------------------------------------------------------- SRAM turned
 # Bank 0's buffer 0 stands R0 where MY is planned.
@@ -81,5 +82,19 @@ else
   failures=1
 fi
 
-grep -hE '^(FAIL|MISS) (macro_placement|pin_edges|stale)' "$work/damaged_sram.log" "$work/damaged_pin.log"
+# ---------------------------------------------------------------- pin on a strap
+# wr_valid[0] moved along its edge onto an M5 supply strap
+strapped=$work/damaged_strap.odb
+if damage pin_on_strap "$original" "$strapped"; then
+  status=0
+  run_check "$strapped" "$work/damaged_strap.log" "$work/empty.pending" || status=$?
+  expect_exit $status "$work/damaged_strap.log"
+  expect "$work/damaged_strap.log" '^FAIL pin_clearance .*wr_valid\[0\]' "pin on a strap fails pin_clearance"
+else
+  echo "FAIL strap damage not applied"
+  failures=1
+fi
+
+grep -hE '^(FAIL|MISS) (macro_placement|pin_edges|pin_clearance|stale)' "$work/damaged_sram.log" \
+  "$work/damaged_pin.log" "$work/damaged_strap.log"
 exit $failures

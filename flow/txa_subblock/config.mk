@@ -48,9 +48,29 @@ export PDN_TCL             = $(FLOW_DIR)/txa_subblock/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/global_place.tcl
 export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/txa_subblock/pin_straps.tcl
 export PLACE_DENSITY                 = 0.62
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
+
+# ---------------------------------------------------------------- clock tree
+# The port budgets count from the tree's arrivals, so timing is repaired
+# once the SDC is read again with propagated clocks. The flow unsets
+# SDC_FILE by then, and the hook takes the path under its own name.
+export PROJECT_SDC_FILE       = $(FLOW_DIR)/sdc/txa_subblock.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ---------------------------------------------------------------- routed ECO
+# The fill stage starts from the routed database, so the ECO hook there
+# repairs the last violations on extracted parasitics and reroutes only the
+# nets that it touches.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl

@@ -13,10 +13,24 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set north [ord::dbu_to_microns [$die yMax]]
+
+# The M5 straps of pdn.tcl run the full height, a pair every 5.4 um from
+# 0.3 um on, 0.312 um wide. A pin that would fall on a pair, or within
+# 0.1 um of it, moves east past it.
+proc clear_of_straps {x} {
+  set start [expr {0.3 + 5.4 * floor(($x - 0.3 + 0.1) / 5.4)}]
+  if {$x > $start - 0.1 && $x < $start + 0.312 + 0.1} {
+    set x [expr {$start + 0.312 + 0.15}]
+  }
+  return $x
+}
+
 for {set chain 0} {$chain < 8} {incr chain} {
   set x [expr {$width * ($chain + 0.5) / 8}]
-  place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list [expr {$x - 0.5}] $north] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.5}] $north] -force_to_die_boundary
+  set in  [clear_of_straps [expr {$x - 0.5}]]
+  set out [clear_of_straps [expr {$x + 0.5}]]
+  place_pin -pin_name "scan_in\[$chain\]"  -layer M5 -location [list $in $north] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $out $north] -force_to_die_boundary
 }
 
 # write port, control, clock, reset and test enables

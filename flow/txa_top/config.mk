@@ -8,7 +8,7 @@ export PLATFORM        = asap7
 
 FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG))..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-PARTITION   := $(abspath $(FLOW_DIR)/../build/flow/txa_subblock/results/asap7/txa_subblock/base)
+PARTITION   := $(abspath $(FLOW_DIR)/../build/flow/txa_subblock/views)
 
 # ---------------------------------------------------------------- libraries and corners
 # The partition enters as its abstract and its own views of each corner.
@@ -19,6 +19,7 @@ export CORNERS         = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                          $(PARTITION)/txa_subblock.lef
+export ADDITIONAL_GDS  = $(PARTITION)/txa_subblock.gds
 SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PARTITION)/txa_subblock_slow.lib
@@ -62,6 +63,30 @@ export IO_PLACER_V                   = M5
 export PLACE_DENSITY                 = 0.55
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
 
+# ---------------------------------------------------------------- clock tree
+# As in the partition, timing is repaired once the SDC is read again with
+# propagated clocks. The partitions hang on a spine of their own, early by
+# their insertion delay.
+export PROJECT_SDC_FILE       = $(FLOW_DIR)/sdc/txa_top.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/txa_top/cts_prepare.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
+export CTS_PARTITION_DELAY    = 0
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
+
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------- routed ECO
+# The fill stage starts from the routed database, so the ECO hook there
+# repairs the last violations on extracted parasitics and reroutes only the
+# nets that it touches.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
+
+# ---------------------------------------------------------------- final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/txa_top/final_rc.tcl

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flow_stamp.py : stage results kept by input content, not dates
+# ============================================================================
+"""Keeps ORFS results of a level that were made from the same inputs.
+
+ORFS decides by file dates. A fresh checkout makes every source newer than
+the build, so every stage would run again although nothing changed. Each
+level records a digest of its inputs in two tiers, synthesis and layout.
+Before a run, 'restore' compares the digests with the checkout. For each
+tier that matches, the tier's results are dated after the sources, in their
+old order, so that make keeps them. A tier that differs keeps its old dates
+and the later stages' results are removed, so that the flow runs it again.
+"""
+
+import argparse
+import glob
+import hashlib
+import os
+import re
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+FLOW_WORK = os.path.join(ROOT, "build", "flow")
+PARTITION = os.path.join(FLOW_WORK, "txa_subblock", "views")
+
+RTL_COMMON = {
+    "txa_subblock": ["rtl/txa_pkg.sv", "rtl/common/txa_clock_gate.sv",
+                     "rtl/common/txa_sram_256x128.sv", "rtl/subblock/*.sv"],
+    "txa_top": ["rtl/txa_pkg.sv", "rtl/common/txa_sync.sv", "rtl/common/txa_clock_gate.sv",
+                "rtl/common/txa_sram_256x64.sv", "rtl/common/txa_sram_256x32.sv",
+                "rtl/top/*.sv"],
+}
+
+
+# Settings that synthesis reads, from config.mk and flow.mk
+SYNTH_SETTINGS = re.compile(r"^(export\s+)?(DESIGN_NAME|PLATFORM|ASAP7_USE_VT|CORNER|ADDITIONAL_LIBS|"
+                            r"ADDITIONAL_LEFS|VERILOG_FILES|SYNTH_\w+|ABC_\w+|ADDER_MAP_FILE|"
+                            r"SDC_FILE|FLOW_DONT_USE|SRAM_LIBS|PARTITION)\b")
+
+
+def tier_inputs(level, tier):
+    patterns = [f"flow/{level}/config.mk", f"flow/sdc/{level}.sdc", "flow/flow.mk"]
+    if tier == "synth":
+        patterns += RTL_COMMON[level]
+    else:
+        patterns += [f"flow/{level}/*.tcl", "flow/common/*"]
+    files = []
+    for pattern in patterns:
+        matched = sorted(glob.glob(os.path.join(ROOT, pattern)))
+        if not matched:
+            sys.exit(f"flow_stamp: no input matches {pattern}")
+        files += matched
+    if level == "txa_top":
+        views = sorted(glob.glob(os.path.join(PARTITION, "*")))
+        if tier == "synth":
+            views = [name for name in views if name.endswith("_slow.lib")]
+        files += views
+    return files
+
+
+def settings_text(name):
+    """The synthesis settings of a make file, with their continuation lines."""
+    kept = []
+    taking = False
+    with open(name) as stream:
+        for line in stream:
+            if not taking:
+                taking = bool(SYNTH_SETTINGS.match(line))
+            if taking:
+                kept.append(line)
+                taking = line.rstrip().endswith("\\")
+    return "".join(kept).encode()
+
+
+def digest(files, tier):
+    summary = hashlib.sha256()
+    for name in files:
+        summary.update(os.path.relpath(name, ROOT).encode() + b"\0")
+        if tier == "synth" and name.endswith(".mk"):
+            content = settings_text(name)
+        else:
+            with open(name, "rb") as stream:
+                content = stream.read()
+        summary.update(hashlib.sha256(content).digest())
+    return summary.hexdigest()
+
+
+def level_files(level):
+    folders = ["results", "logs", "reports", "objects"]
+    found = []
+    for folder in folders:
+        for path, _, names in os.walk(os.path.join(FLOW_WORK, level, folder)):
+            found += [os.path.join(path, name) for name in names]
+    return found
+
+
+def is_synth_result(name):
+    base = os.path.basename(name)
+    return base.startswith("1_") or base.startswith("synth") or "/objects/" in name
+
+
+def stamp_path(level, tier):
+    return os.path.join(FLOW_WORK, level, f"stamp.{tier}")
+
+
+def matches(level, tier):
+    path = stamp_path(level, tier)
+    if not os.path.exists(path):
+        return False
+    with open(path) as stream:
+        return stream.read().strip() == digest(tier_inputs(level, tier), tier)
+
+
+def restore(level):
+    keep_synth = matches(level, "synth")
+    keep_layout = keep_synth and matches(level, "layout")
+    files = level_files(level)
+    kept = [name for name in files if keep_layout or (keep_synth and is_synth_result(name))]
+    dropped = [name for name in files if name not in set(kept)]
+
+    # Later results of a changed tier go, since their dates may still be new
+    for name in dropped:
+        if "/results/" in name or "/logs/" in name:
+            os.remove(name)
+
+    now = time.time_ns()
+    for rank, name in enumerate(sorted(kept, key=lambda n: os.stat(n).st_mtime_ns)):
+        stamp = now + 1000 * (rank + 1)
+        os.utime(name, ns=(stamp, stamp))
+    print(f"flow_stamp: {level} synthesis {'kept' if keep_synth else 'to run'}, "
+          f"layout {'kept' if keep_layout else 'to run'} ({len(kept)} files dated, "
+          f"{len([n for n in dropped if '/results/' in n or '/logs/' in n])} removed)")
+
+
+def record(level, tier):
+    with open(stamp_path(level, tier), "w") as stream:
+        stream.write(digest(tier_inputs(level, tier), tier) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["restore", "record"])
+    parser.add_argument("level", choices=sorted(RTL_COMMON))
+    parser.add_argument("tier", nargs="?", choices=["synth", "layout"])
+    args = parser.parse_args()
+    os.makedirs(os.path.join(FLOW_WORK, args.level), exist_ok=True)
+    if args.action == "restore":
+        restore(args.level)
+    else:
+        if args.tier is None:
+            sys.exit("flow_stamp: record needs a tier")
+        record(args.level, args.tier)
+
+
+if __name__ == "__main__":
+    main()
