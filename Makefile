@@ -36,6 +36,7 @@ include flow/flow.mk
 include scripts/check_placed.mk
 include tests/fourstate/fourstate.mk
 include tests/scan/scan.mk
+include scripts/flat.mk
 
 # ---------------------------------------------------------------- continuous integration
 # Function at both levels, the partition through placement with its early
@@ -86,13 +87,15 @@ signoff-top: flow-top-final signoff-subblock
 	$(SIGNOFF) run signoff/txa_top.toml -j $(SO_JOBS) > $(SIGNOFF_LOGS)/txa_top.log 2>&1; \
 	  tail -1 $(SIGNOFF_LOGS)/txa_top.log
 
-signoff-own: flow-top-final
+signoff-own: signoff-top
 	mkdir -p $(SIGNOFF_LOGS)
 	-$(MAKE) --no-print-directory check-placed-txa_subblock CHECK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/6_final.odb \
 	  > $(SIGNOFF_LOGS)/check_placed_txa_subblock.log 2>&1
 	-$(MAKE) --no-print-directory check-placed-txa_top CHECK_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb \
 	  > $(SIGNOFF_LOGS)/check_placed_txa_top.log 2>&1
 	-$(MAKE) --no-print-directory fourstate > $(SIGNOFF_LOGS)/fourstate.log 2>&1
+	-$(MAKE) --no-print-directory check-clock > $(SIGNOFF_LOGS)/check_clock.log 2>&1
+	-$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_LOGS)/flat_timing.log 2>&1
 	-$(MAKE) --no-print-directory scan-sim SCAN_SUBBLOCK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/6_final.odb \
 	  SCAN_TOP_DB=$(CURDIR)/$(TOP_RESULTS)/6_final.odb > $(SIGNOFF_LOGS)/scan_sim.log 2>&1
 
@@ -110,7 +113,8 @@ signoff-summary:
 	  echo "scan shift $$level: $${line:-no verdict}"; \
 	  case "$$line" in "SCAN PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	for log in $(SIGNOFF_LOGS)/check_placed_*.log; do \
+	grep -h '^flat-timing .* flat ' $(SIGNOFF_LOGS)/flat_timing.log || { echo "flat timing: no result"; status=1; }; \
+	for log in $(SIGNOFF_LOGS)/check_placed_*.log $(SIGNOFF_LOGS)/check_clock.log; do \
 	  line=$$(grep -hE '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  echo "$$(basename $$log .log): $${line:-no closing line}"; \
 	  case "$$line" in *" 0 failed") ;; *) status=1 ;; esac; \

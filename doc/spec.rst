@@ -675,8 +675,12 @@ is vertical.
 12.2 Partition
 --------------
 
-The partition is 114.912 by 185.76 um. Its eight tone-grid SRAMs, 16.72 by
-84 um each, stand in two rows against its south edge. Banks 0 and 1 form the
+The partition is 114.912 by 185.76 um. Its core stops one row (0.27 um)
+short of the north and south edges, so that rails, their vias and the
+straps on them stay inside the outline and the edge pins can be reached
+from the top. Its eight tone-grid SRAMs, 16.72 by 84 um each, stand in two
+rows from the first M4 track above the south edge of the core, so that
+their pins lie on the routing grid. Banks 0 and 1 form the
 north row and banks 2 and 3 the south row. Each bank is a pair: buffer 0
 mirrored with its pins facing east, the bank's logic channel, then buffer 1
 in R0 with its pins facing west. The bank's queue, write register and read
@@ -688,18 +692,18 @@ coordinates.
 ====  ======  ==========  ==========  ===========
 Bank  Buffer  x (um)      y (um)      Orientation
 ====  ======  ==========  ==========  ===========
-0     0       0           84          MY
-0     1       40.736      84          R0
-1     0       57.456      84          MY
-1     1       98.192      84          R0
-2     0       0           0           MY
-2     1       40.736      0           R0
-3     0       57.456      0           MY
-3     1       98.192      0           R0
+0     0       0           84.288      MY
+0     1       40.736      84.288      R0
+1     0       57.456      84.288      MY
+1     1       98.192      84.288      R0
+2     0       0           0.288       MY
+2     1       40.736      0.288       R0
+3     0       57.456      0.288       MY
+3     1       98.192      0.288       R0
 ====  ======  ==========  ==========  ===========
 
 The two logic channels are 24.016 um wide, and every SRAM has a 1.5 um halo.
-The north band above the SRAMs is 17.76 um tall and holds only the port
+The north band above the SRAMs is 17.20 um tall and holds only the port
 register and the lane steering, because the queues would not fit in it
 (Hamster-TXA design review record, item R4). The read datapath sits at the
 south ends of the channels.
@@ -788,6 +792,62 @@ Static IR drop is analysed with all 35 SRAMs active and with power entering
 from bumps of each net on the 50 um grid, each bump modelled by the M9 strap
 segments under its 16 um pad. The limit, its shares and the SRAM powers are
 given in section 15.7.
+
+13.3 Flat timing and clock measurements
+---------------------------------------
+
+Sign-off times each level alone, and the top sees a partition only through
+its timing view. Paths inside a partition and the clock arrival at its
+registers are therefore checked by a flat analysis in OpenSTA. The final
+netlists of both levels are linked so that each of ``u_subblock0`` to
+``u_subblock3`` holds the partition's netlist, and the partition's
+parasitics are read at each copy. Each session loads one corner and one
+mode, because with several corners loaded the timer mixes their delays.
+The cells take the flow's Liberty lists for the corner (LVT, RVT and SLVT,
+WC for SS and BC for FF) with the SRAM views, and clocks are propagated as
+in sign-off.
+
+``make flat-timing`` times SS and FF in the ``func`` and ``shift`` modes.
+Each run times the partition alone and then the flat design. It reports the
+worst setup and hold slack and the TNS of each path group, the 20 worst
+setup and hold paths that cross a partition boundary, and the slack of the
+register-to-register paths inside each copy, alone and flat, endpoint by
+endpoint. Its last line begins with ``flat-timing CORNER MODE flat``.
+
+``make check-clock`` measures the clock arrival at every register and SRAM
+clock pin, midway between its early and late arrival, for the partition
+alone and flat, at SS and FF in the ``func`` mode. The insertion delay of a
+clock is its latest arrival. Two registers talk across a boundary when a
+path joins them through a partition pin other than the clock, scan and test
+pins. The checks are listed below, and each holds at both corners.
+
+==============================================  =========  ======
+Check                                           Scope      Limit
+==============================================  =========  ======
+Every register and SRAM clock pin is clocked    both       -
+``clk`` insertion delay                         partition  250 ps
+``clk`` insertion delay                         flat       450 ps
+Skew of each register pair across a boundary    flat       30 ps
+==============================================  =========  ======
+
+A missing input, an unannotated net with loads or a clock that reaches no
+register fails the check. ``make check-clock-test`` removes one clock leaf
+buffer from the partition's netlist, and then its parasitics, and passes
+only when the check fails on each.
+
+The inputs are make variables, listed below with their defaults, in which
+``{corner}`` stands for SS or FF.
+
+==========================  ===================================================
+Variable                    Default
+==========================  ===================================================
+``FLAT_TOP_NETLIST``        build/signoff/txa_top/layout/final.v
+``FLAT_PARTITION_NETLIST``  build/signoff/txa_subblock/layout/final.v
+``FLAT_TOP_SPEF``           build/signoff/txa_top/parasitics/{corner}.spef
+``FLAT_PARTITION_SPEF``     build/signoff/txa_subblock/parasitics/{corner}.spef
+``FLAT_TOP_SDC``            flow/sdc/txa_top.sdc
+``FLAT_PARTITION_SDC``      flow/sdc/txa_subblock.sdc
+==========================  ===================================================
 
 14 Scan and test
 ================

@@ -42,7 +42,7 @@ flow_picture = $(call flow_orfs,$(1)) $(2).odb.def && \
 # ---------------------------------------------------------------- partition
 .PHONY: flow-subblock-stamp flow-subblock-synth flow-subblock-floorplan flow-subblock-place
 .PHONY: flow-subblock-cts flow-subblock-grt flow-subblock-route flow-subblock-final
-.PHONY: flow-subblock-report flow-subblock-views
+.PHONY: flow-subblock-report flow-subblock-views flow-subblock-picture
 
 flow-subblock-stamp:
 	$(call flow_restore,txa_subblock)
@@ -74,6 +74,10 @@ flow-subblock-route: flow-subblock-grt
 flow-subblock-final: flow-subblock-route
 	$(call flow_orfs,txa_subblock) finish
 	$(call flow_record,txa_subblock,layout)
+
+# Picture of the routed partition
+flow-subblock-picture: flow-subblock-final
+	$(call flow_picture,txa_subblock,6_final)
 
 flow-subblock-report: flow-subblock-place
 	$(call flow_timing,txa_subblock,3_place,func)
@@ -110,7 +114,7 @@ flow-subblock-views: $(if $(filter 3_place,$(VIEW_STAGE)),flow-subblock-place,fl
 
 # ---------------------------------------------------------------- top
 .PHONY: flow-top-stamp flow-top-synth flow-top-floorplan flow-top-global-place flow-top-place
-.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final flow-top-report
+.PHONY: flow-top-cts flow-top-grt flow-top-route flow-top-final flow-top-report flow-top-picture
 
 flow-top-stamp: flow-subblock-views
 	$(call flow_restore,txa_top)
@@ -151,3 +155,7 @@ flow-top-report: flow-top-place
 	$(call flow_timing,txa_top,3_place,func)
 	$(call flow_timing,txa_top,3_place,shift)
 	$(call flow_picture,txa_top,3_place)
+
+# Picture of the routed top
+flow-top-picture: flow-top-final
+	$(call flow_picture,txa_top,6_final)

@@ -35,8 +35,11 @@ export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 
 # ---------------------------------------------------------------- floorplan
+# The core stops one row short of the north and south edges. Rails, their
+# vias and the straps on them then stay inside the die, so that the
+# abstract's obstructions leave the edge pins reachable from the top.
 export DIE_AREA            = 0 0 114.912 185.76
-export CORE_AREA           = 0 0 114.912 185.76
+export CORE_AREA           = 0 0.27 114.912 185.49
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/txa_subblock/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.5
 export MACRO_ROWS_HALO_Y   = 1.5
@@ -59,11 +62,25 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
 export PROJECT_SDC_FILE       = $(FLOW_DIR)/sdc/txa_subblock.sdc
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Small clusters and a buffer every 30 um keep each clock net short. With
+# the stock settings, nets routed globally reached 80 fF and the tree 700 ps
+# at SS, where the placement estimate had shown 370 ps.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_BUF_DISTANCE       = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------- global route
+# Repair after global routing is left to the routed ECO. On global-route
+# parasitics the partition's clock nets read far worse than on the placement
+# estimate (hold -423 ps at 3,322 endpoints, against +6 ps after the tree),
+# and the repair worked through them at a few endpoints a minute.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_repair.tcl
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2

@@ -11,10 +11,14 @@
 # rows is left to the port register and lane steering.
 
 set block [ord::get_db_block]
-set die   [$block getDieArea]
-set west  [ord::dbu_to_microns [$die xMin]]
-set east  [ord::dbu_to_microns [$die xMax]]
-set south [ord::dbu_to_microns [$die yMin]]
+set core  [$block getCoreArea]
+set west  [ord::dbu_to_microns [$core xMin]]
+set east  [ord::dbu_to_microns [$core xMax]]
+
+# The SRAMs' M4 pins lie on the routing grid only when the macro origin
+# does, so the rows start at the first M4 track line above the core's edge.
+set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set south [expr {$pitch * ceil([ord::dbu_to_microns [$core yMin]] / $pitch - 1e-9)}]
 
 set srams [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue

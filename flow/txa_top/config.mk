@@ -70,12 +70,31 @@ export POST_RESIZE_TCL               = $(FLOW_DIR)/common/place_repair.tcl
 export PROJECT_SDC_FILE       = $(FLOW_DIR)/sdc/txa_top.sdc
 export PRE_CTS_TCL            = $(FLOW_DIR)/txa_top/cts_prepare.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Small clusters keep each leaf net short, as in the partition. A buffer
+# every 30 um as well made the top's tree 11 levels deep over the 500 um die
+# (up to 850 ps at SS), so the tree builder spaces its buffers itself here.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
-export CTS_PARTITION_DELAY    = 0
+# Six delay buffers (about 160 ps at SS) bring the partitions' registers,
+# 222 ps behind their clock pins by their slow view, near the top's own.
+export CTS_PARTITION_DELAY    = 6
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------- global route
+# Repair after global routing is left to the routed ECO. On global-route
+# parasitics the partition's clock nets read far worse than on the placement
+# estimate (hold -423 ps at 3,322 endpoints, against +6 ps after the tree),
+# and the repair worked through them at a few endpoints a minute.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_repair.tcl
+# A trial global route of the first netlist overflowed along the partitions'
+# south edges. The route goes on with its overflow, which detailed routing
+# must then clear, so that the congestion map of the full netlist is seen.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ---------------------------------------------------------------- routing layers
 export MIN_ROUTING_LAYER = M2

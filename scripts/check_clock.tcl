@@ -1,0 +1,386 @@
+# ============================================================================
+# check_clock.tcl : clock insertion delay and boundary skew
+# ============================================================================
+
+set passed 0
+set failed 0
+set label check_clock
+
+proc verdict {ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS $::label: $text"
+  } else {
+    incr ::failed
+    puts "FAIL $::label: $text"
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc input_file {name} {
+  set path [setting $name]
+  if {![file isfile $path]} {
+    error "$name: no file $path"
+  }
+  puts "$name: $path"
+  return $path
+}
+
+# {clock latency} of each clock's rising edge at the pin, midway between its
+# early and late arrival, in ps
+proc arrivals {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early {}
+  set late {}
+  foreach side {min max} {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} continue
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        if {$side eq "min"} {
+          dict set early $clock [expr {[dict exists $early $clock] ? min($time, [dict get $early $clock]) : $time}]
+        } else {
+          dict set late $clock [expr {[dict exists $late $clock] ? max($time, [dict get $late $clock]) : $time}]
+        }
+      }
+      $paths finish
+    }
+  }
+  set found {}
+  dict for {clock time} $late {
+    if {[dict exists $early $clock]} {
+      dict set found $clock [expr {([dict get $early $clock] + $time) / 2.0}]
+    }
+  }
+  return $found
+}
+
+# The divider is the file's own, which is not '/' where names hold slashes.
+proc read_parasitics {file path} {
+  set divider /
+  set stream [open $file]
+  while {[gets $stream line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $stream
+  sta::set_path_divider $divider
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+  sta::set_path_divider /
+}
+
+# Drivers with loads and no parasitics
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set loaded 0
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section full
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+      set section partial
+    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [$pin net]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {$net eq "" || $net eq "NULL"} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+        incr loaded
+      }
+    }
+  }
+  return $loaded
+}
+
+# top, or the partition copy that holds the pin
+proc where {name} {
+  set head [lindex [split $name /] 0]
+  if {$head in $::instances && [string first / $name] > 0} {
+    return $head
+  }
+  return top
+}
+
+proc test_pin {name} {
+  foreach pattern $::test_pins {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc fed_by_clock {pin} {
+  foreach source [get_fanin -to $pin -startpoints_only -flat] {
+    if {[sta::is_clock_src $source]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+try {
+
+  # -------------------------------------------------------------- inputs
+  set corner [setting FLAT_CORNER]
+  set scope  [setting FLAT_SCOPE]
+  set mode   [setting TIMING_MODE]
+  set work   [setting FLAT_WORK]
+  set label  "$scope $corner $mode"
+  file mkdir $work/liberty
+
+  if {$scope ni {partition flat}} {
+    error "FLAT_SCOPE must be partition or flat, not $scope"
+  }
+  set main_clock clk
+  if {$scope eq "partition"} {
+    set insertion_limit [setting CLOCK_PARTITION_INSERTION]
+  } else {
+    set insertion_limit [setting CLOCK_FLAT_INSERTION]
+  }
+  set skew_limit [setting CLOCK_BOUNDARY_SKEW]
+
+  # The scan chains cross the boundary through lockup latches and shift at
+  # 10 ns, so their pins are left out of the boundary skew limit.
+  set test_pins {scan_in* scan_out* scan_en test_mode}
+
+  # Kit Liberty notices, and the clocks' lack of a common period
+  suppress_msg 1212 1010
+
+  # -------------------------------------------------------------- liberty
+  # A clock gate held open by SE passes no rising edge in OpenSTA, because
+  # the condition on its falling arc disables the default arc. The
+  # condition is taken out of a copy of each plain-text library, as
+  # sign-off does.
+  foreach lib [setting FLAT_LIBS] {
+    if {![file isfile $lib]} {
+      error "FLAT_LIBS: no file $lib"
+    }
+    if {[file extension $lib] eq ".lib"} {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+        set lib $work/liberty/[file tail $lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+      }
+    }
+    read_liberty $lib
+  }
+
+  # -------------------------------------------------------------- netlists
+  set partition [setting FLAT_PARTITION_MODULE]
+  set instances [setting FLAT_INSTANCES]
+  read_verilog [input_file FLAT_PARTITION_NETLIST]
+  if {$scope eq "partition"} {
+    link_design $partition
+    set instances {}
+  } else {
+    read_verilog [input_file FLAT_TOP_NETLIST]
+    link_design [setting FLAT_TOP_MODULE]
+    foreach instance $instances {
+      set cell [get_cells -quiet $instance]
+      if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
+        error "$instance is not an instance of $partition"
+      }
+      if {![llength [get_cells -quiet $instance/*]]} {
+        error "$instance is empty: the partition netlist was not linked into it"
+      }
+    }
+  }
+
+  # -------------------------------------------------------------- parasitics
+  set spefs [list [input_file FLAT_PARTITION_SPEF] ""]
+  if {$scope eq "flat"} {
+    set spefs [list [input_file FLAT_TOP_SPEF] ""]
+    foreach instance $instances {
+      lappend spefs [input_file FLAT_PARTITION_SPEF] $instance
+    }
+  }
+  foreach {file path} $spefs {
+    read_parasitics $file $path
+  }
+  set loaded [unannotated_drivers]
+  if {$loaded} {
+    error "$loaded drivers with loads have no parasitics"
+  }
+
+  # -------------------------------------------------------------- constraints
+  set ::clock_tree_built 1
+  if {$scope eq "partition"} {
+    read_sdc [input_file FLAT_PARTITION_SDC]
+  } else {
+    read_sdc [input_file FLAT_TOP_SDC]
+  }
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # -------------------------------------------------------------- sinks
+  # Register clock pins (clock gates are no sinks) and SRAM clock pins
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach sram [get_cells -hierarchical -quiet -filter "ref_name=~fakeram*" *] {
+    dict set sinks [get_full_name $sram]/clk [get_pins [get_full_name $sram]/clk]
+  }
+
+  set latency [dict create]
+  set sink_of [dict create]
+  set unclocked {}
+  dict for {name pin} $sinks {
+    set found [arrivals $pin]
+    if {![dict size $found]} {
+      lappend unclocked $name
+      continue
+    }
+    dict set latency $name $found
+    dict set sink_of [get_full_name [$pin instance]] $name
+  }
+
+  # -------------------------------------------------------------- insertion delay
+  set rows [dict create]
+  dict for {name found} $latency {
+    dict for {clock time} $found {
+      dict lappend rows [list $clock all] $time
+      if {$scope eq "flat"} {
+        dict lappend rows [list $clock [where $name]] $time
+      }
+    }
+  }
+
+  puts ""
+  puts "Clock arrival at register and SRAM clock pins, $scope, $corner (ps)"
+  puts [format "%-10s %-13s %7s %8s %8s %8s %8s" Clock Sinks Count Min Mean Max Skew]
+  set insertion [dict create]
+  foreach key [lsort [dict keys $rows]] {
+    lassign $key clock group
+    set times [dict get $rows $key]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "%-10s %-13s %7d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $times] $low $mean $high [expr {$high - $low}]]
+    if {$group eq "all"} {
+      dict set insertion $clock $high
+    }
+  }
+  puts ""
+
+  # -------------------------------------------------------------- checks
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[$clock is_virtual]} continue
+    set count 0
+    if {[dict exists $rows [list $name all]]} {
+      set count [llength [dict get $rows [list $name all]]]
+    }
+    verdict [expr {$count > 0}] "$name reaches $count register and SRAM clock pins"
+  }
+  if {[llength $unclocked]} {
+    verdict 0 "[llength $unclocked] register and SRAM clock pins without a clock arrival, such as [lindex $unclocked 0]"
+  } else {
+    verdict 1 "every one of [dict size $sinks] register and SRAM clock pins has a clock arrival"
+  }
+  if {[dict exists $insertion $main_clock]} {
+    set high [dict get $insertion $main_clock]
+    verdict [expr {$high <= $insertion_limit}] [format "%s insertion delay %.1f ps, limit %s ps" $main_clock $high $insertion_limit]
+  } else {
+    verdict 0 "$main_clock has no insertion delay: no clock arrival at any sink"
+  }
+
+  # -------------------------------------------------------------- boundary pairs
+  # Each register that drives a partition pin, with each register that the
+  # pin reaches on the other side, as one pair. The skew is the capturing
+  # register's arrival less the launching one's.
+  if {$scope eq "flat"} {
+    set pairs [dict create]
+    foreach instance $instances {
+      foreach pin [get_pins $instance/*] {
+        set port [string range [get_full_name $pin] [string length $instance/] end]
+        if {[test_pin $port] || [fed_by_clock $pin]} continue
+        set launches {}
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          set name [get_full_name $start]
+          if {[dict exists $latency $name]} {
+            lappend launches $name
+          }
+        }
+        foreach end [get_fanout -from $pin -endpoints_only -flat] {
+          if {![$end is_leaf]} continue
+          set owner [get_full_name [$end instance]]
+          if {![dict exists $sink_of $owner]} continue
+          set capture [dict get $sink_of $owner]
+          foreach launch $launches {
+            dict set pairs [list $launch $capture] 1
+          }
+        }
+      }
+    }
+
+    set skews {}
+    foreach pair [dict keys $pairs] {
+      lassign $pair launch capture
+      set from [dict get $latency $launch]
+      set to   [dict get $latency $capture]
+      dict for {clock time} $to {
+        if {[dict exists $from $clock]} {
+          set skew [expr {$time - [dict get $from $clock]}]
+          lappend skews [list [expr {abs($skew)}] $skew $launch $capture]
+        }
+      }
+    }
+    set over 0
+    foreach row $skews {
+      if {[lindex $row 0] > $skew_limit} {
+        incr over
+      }
+    }
+    set ranked [lsort -real -decreasing -index 0 $skews]
+
+    puts ""
+    puts "Worst skew between registers joined across a partition boundary (ps)"
+    puts [format "%8s  %-64s %s" skew launch capture]
+    foreach row [lrange $ranked 0 19] {
+      lassign $row size skew launch capture
+      puts [format "%8.1f  %-64s %s" $skew $launch $capture]
+    }
+    puts ""
+    if {![llength $skews]} {
+      verdict 0 "no register pair found across a partition boundary"
+    } else {
+      lassign [lindex $ranked 0] size skew launch capture
+      verdict [expr {$over == 0}] [format "%d register pairs across a boundary, worst skew %.1f ps (%s to %s), %d above %s ps" \
+                                     [llength $skews] $skew $launch $capture $over $skew_limit]
+    }
+  }
+
+} on error {message} {
+  verdict 0 "the check could not run: $message"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]

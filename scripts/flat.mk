@@ -1,0 +1,118 @@
+# ============================================================================
+# flat.mk : flat timing and clock checks across the hierarchy
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLAT_WORK := $(FLAT_ROOT)/build/flat
+
+# ---------------------------------------------------------------- inputs
+# Sign-off outputs of both levels. {corner} stands for SS or FF.
+FLAT_TOP_OUT           ?= $(FLAT_ROOT)/build/signoff/txa_top
+FLAT_PARTITION_OUT     ?= $(FLAT_ROOT)/build/signoff/txa_subblock
+FLAT_TOP_NETLIST       ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION_OUT)/layout/final.v
+FLAT_TOP_SPEF          ?= $(FLAT_TOP_OUT)/parasitics/{corner}.spef
+FLAT_PARTITION_SPEF    ?= $(FLAT_PARTITION_OUT)/parasitics/{corner}.spef
+FLAT_TOP_SDC           ?= $(FLAT_ROOT)/flow/sdc/txa_top.sdc
+FLAT_PARTITION_SDC     ?= $(FLAT_ROOT)/flow/sdc/txa_subblock.sdc
+FLAT_INSTANCES         ?= u_subblock0 u_subblock1 u_subblock2 u_subblock3
+FLAT_CORNERS           ?= SS FF
+FLAT_MODES             ?= func shift
+CLOCK_MODE             ?= func
+
+# ---------------------------------------------------------------- clock targets
+CLOCK_PARTITION_INSERTION := 250
+CLOCK_FLAT_INSERTION      := 450
+CLOCK_BOUNDARY_SKEW       := 30
+
+# ---------------------------------------------------------------- liberty
+# Cell and SRAM Liberty of a corner as the flow resolves it for both levels,
+# without the partition's timing views, which a flat run replaces by its
+# netlist.
+flat_lib_key_SS := SLOW_LIB_FILES
+flat_lib_key_FF := FAST_LIB_FILES
+
+flat_print = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(FLAT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLAT_WORK)/orfs print-$(2)
+flat_libs  = $$({ $(call flat_print,txa_subblock,$(1)); $(call flat_print,txa_top,$(1)); } | \
+               sed -n 's/^$(1): //p' | tr ' ' '\n' | grep -v '/txa_subblock_[a-z]*\.lib$$' | \
+               awk 'NF && !seen[$$0]++' | tr '\n' ' ')
+
+# ---------------------------------------------------------------- sessions
+# Arguments: corner, mode, scope, work folder, script, partition netlist and
+# partition parasitics when not the default ones
+flat_session = FLAT_CORNER=$(1) TIMING_MODE=$(2) FLAT_SCOPE=$(3) FLAT_WORK=$(4) \
+               FLAT_LIBS="$(call flat_libs,$(or $(flat_lib_key_$(1)),$(error no Liberty list for corner $(1))))" \
+               FLAT_TOP_MODULE=txa_top FLAT_PARTITION_MODULE=txa_subblock FLAT_INSTANCES="$(FLAT_INSTANCES)" \
+               FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+               FLAT_PARTITION_NETLIST=$(or $(6),$(FLAT_PARTITION_NETLIST)) \
+               FLAT_TOP_SPEF=$(subst {corner},$(1),$(FLAT_TOP_SPEF)) \
+               FLAT_PARTITION_SPEF=$(or $(7),$(subst {corner},$(1),$(FLAT_PARTITION_SPEF))) \
+               FLAT_TOP_SDC=$(FLAT_TOP_SDC) FLAT_PARTITION_SDC=$(FLAT_PARTITION_SDC) \
+               CLOCK_PARTITION_INSERTION=$(CLOCK_PARTITION_INSERTION) CLOCK_FLAT_INSERTION=$(CLOCK_FLAT_INSERTION) \
+               CLOCK_BOUNDARY_SKEW=$(CLOCK_BOUNDARY_SKEW) \
+               sta -no_splash -exit $(FLAT_ROOT)/scripts/$(5).tcl
+
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)-$(mode)))
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) check-clock check-clock-test
+
+# ---------------------------------------------------------------- flat timing
+# The partition alone goes first, because the flat session compares the
+# paths inside each copy with its slacks.
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+	@grep -h '^flat-timing ' $(foreach run,$(FLAT_RUNS),$(FLAT_WORK)/timing/$(run)/partition.log $(FLAT_WORK)/timing/$(run)/flat.log)
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(FLAT_WORK)/timing/$*
+	@for scope in partition flat; do \
+	  log=$(FLAT_WORK)/timing/$*/$$scope.log; \
+	  $(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$$scope,$(FLAT_WORK)/timing/$*,flat_timing) \
+	    > $$log 2>&1 || { tail -3 $$log; echo "flat-timing $*: the $$scope session failed, see $$log"; exit 1; }; \
+	  grep '^flat-timing ' $$log || { echo "flat-timing $*: no summary in $$log"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- clock tree
+# A session without its closing line failed, whatever its exit status.
+clock_verdict = grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); \
+                grep -qE '^[0-9]+ passed, 0 failed$$' $(1) || status=1; \
+                grep -qE '^[0-9]+ passed, [0-9]+ failed$$' $(1) || \
+                { echo "FAIL $(2): the session ended early, see $(1)"; status=1; ended=$$((ended + 1)); }
+
+check-clock:
+	@mkdir -p $(FLAT_WORK)/clock
+	@status=0; ended=0; \
+	 $(foreach scope,partition flat,$(foreach corner,$(FLAT_CORNERS), \
+	   $(call flat_session,$(corner),$(CLOCK_MODE),$(scope),$(FLAT_WORK)/clock/$(scope)-$(corner),check_clock) \
+	     > $(FLAT_WORK)/clock/$(scope)-$(corner).log 2>&1; \
+	   $(call clock_verdict,$(FLAT_WORK)/clock/$(scope)-$(corner).log,$(scope) $(corner)); )) \
+	 cat $(foreach scope,partition flat,$(foreach corner,$(FLAT_CORNERS),$(FLAT_WORK)/clock/$(scope)-$(corner).log)) | \
+	   awk -v ended=$$ended '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3 } \
+	     END { printf "check-clock: %d passed, %d failed\n", passed, failed + ended }'; \
+	 exit $$status
+
+# ---------------------------------------------------------------- bad input
+# One clock leaf buffer is taken out of the partition netlist, so the
+# registers on its branch get no clock. The check must fail on them, and
+# must fail again when the parasitics are missing.
+CLOCK_TEST := $(FLAT_WORK)/clock_test
+
+check-clock-test:
+	@mkdir -p $(CLOCK_TEST)
+	@awk '!done && $$2 ~ /^clkbuf_leaf_/ { skip = 1; print $$2 > "$(CLOCK_TEST)/removed.txt" } \
+	      skip { if (/;[[:space:]]*$$/) { skip = 0; done = 1 }; next } { print }' \
+	   $(FLAT_PARTITION_NETLIST) > $(CLOCK_TEST)/damaged.v
+	@test -s $(CLOCK_TEST)/removed.txt || { echo "FAIL check-clock-test: no clock leaf buffer in $(FLAT_PARTITION_NETLIST)"; exit 1; }
+	@if $(call flat_session,SS,$(CLOCK_MODE),partition,$(CLOCK_TEST)/damaged,check_clock,$(CLOCK_TEST)/damaged.v) \
+	     > $(CLOCK_TEST)/damaged.log 2>&1; then \
+	   echo "FAIL check-clock-test: the check passed without $$(cat $(CLOCK_TEST)/removed.txt)"; exit 1; fi
+	@grep -E '^FAIL .* without a clock arrival' $(CLOCK_TEST)/damaged.log || \
+	 { echo "FAIL check-clock-test: the check failed for another reason, see $(CLOCK_TEST)/damaged.log"; exit 1; }
+	@echo "PASS check-clock-test: without $$(cat $(CLOCK_TEST)/removed.txt) the check fails"
+	@if $(call flat_session,SS,$(CLOCK_MODE),partition,$(CLOCK_TEST)/missing,check_clock,,$(CLOCK_TEST)/missing.spef) \
+	     > $(CLOCK_TEST)/missing.log 2>&1; then \
+	   echo "FAIL check-clock-test: the check passed without parasitics"; exit 1; fi
+	@grep -E '^FAIL .* could not run: .*no file' $(CLOCK_TEST)/missing.log || \
+	 { echo "FAIL check-clock-test: no failure for the missing parasitics, see $(CLOCK_TEST)/missing.log"; exit 1; }
+	@echo "PASS check-clock-test: without parasitics the check fails"
