@@ -36,7 +36,7 @@ switch -- $::env(DAMAGE) {
     puts "[$bterm getName] on [$layer getName] at the east edge, y $middle"
   }
   pin_on_strap {
-    # wr_valid[0] moved along the north edge onto the first M5 strap
+    # wr_valid[0] moved onto the north end of the first M5 strap
     set strap ""
     foreach net [$block getNets] {
       if {[$net getSigType] ne "POWER" || $strap ne ""} continue
@@ -57,10 +57,10 @@ switch -- $::env(DAMAGE) {
     odb::dbBPin_destroy $bpin
 
     set bpin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $bpin $layer [$strap xMin] [expr {[$die yMax] - $depth}] \
-      [expr {[$strap xMin] + $width}] [$die yMax]
+    odb::dbBox_create $bpin $layer [$strap xMin] [expr {[$strap yMax] - $depth}] \
+      [expr {[$strap xMin] + $width}] [$strap yMax]
     $bpin setPlacementStatus PLACED
-    puts "[$bterm getName] on the M5 strap at x [$strap xMin]"
+    puts "[$bterm getName] on the north end of the M5 strap at x [$strap xMin]"
   }
   default {
     error "DAMAGE must be sram_orientation, pin_east or pin_on_strap"

@@ -83,7 +83,7 @@ else
 fi
 
 # ---------------------------------------------------------------- pin on a strap
-# wr_valid[0] moved along its edge onto an M5 supply strap
+# wr_valid[0] moved onto the north end of an M5 supply strap
 strapped=$work/damaged_strap.odb
 if damage pin_on_strap "$original" "$strapped"; then
   status=0
