@@ -961,6 +961,15 @@ of about 17 um, below the 20 to 24 um planned for a bank's logic. The channel wi
 therefore set from the first placed cell area, and the outline of both levels
 is fixed at RTL freeze. The die's aspect ratio is then kept near 2:1.
 
+Run P4 gives 4,212 um2 of cells after the clock tree, its hold repair and
+global routing, against 8,930 um2 of free core (47.2%). For 52% the free
+core must shrink to 8,100 um2. Each micron taken from the partition's width
+removes 185.22 um2 of core, so the width falls by 4.464 um to 110.448 um
+(on the 0.048 um grid), and each channel to 21.784 um. The top keeps its
+bands, its 8.016 um channels and its margins, so its die becomes 482.184 by
+260.28 um (1.85:1, 125,503 um2). The outline changes with the next
+floorplan, once the routed cell area confirms the figure.
+
 15.5 Memories
 -------------
 

@@ -86,6 +86,29 @@ included, macros and the partitions excluded.
      - not routed
      - not measured
      - scan_stitch.rst
+   * - P4
+     - txa_subblock, depth 5
+     - detailed routing, third iteration
+     - -4.9 (after the tree, estimated)
+     - -8.9
+     - +1.7 (SS and FF)
+     - 0
+     - 3,983 (third iteration)
+     - 4,212
+     - full_pass.rst
+   * - T4
+     - txa_top
+     - global routing
+     - -12.9 (after the tree, estimated)
+     - -85.4
+     - -3.8 (SS and FF)
+     - still iterating
+     - not routed
+     - not measured
+     - full_pass.rst
+
+Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
+of the earlier rows.
 
 The reorder-depth study (reorder_depth.rst) ran synthesis and the bench
 only.

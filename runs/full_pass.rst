@@ -1,0 +1,100 @@
+First pass to GDS: runs P4 and T4
+=================================
+
+Both levels were taken from the trial netlist through the clock tree toward
+routing and GDS. The partition (P4) was built on the RTL of commit a28d0b8
+with 8 threads, the top (T4) on the same RTL with 6 threads and with the
+partition's abstract and timing views written from the partition's
+clock-tree stage (4_cts), whose pins and outline are those of the final
+partition. Neither run had finished detailed routing when this record was
+written, so no full ``signoff run`` was made.
+
+Faults found on the way
+-----------------------
+
+Partition pins on supply straps. The partition's M5 straps run the full
+height, and the pin placer does not see them: 26 pins (``clk`` among them)
+lay on a strap. Each was a short, and the top's router found no access to
+them (``DRT-0073 No access point for u_subblock0/clk``). Pin placement now
+excludes each strap with its spacing (flow/txa_subblock/pin_straps.tcl), the
+scan pins step past them, and ``check_placed`` has a ``pin_clearance`` item,
+seen to fail on the old database (26 pins) and on a damaged copy.
+
+Abstract over the edge. With the core equal to the die, rails and their via
+stacks stood 0.022 um outside the outline, and the abstract's obstructions
+with them, over the edge pins. The core now stops one row short of the north
+and south edges.
+
+SRAM pins off the grid. The core inset moved the SRAM rows to y = 0.27 um,
+off the 0.048 um M4 track grid, and detailed routing stopped on the pins of
+all four mirrored SRAMs (``DRT-0255 Maze Route cannot find path``, 45 nets).
+The rows now start at the first M4 track above the core's edge (0.288 um).
+
+Clock tree at global route. On the placement estimate the partition's tree
+spread 228 to 366 ps at SS, and repair after the tree reached hold +4.2 ps.
+On global-route parasitics the same tree read up to 700 ps, with clock nets
+of 80 fF and 1.2 ns slews, and hold fell to -423 ps at 3,322 endpoints.
+Smaller clusters (12 sinks, 20 um) and a buffer every 30 um cut the trial
+figure to 378 ps, but the flow's run still read -423 ps. The repair after
+global routing worked through that at a few endpoints a minute, so it is
+skipped, and the routed ECO repairs on extracted parasitics instead.
+
+Partition clocks at the top. The tree builder balanced the partitions,
+whose views give about 220 ps of insertion at SS, against the top's
+registers by a chain of 98 delay buffers in front of every register (1.3 ns
+at FF). The partitions now hang on a spine of their own
+(flow/txa_top/cts_spine.tcl). Without delay buffers on the spine the
+partition pins were clocked at 260 ps and the top's registers up to 740 ps
+at SS, and a scan path from a lockup latch into a partition missed setup by
+126 ps. Six delay buffers a branch moved the partition pins to about 430 ps,
+and the repair after the tree then reached -12.9 ps setup and -3.8 ps hold.
+A buffer every 30 um, as in the partition, had made the top's tree 11
+levels deep, and is left out at the top.
+
+Logic far from its SRAMs. The placement picture of P4 after global routing
+shows the partition's logic gathered in the north halves of both channels,
+next to the write port, with the south halves nearly empty although the
+south row's SRAMs have their pins there. The south banks' data and clock
+nets then run the length of the channels, where global routing reported
+vertical congestion (capacity 15 to 20, overflow 1) among gated-clock root
+nets of the south banks.
+
+.. image:: pictures/txa_subblock_p4_grt.png
+   :width: 40%
+
+Results
+-------
+
+The figures below were read from the flow's logs and from
+``scripts/check_placed.tcl``. Timing is the worst of SS and FF in one
+session with both corners, on the placement estimate.
+
+=====================================  ===================  ===================
+Figure                                 P4, partition        T4, top
+=====================================  ===================  ===================
+Cells after global route / the tree    25,821               48,361
+Setup after the tree and its repair    -4.9 ps              -12.9 ps
+Hold after the tree and its repair     +1.7 ps              -3.8 ps
+Setup TNS after the tree               -8.9 ps              -85.4 ps
+Global route overflow                  0 (42.3% used)       still iterating
+Detailed route, violations             3,983 after the      not started
+                                       third iteration
+Utilization, plan's definition         47.2%                not measured
+SLVT share                             5.9%                 4.0%
+Scan chains                            8 of 8 pass          9 of 9 pass
+=====================================  ===================  ===================
+
+.. image:: pictures/txa_top_t4_cts.png
+   :width: 90%
+
+What was not done
+-----------------
+
+Detailed routing, the routed ECO, GDS, the timing views of the routed
+partition, the full ``signoff run`` of both levels, flat timing on sign-off
+parasitics, the clock measurements of the final trees, IR drop, DRC and LVS
+were not reached in this pass. The scan shift simulation ran on the placed
+and clock-tree databases, not on routed ones. The partition's hold on
+global-route parasitics (-423 ps) was read in an earlier P4 attempt with the
+stock clustering; the run above skips the repair after global routing, so
+its hold on routed parasitics is left to the ECO.

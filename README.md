@@ -12,19 +12,16 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Placed top level, run T3](runs/pictures/txa_top_stitched.png)
+![Top level after the clock tree, run T4](runs/pictures/txa_top_t4_cts.png)
 
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with
-the run that produced it. Bench and mutant figures come from the commit that
-carries this README; placement figures come from the runs in runs/runs.rst,
-on the RTL of commit 2441ebc. Later commits change only the text of four
-partition files (commit 5a624e4, rewritten for Icarus), and Yosys
-equivalence proves each of them equal to its former text; the flow has not
-been rerun on that text. The
-design is **not signed off**: the layout has not been routed and no full
-`signoff run` has been made. Placed timing is on ideal clocks.
+the run that produced it. Function figures (bench, coverage, mutants) come
+from the clean-clone CI run of commit cf5ddb4. Layout figures come from runs
+P4 and T4 (runs/full_pass.rst) on the RTL of commit a28d0b8, which is the
+RTL freeze. The design is **not signed off**: neither level has finished
+detailed routing, and no full `signoff run` has been made.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,39 +29,65 @@ design is **not signed off**: the layout has not been routed and no full
 | Tone latency, no start held | at most 14 cycles | 12 | bench `test=latency` |
 | Receive latency | exactly 3 cycles | 3 | bench, every run |
 | Bench runs | all pass | 11 of 11 | `signoff run --only bench`, both levels |
+| Coverage, lines / branches, top | 90% / 90% | 99.71% / 99.54% | `signoff run --only coverage`, 9 exclusions with reasons |
+| Coverage, lines / branches, partition | 90% / 90% | 100% / 100% | `signoff run --only coverage` |
 | Mutants caught, all / control, top | 85% / 70% | 90% / 90% (27 of 30, 18 of 20) | `signoff run --only mutants` |
-| Mutants caught, all / control, partition | 85% / 70% | 93% / 90% (28 of 30, 18 of 20) | `signoff run --only mutants` |
-| Partition cells, first synthesis | about 22,000 (limit 44,000) | 20,855 | ORFS synthesis, depth 5 |
-| Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 36,500 | ORFS synthesis (first: 35,579) |
-| Placed setup WNS at SS, partition | no worse than -45 ps | +30.9 ps | run P3, detailed placement, chains stitched |
-| Placed setup WNS at SS, top | no worse than -45 ps | +3.3 ps after repair (-46.3 ps at global placement in T1) | run T3, detailed placement |
-| Partition utilization | 52% within 2 points | 40.5% (listed miss) | run P3, `scripts/check_placed.tcl` |
-| SLVT cells, partition / top | at most 28% | 8.6% / 4.5% | runs P3, T3, `scripts/check_placed.tcl` |
-| Setup and hold at SS and FF, routed | met | not run | |
-| Static IR drop | top 2.0%, partition 1.0% | not run | |
-| DRC and LVS | clean | not run | |
+| Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% (29 of 30, 18 of 20) | `signoff run --only mutants` |
+| Partition cells, synthesis | about 22,000 (limit 44,000) | 20,958 | ORFS synthesis |
+| Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 36,500 | ORFS synthesis |
+| Setup / hold after the clock tree, partition | met at sign-off | -4.9 / +1.7 ps | run P4, placement estimate, SS and FF |
+| Setup / hold after the clock tree, top | met at sign-off | -12.9 / -3.8 ps | run T4, placement estimate, SS and FF |
+| Hold on global-route parasitics, partition | met at sign-off | -423 ps at 3,322 endpoints (listed open item) | run P4 attempt before the clustering change |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 244 to 333 ps (P4 attempt) / top registers 431 to 739 ps (T4) | `make check-clock` on the P4 tree; T4 after the tree |
+| Partition utilization | 52% within 2 points | 47.2% (listed miss) | run P4 after global route, `scripts/check_placed.tcl` |
+| SLVT cells, partition / top | at most 28% | 5.9% / 4.0% | runs P4, T4, `scripts/check_placed.tcl` |
+| Outline | about 2:1, long side west to east | 500.04 x 260.28 um, 1.92:1 | `scripts/check_placed.tcl` |
+| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the placed and clock-tree databases |
+| Four-state reset check | no unknown control output | pass | `make fourstate` |
+| Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed routing was still running at this commit |
 
 ## Status
+
+RTL freeze is declared at commit a28d0b8: the files under rtl/ have not
+changed since. A later RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
 
 Closed:
 - Specification, interface specification and review record (doc/).
 - RTL of both levels, reference model, test cases and self-checking bench;
-  all eleven bench runs pass at both levels, with mutants.
-- Constraints by mode for both levels, ORFS configuration and hooks for
-  floorplan, power grid, scan-flop swap, scan stitching by location and
-  placement.
-- Reorder depth set to 5 from the first synthesis (runs/reorder_depth.rst).
+  all eleven bench runs pass at both levels, with coverage and mutants in CI.
+  The reset_ring run found a ring-node fault (the first access after a ring
+  reset took the cut-off access's response), fixed in a28d0b8.
+- Scan chains stitched by location at both levels, checked by the placement
+  check and by a gate-level shift simulation of every chain with its
+  broken-chain test.
+- Four-state reset check in Icarus.
+- Flow hooks through GDS: clock trees with SRAM clocks on the register tree
+  and the partitions on a clock spine of their own, the routed ECO stage,
+  partition pins kept off the supply straps, bump feed points for IR drop,
+  results kept by the content of their inputs, `make signoff`.
+- The project's own checks: placement and settings (utilization by the plan's
+  definition, SLVT share, outline, channels, pin clearance), clock insertion
+  and boundary skew, flat timing across the hierarchy.
 
 Open (the project's own misses stand in signoff/pending with their figures):
-- Scan chains: the partition's eight chains are stitched by location and
-  pass the placement check (run P3); at the top, chains 0 to 3 break at a
-  crossing into the partition row (run T3, a listed miss). No shift
-  simulation has run yet.
-- Partition utilization is 40.5% against 52%; the outline is fixed at RTL
-  freeze.
-- Clock trees, hold repair, routing, GDS, power and IR drop, DRC and LVS,
-  flat timing, coverage, gate-level and scan-shift simulation: not run yet.
+- Neither level is routed yet. The partition's detailed route of run P4 was
+  at its third iteration (3,983 violations) when this README was written,
+  and the top's global route of T4 was still removing overflow. No full
+  `signoff run`, flat timing on sign-off parasitics, IR drop, DRC or LVS has
+  been made.
+- Clock trees miss the plan: the partition's tree reads far worse on global-route
+  parasitics than on the placement estimate (hold -423 ps), and the top's
+  tree spreads 431 to 739 ps at SS against 450 ps flat. The plan's route of
+  the south band's clock over the middle channel on M7 is not enforced.
+- The partition's logic gathers in the north halves of its channels
+  (runs/pictures/txa_subblock_p4_grt.png), so the south banks' wiring runs
+  the length of the channels.
+- Partition utilization is 47.2% against 52%.
 - The top has about 36,500 cells of its own, twice the plan's estimate.
+- In the flow mode the scan path from a top lockup latch into a partition's
+  `scan_in` is timed at the functional period; the partition's timing view
+  keeps its scan arcs in every mode.
 - Known mutant survivors are listed with their reasons in tb/README.
 
 ## Using the repository
@@ -75,17 +98,27 @@ the sign-off command `signoff`, which judges the design. Only a `signoff`
 verdict of SIGNOFF PASS counts as signed off.
 
 The test command is `make check` (what `.ci/run` calls). It runs
-`signoff run --only lock,design,bench,mutants` at both levels, the partition
-through placement with `signoff run --early` and the placement check, and
-the top's early sign-off on its synthesized netlist.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+four-state reset check, the partition through placement with `signoff run
+--early` and the placement check with its bad-input test, and the top's early
+sign-off on its netlist, synthesized against views of the placed partition.
 
 | Target | What it does |
 |---|---|
 | `make check` | The continuous-integration checks |
 | `make lint` | Verilator lint of the whole RTL |
 | `make cases` | Regenerates tests/cases/ from the reference model |
-| `make flow-subblock-place` | Partition through detailed placement |
-| `make flow-top-global-place` | Top through global placement on the partition's views |
+| `make flow-subblock-final` | Partition to GDS |
+| `make flow-subblock-views` | Partition's abstract, timing views of each corner and GDS in build/flow/txa_subblock/views |
+| `make flow-top-final` | Top to GDS on the partition's views |
+| `make signoff` | Both levels to GDS, `signoff run` of each, then the project's own checks |
+| `make scan-sim`, `make scan-sim-test` | Scan shift simulation of every chain, and its broken-chain test |
+| `make check-clock`, `make flat-timing` | Clock insertion and boundary skew, and flat timing, on sign-off outputs |
+| `make power-sources` | Writes signoff/txa_top.power.toml (bump feed points) from the top's floorplan |
+
+Each flow stage is kept while the content of its inputs is unchanged
+(scripts/flow_stamp.py), so a fresh checkout over an old build does not run
+the flow again.
 
 `build/` is scratch; it may be a link to a folder elsewhere.
 
@@ -98,7 +131,8 @@ the top's early sign-off on its synthesized netlist.
 | model/ | Reference model and the generator of tests/cases/ |
 | tests/cases/ | Generated bench cases |
 | flow/ | SDC, ORFS configuration and Tcl hooks by level |
-| scripts/ | The project's own placement and settings check |
+| scripts/ | The project's own placement, clock and flat-timing checks, stage stamps, bump feed points |
+| tests/ | Four-state reset check and scan shift simulation |
 | signoff/ | Sign-off configurations, limits and the pending list |
 | designs/ | Design descriptions read by `signoff` |
 | doc/ | Specification, interface specification, integration notes, review record |
