@@ -2,6 +2,8 @@
 # check_clock.tcl : clock insertion delay and boundary skew
 # ============================================================================
 
+source [file join [file dirname [info script]] sta_session.tcl]
+
 set passed 0
 set failed 0
 set label check_clock
@@ -14,22 +16,6 @@ proc verdict {ok text} {
     incr ::failed
     puts "FAIL $::label: $text"
   }
-}
-
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc input_file {name} {
-  set path [setting $name]
-  if {![file isfile $path]} {
-    error "$name: no file $path"
-  }
-  puts "$name: $path"
-  return $path
 }
 
 # {clock latency} of each clock's rising edge at the pin, midway between its
@@ -61,51 +47,6 @@ proc arrivals {pin} {
     }
   }
   return $found
-}
-
-# The divider is the file's own, which is not '/' where names hold slashes.
-proc read_parasitics {file path} {
-  set divider /
-  set stream [open $file]
-  while {[gets $stream line] >= 0 && ![string match {\*D_NET*} $line]} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-  }
-  close $stream
-  sta::set_path_divider $divider
-  if {$path eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
-  }
-  sta::set_path_divider /
-}
-
-# Drivers with loads and no parasitics
-proc unannotated_drivers {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  set loaded 0
-  set section ""
-  foreach line [split $report "\n"] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-      set section full
-    } elseif {[regexp {^Found \d+ partially} $line]} {
-      set section partial
-    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [$pin net]
-      } else {
-        set net [get_nets -quiet $name]
-      }
-      if {$net eq "" || $net eq "NULL"} continue
-      if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
-        incr loaded
-      }
-    }
-  }
-  return $loaded
 }
 
 # top, or the partition copy that holds the pin
@@ -143,7 +84,6 @@ try {
   set mode   [setting TIMING_MODE]
   set work   [setting FLAT_WORK]
   set label  "$scope $corner $mode"
-  file mkdir $work/liberty
 
   if {$scope ni {partition flat}} {
     error "FLAT_SCOPE must be partition or flat, not $scope"
@@ -163,62 +103,11 @@ try {
   # Kit Liberty notices, and the clocks' lack of a common period
   suppress_msg 1212 1010
 
-  # -------------------------------------------------------------- liberty
-  # A clock gate held open by SE passes no rising edge in OpenSTA, because
-  # the condition on its falling arc disables the default arc. The
-  # condition is taken out of a copy of each plain-text library, as
-  # sign-off does.
-  foreach lib [setting FLAT_LIBS] {
-    if {![file isfile $lib]} {
-      error "FLAT_LIBS: no file $lib"
-    }
-    if {[file extension $lib] eq ".lib"} {
-      set stream [open $lib]
-      set text [read $stream]
-      close $stream
-      if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-        set lib $work/liberty/[file tail $lib]
-        set stream [open $lib w]
-        puts -nonewline $stream $text
-        close $stream
-      }
-    }
-    read_liberty $lib
-  }
-
-  # -------------------------------------------------------------- netlists
-  set partition [setting FLAT_PARTITION_MODULE]
-  set instances [setting FLAT_INSTANCES]
-  read_verilog [input_file FLAT_PARTITION_NETLIST]
-  if {$scope eq "partition"} {
-    link_design $partition
-    set instances {}
-  } else {
-    read_verilog [input_file FLAT_TOP_NETLIST]
-    link_design [setting FLAT_TOP_MODULE]
-    foreach instance $instances {
-      set cell [get_cells -quiet $instance]
-      if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
-        error "$instance is not an instance of $partition"
-      }
-      if {![llength [get_cells -quiet $instance/*]]} {
-        error "$instance is empty: the partition netlist was not linked into it"
-      }
-    }
-  }
-
-  # -------------------------------------------------------------- parasitics
-  set spefs [list [input_file FLAT_PARTITION_SPEF] ""]
-  if {$scope eq "flat"} {
-    set spefs [list [input_file FLAT_TOP_SPEF] ""]
-    foreach instance $instances {
-      lappend spefs [input_file FLAT_PARTITION_SPEF] $instance
-    }
-  }
-  foreach {file path} $spefs {
-    read_parasitics $file $path
-  }
-  set loaded [unannotated_drivers]
+  # -------------------------------------------------------------- session
+  read_session_liberty $work
+  set instances [link_session_design $scope]
+  read_session_parasitics $scope $instances
+  set loaded [lindex [unannotated_drivers] 0]
   if {$loaded} {
     error "$loaded drivers with loads have no parasitics"
   }

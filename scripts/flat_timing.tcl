@@ -2,23 +2,9 @@
 # flat_timing.tcl : flat setup and hold across the partition boundary
 # ============================================================================
 
+source [file join [file dirname [info script]] sta_session.tcl]
+
 # ---------------------------------------------------------------- inputs
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc input_file {name} {
-  set path [setting $name]
-  if {![file isfile $path]} {
-    error "$name: no file $path"
-  }
-  puts "$name: $path"
-  return $path
-}
-
 set corner [setting FLAT_CORNER]
 set mode   [setting TIMING_MODE]
 set scope  [setting FLAT_SCOPE]
@@ -36,112 +22,12 @@ if {$mode ni {func shift}} {
 # Kit Liberty notices, and the clocks' lack of a common period
 suppress_msg 1212 1010
 
-# ---------------------------------------------------------------- liberty
-# A clock gate held open by SE passes no rising edge in OpenSTA, because
-# the condition on its falling arc disables the default arc. The condition
-# is taken out of a copy of each plain-text library, as sign-off does.
-set mended 0
-file mkdir $work/liberty
-foreach lib [setting FLAT_LIBS] {
-  if {![file isfile $lib]} {
-    error "FLAT_LIBS: no file $lib"
-  }
-  if {[file extension $lib] eq ".lib"} {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    set found [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$found} {
-      set lib $work/liberty/[file tail $lib]
-      set stream [open $lib w]
-      puts -nonewline $stream $text
-      close $stream
-      incr mended $found
-    }
-  }
-  read_liberty $lib
-}
-puts "clock gate arcs mended: $mended"
+# ---------------------------------------------------------------- session
+puts "clock gate arcs mended: [read_session_liberty $work]"
+set instances [link_session_design $scope]
 
-# ---------------------------------------------------------------- netlists
-set partition [setting FLAT_PARTITION_MODULE]
-set instances [setting FLAT_INSTANCES]
-
-read_verilog [input_file FLAT_PARTITION_NETLIST]
-if {$scope eq "partition"} {
-  link_design $partition
-} else {
-  read_verilog [input_file FLAT_TOP_NETLIST]
-  link_design [setting FLAT_TOP_MODULE]
-  foreach instance $instances {
-    set cell [get_cells -quiet $instance]
-    if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
-      error "$instance is not an instance of $partition"
-    }
-    if {![llength [get_cells -quiet $instance/*]]} {
-      error "$instance is empty: the partition netlist was not linked into it"
-    }
-  }
-}
-
-# ---------------------------------------------------------------- parasitics
-# Every driver that has loads must be annotated. A net left out is timed as
-# an ideal wire, which would flatter the report without a word.
-proc unannotated_drivers {} {
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set report [sta::redirect_string_end]
-  set loaded 0
-  set partial 0
-  set section ""
-  foreach line [split $report "\n"] {
-    if {[regexp {^Found \d+ unannotated drivers} $line]} {
-      set section full
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
-      set section partial
-    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [$pin net]
-      } else {
-        set net [get_nets -quiet $name]
-      }
-      if {$net eq "" || $net eq "NULL"} continue
-      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-      if {[llength $loads]} {
-        incr loaded
-        if {$loaded <= 10} {
-          puts "  unannotated: $name"
-        }
-      }
-    }
-  }
-  return [list $loaded $partial]
-}
-
-# The divider is the file's own, which is not '/' where names hold slashes.
 proc read_parasitics {} {
-  set files [list [input_file FLAT_PARTITION_SPEF]]
-  set paths [list ""]
-  if {$::scope eq "flat"} {
-    set files [concat [list [input_file FLAT_TOP_SPEF]] [lrepeat [llength $::instances] [lindex $files 0]]]
-    set paths [concat [list ""] $::instances]
-  }
-  foreach file $files path $paths {
-    set divider /
-    set stream [open $file]
-    while {[gets $stream line] >= 0 && ![string match {\*D_NET*} $line]} {
-      if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
-    }
-    close $stream
-    sta::set_path_divider $divider
-    if {$path eq ""} {
-      read_spef $file
-    } else {
-      read_spef -path $path $file
-    }
-    sta::set_path_divider /
-  }
+  read_session_parasitics $::scope $::instances
 }
 
 read_parasitics

@@ -1,0 +1,141 @@
+# ============================================================================
+# sta_session.tcl : OpenSTA session of one level or both, flat
+# ============================================================================
+
+# Shared by flat_timing.tcl and check_clock.tcl. Every input comes from the
+# environment that scripts/flat.mk sets, and a missing one is an error.
+
+proc setting {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "$name is not set"
+  }
+  return [string trim $::env($name)]
+}
+
+proc input_file {name} {
+  set path [setting $name]
+  if {![file isfile $path]} {
+    error "$name: no file $path"
+  }
+  puts "$name: $path"
+  return $path
+}
+
+# ---------------------------------------------------------------- liberty
+# A clock gate held open by SE passes no rising edge in OpenSTA, because the
+# condition on its falling arc disables the default arc. The condition is
+# taken out of a copy of each plain-text library, as sign-off does. Returns
+# the number of arcs mended.
+proc read_session_liberty {work} {
+  set mended 0
+  file mkdir $work/liberty
+  foreach lib [setting FLAT_LIBS] {
+    if {![file isfile $lib]} {
+      error "FLAT_LIBS: no file $lib"
+    }
+    if {[file extension $lib] eq ".lib"} {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      set found [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      if {$found} {
+        set lib $work/liberty/[file tail $lib]
+        set stream [open $lib w]
+        puts -nonewline $stream $text
+        close $stream
+        incr mended $found
+      }
+    }
+    read_liberty $lib
+  }
+  return $mended
+}
+
+# ---------------------------------------------------------------- netlists
+# The partition alone, or the top with each instance linked to the
+# partition's netlist. Returns the instances that hold a partition.
+proc link_session_design {scope} {
+  set partition [setting FLAT_PARTITION_MODULE]
+  set instances [setting FLAT_INSTANCES]
+  read_verilog [input_file FLAT_PARTITION_NETLIST]
+  if {$scope eq "partition"} {
+    link_design $partition
+    return {}
+  }
+  read_verilog [input_file FLAT_TOP_NETLIST]
+  link_design [setting FLAT_TOP_MODULE]
+  foreach instance $instances {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq "" || [get_property $cell ref_name] ne $partition} {
+      error "$instance is not an instance of $partition"
+    }
+    if {![llength [get_cells -quiet $instance/*]]} {
+      error "$instance is empty: the partition netlist was not linked into it"
+    }
+  }
+  return $instances
+}
+
+# ---------------------------------------------------------------- parasitics
+# The divider is the file's own, which is not '/' where names hold slashes.
+proc read_spef_file {file path} {
+  set divider /
+  set stream [open $file]
+  while {[gets $stream line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $stream
+  sta::set_path_divider $divider
+  if {$path eq ""} {
+    read_spef $file
+  } else {
+    read_spef -path $path $file
+  }
+  sta::set_path_divider /
+}
+
+# The partition's SPEF alone, or the top's and the partition's at each copy
+proc read_session_parasitics {scope instances} {
+  if {$scope eq "partition"} {
+    read_spef_file [input_file FLAT_PARTITION_SPEF] ""
+    return
+  }
+  read_spef_file [input_file FLAT_TOP_SPEF] ""
+  foreach instance $instances {
+    read_spef_file [input_file FLAT_PARTITION_SPEF] $instance
+  }
+}
+
+# Drivers with loads and no parasitics, and drivers only partly annotated.
+# A net left out is timed as an ideal wire, which would flatter a report
+# without a word.
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set loaded 0
+  set partial 0
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section full
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+      set section partial
+    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [$pin net]
+      } else {
+        set net [get_nets -quiet $name]
+      }
+      if {$net eq "" || $net eq "NULL"} continue
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+        incr loaded
+        if {$loaded <= 10} {
+          puts "  unannotated: $name"
+        }
+      }
+    }
+  }
+  return [list $loaded $partial]
+}
