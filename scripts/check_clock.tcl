@@ -113,18 +113,7 @@ try {
   }
 
   # -------------------------------------------------------------- constraints
-  set ::clock_tree_built 1
-  if {$scope eq "partition"} {
-    read_sdc [input_file FLAT_PARTITION_SDC]
-  } else {
-    read_sdc [input_file FLAT_TOP_SDC]
-  }
-  foreach clock [all_clocks] {
-    if {![$clock is_virtual]} {
-      set_propagated_clock $clock
-    }
-  }
-  set_operating_conditions -analysis_type on_chip_variation
+  read_session_constraints $scope
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 

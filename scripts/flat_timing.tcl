@@ -42,18 +42,7 @@ if {$loaded} {
 # and gating checks. Once the SDC has asked for clock arrivals, the timer
 # keeps each net's reduced model, which its later set_load does not reach,
 # so the parasitics are read once more.
-set ::clock_tree_built 1
-if {$scope eq "partition"} {
-  read_sdc [input_file FLAT_PARTITION_SDC]
-} else {
-  read_sdc [input_file FLAT_TOP_SDC]
-}
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-set_operating_conditions -analysis_type on_chip_variation
+read_session_constraints $scope
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_parasitics

@@ -139,3 +139,21 @@ proc unannotated_drivers {} {
   }
   return [list $loaded $partial]
 }
+
+# ---------------------------------------------------------------- constraints
+# The level's SDC with propagated clocks and on-chip variation, as in
+# sign-off
+proc read_session_constraints {scope} {
+  set ::clock_tree_built 1
+  if {$scope eq "partition"} {
+    read_sdc [input_file FLAT_PARTITION_SDC]
+  } else {
+    read_sdc [input_file FLAT_TOP_SDC]
+  }
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+}
