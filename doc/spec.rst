@@ -1061,9 +1061,9 @@ puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MH
 ofdma           Small RUs and MRUs out of frequency order, unassigned RUs, two users on one RU, every rotation code, random stalls, part-filled beats, inputs that change while their valid is low (sections 4, 5)
 back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back 80 MHz symbols on one 996-tone RU after idle (sections 4.3, 6)
 reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset, the receive bus running through it, a short reset against an access in flight (section 10)
-reset_ring      Ring-domain resets with an access in flight, the main domain running on, an access in the first cycle after each reset (section 10)
+reset_ring      Ring-domain resets with an access in flight, one of them a legacy SRAM read waiting for the generator, the main domain running on, an access in the first cycle after each reset (sections 10, 11.5)
 malformed       TX vectors rejected for each reason, each with stale beats and followed by a good PPDU (section 4.2)
-mapper_errors   Short symbols, excess points, beats of another ``ppdu_id``, beats after the last symbol, short and long signal fields, random stalls (sections 5.1, 8)
+mapper_errors   Short symbols, excess points, beats of another ``ppdu_id``, beats after the last symbol, short and long signal fields, signal-field beats for a PPDU without signal fields, random stalls (sections 5.1, 8)
 ring            Boot load, read-back of both SRAMs, LSEQ_LO, unmapped addresses, an access while another is served, STATUS clearing, SRAM accesses while the generator reads (interface specification, registers and ring)
 ==============  ===============================================================
 

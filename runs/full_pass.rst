@@ -62,10 +62,25 @@ nets of the south banks.
 .. image:: pictures/txa_subblock_p4_grt.png
    :width: 40%
 
+Top congestion. T4's global route did not converge. At its fifth overflow
+iteration 1,255 gcells were over capacity (890 horizontally), almost all in
+the north strip between x = 200 and 300 um, above the boundary of
+``u_subblock1`` and ``u_subblock2``. By the 25th iteration the router had
+pushed 6,029 overflowing gcells down over the partition row, where the top
+has only M7, a vertical layer. The strip's three horizontal layers (M2, M4,
+M6) cannot carry the wiring from the stations and the tagger to the
+partitions' north pins in that middle stretch, and the run was stopped
+there. The strip's height and the placement of the stations over their own
+partitions are the first things the next floorplan must change.
+
 Results
 -------
 
-The figures below were read from the flow's logs and from
+P4's detailed route started from 21,654 violations after its first pass,
+fell to 4,957 and 3,983 in the next two (about 15 minutes each at 8
+threads, 13 GB), to 216 and 7 in the two after, and has stayed between 4
+and 7 from the sixth iteration on, at about a minute an iteration. The
+figures below were read from the flow's logs and from
 ``scripts/check_placed.tcl``. Timing is the worst of SS and FF in one
 session with both corners, on the placement estimate.
 
@@ -76,9 +91,9 @@ Cells after global route / the tree    25,821               48,361
 Setup after the tree and its repair    -4.9 ps              -12.9 ps
 Hold after the tree and its repair     +1.7 ps              -3.8 ps
 Setup TNS after the tree               -8.9 ps              -85.4 ps
-Global route overflow                  0 (42.3% used)       still iterating
-Detailed route, violations             3,983 after the      not started
-                                       third iteration
+Global route overflow                  0 (42.3% used)       1,255 to 6,029 gcells
+Detailed route, violations             4 to 7, from the     not started
+                                       sixth iteration on
 Utilization, plan's definition         47.2%                not measured
 SLVT share                             5.9%                 4.0%
 Scan chains                            8 of 8 pass          9 of 9 pass

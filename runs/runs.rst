@@ -88,21 +88,21 @@ included, macros and the partitions excluded.
      - scan_stitch.rst
    * - P4
      - txa_subblock, depth 5
-     - detailed routing, third iteration
+     - detailed routing, still iterating
      - -4.9 (after the tree, estimated)
      - -8.9
      - +1.7 (SS and FF)
      - 0
-     - 3,983 (third iteration)
+     - 4 to 7 (from the sixth iteration on)
      - 4,212
      - full_pass.rst
    * - T4
      - txa_top
-     - global routing
+     - global routing, stopped
      - -12.9 (after the tree, estimated)
      - -85.4
      - -3.8 (SS and FF)
-     - still iterating
+     - 1,255 to 6,029 gcells
      - not routed
      - not measured
      - full_pass.rst

@@ -44,7 +44,7 @@ detailed routing, and no full `signoff run` has been made.
 | Outline | about 2:1, long side west to east | 500.04 x 260.28 um, 1.92:1 | `scripts/check_placed.tcl` |
 | Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the placed and clock-tree databases |
 | Four-state reset check | no unknown control output | pass | `make fourstate` |
-| Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed routing was still running at this commit |
+| Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed route at 4 violations and iterating; T4 global route overflowing in the north strip |
 
 ## Status
 
@@ -72,10 +72,12 @@ Closed:
 
 Open (the project's own misses stand in signoff/pending with their figures):
 - Neither level is routed yet. The partition's detailed route of run P4 was
-  at its third iteration (3,983 violations) when this README was written,
-  and the top's global route of T4 was still removing overflow. No full
-  `signoff run`, flat timing on sign-off parasitics, IR drop, DRC or LVS has
-  been made.
+  down to 4 violations and still iterating when this README was written.
+  The top's global route of T4 did not converge: the north strip overflows
+  between x = 200 and 300 um, above the boundary of `u_subblock1` and
+  `u_subblock2`, where its three horizontal layers cannot carry the wiring to
+  the partitions' north pins, and the run was stopped. No full `signoff run`,
+  flat timing on sign-off parasitics, IR drop, DRC or LVS has been made.
 - Clock trees miss the plan: the partition's tree reads far worse on global-route
   parasitics than on the placement estimate (hold -423 ps), and the top's
   tree spreads 431 to 739 ps at SS against 450 ps flat. The plan's route of
