@@ -36,7 +36,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 
   # ---------------------------------------------------------------- repair
   remove_fillers
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
   repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose

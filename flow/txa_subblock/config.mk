@@ -91,3 +91,6 @@ export MAX_ROUTING_LAYER = M6
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
+# The fill stage erases the settings of the earlier stages (fill cells,
+# padding, routing layers), which the ECO needs.
+export KEEP_VARS             = 1

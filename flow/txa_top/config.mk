@@ -105,6 +105,9 @@ export MAX_ROUTING_LAYER = M7
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
+# The fill stage erases the settings of the earlier stages (fill cells,
+# padding, routing layers), which the ECO needs.
+export KEEP_VARS             = 1
 
 # ---------------------------------------------------------------- final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
