@@ -78,9 +78,10 @@ Results
 
 P4's detailed route started from 21,654 violations after its first pass,
 fell to 4,957 and 3,983 in the next two (about 15 minutes each at 8
-threads, 13 GB), to 216 and 7 in the two after, and has stayed between 4
-and 7 from the sixth iteration on, at about a minute an iteration. The
-figures below were read from the flow's logs and from
+threads, 13 GB), to 216 and 7 in the two after, and stayed between 4
+and 7 from the sixth iteration on, at about a minute an iteration. It was
+stopped at the 43rd iteration, with 4 violations, so that this pass could
+be recorded. The figures below were read from the flow's logs and from
 ``scripts/check_placed.tcl``. Timing is the worst of SS and FF in one
 session with both corners, on the placement estimate.
 
@@ -105,7 +106,11 @@ Scan chains                            8 of 8 pass          9 of 9 pass
 What was not done
 -----------------
 
-Detailed routing, the routed ECO, GDS, the timing views of the routed
+The first form of the routed ECO would have stopped on variables that the
+fill stage erases (fill cells, placement padding, routing layers). The
+flow now keeps them (``KEEP_VARS``), but the ECO has not run on a routed
+database yet. Detailed routing to the end, the routed ECO, GDS, the timing
+views of the routed
 partition, the full ``signoff run`` of both levels, flat timing on sign-off
 parasitics, the clock measurements of the final trees, IR drop, DRC and LVS
 were not reached in this pass. The scan shift simulation ran on the placed

@@ -88,7 +88,7 @@ included, macros and the partitions excluded.
      - scan_stitch.rst
    * - P4
      - txa_subblock, depth 5
-     - detailed routing, still iterating
+     - detailed routing, stopped at the 43rd iteration
      - -4.9 (after the tree, estimated)
      - -8.9
      - +1.7 (SS and FF)

@@ -44,7 +44,7 @@ detailed routing, and no full `signoff run` has been made.
 | Outline | about 2:1, long side west to east | 500.04 x 260.28 um, 1.92:1 | `scripts/check_placed.tcl` |
 | Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the placed and clock-tree databases |
 | Four-state reset check | no unknown control output | pass | `make fourstate` |
-| Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed route at 4 violations and iterating; T4 global route overflowing in the north strip |
+| Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed route stopped at 4 violations; T4 global route overflowing in the north strip |
 
 ## Status
 
@@ -72,7 +72,8 @@ Closed:
 
 Open (the project's own misses stand in signoff/pending with their figures):
 - Neither level is routed yet. The partition's detailed route of run P4 was
-  down to 4 violations and still iterating when this README was written.
+  stopped at its 43rd iteration with 4 violations, so that this pass could be
+  recorded, and the routed ECO stage has never run on a routed database.
   The top's global route of T4 did not converge: the north strip overflows
   between x = 200 and 300 um, above the boundary of `u_subblock1` and
   `u_subblock2`, where its three horizontal layers cannot carry the wiring to
