@@ -97,7 +97,9 @@ Detailed route, violations             4 to 7, from the     not started
                                        sixth iteration on
 Utilization, plan's definition         47.2%                not measured
 SLVT share                             5.9%                 4.0%
-Scan chains                            8 of 8 pass          9 of 9 pass
+Scan chains, placement check           8 of 8 pass          9 of 9 pass
+Scan shift simulation, after the tree  8 of 8 pass          9 of 9 pass (3,488
+                                                            to 3,494 clocks)
 =====================================  ===================  ===================
 
 .. image:: pictures/txa_top_t4_cts.png
@@ -113,8 +115,8 @@ database yet. Detailed routing to the end, the routed ECO, GDS, the timing
 views of the routed
 partition, the full ``signoff run`` of both levels, flat timing on sign-off
 parasitics, the clock measurements of the final trees, IR drop, DRC and LVS
-were not reached in this pass. The scan shift simulation ran on the placed
-and clock-tree databases, not on routed ones. The partition's hold on
+were not reached in this pass. The scan shift simulation ran on the
+clock-tree databases of P4 and T4, not on routed ones. The partition's hold on
 global-route parasitics (-423 ps) was read in an earlier P4 attempt with the
 stock clustering; the run above skips the repair after global routing, so
 its hold on routed parasitics is left to the ECO.

@@ -42,7 +42,7 @@ detailed routing, and no full `signoff run` has been made.
 | Partition utilization | 52% within 2 points | 47.2% (listed miss) | run P4 after global route, `scripts/check_placed.tcl` |
 | SLVT cells, partition / top | at most 28% | 5.9% / 4.0% | runs P4, T4, `scripts/check_placed.tcl` |
 | Outline | about 2:1, long side west to east | 500.04 x 260.28 um, 1.92:1 | `scripts/check_placed.tcl` |
-| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the placed and clock-tree databases |
+| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the clock-tree databases of P4 and T4 |
 | Four-state reset check | no unknown control output | pass | `make fourstate` |
 | Routing, DRC, LVS, IR drop, power | clean, within limits | not finished | P4 detailed route stopped at 4 violations; T4 global route overflowing in the north strip |
 
