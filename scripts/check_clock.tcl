@@ -49,27 +49,9 @@ proc arrivals {pin} {
   return $found
 }
 
-# top, or the partition copy that holds the pin
-proc where {name} {
-  set head [lindex [split $name /] 0]
-  if {$head in $::instances && [string first / $name] > 0} {
-    return $head
-  }
-  return top
-}
-
 proc test_pin {name} {
   foreach pattern $::test_pins {
     if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc fed_by_clock {pin} {
-  foreach source [get_fanin -to $pin -startpoints_only -flat] {
-    if {[sta::is_clock_src $source]} {
       return 1
     }
   }
@@ -146,7 +128,7 @@ try {
     dict for {clock time} $found {
       dict lappend rows [list $clock all] $time
       if {$scope eq "flat"} {
-        dict lappend rows [list $clock [where $name]] $time
+        dict lappend rows [list $clock [scope_of $name]] $time
       }
     }
   }

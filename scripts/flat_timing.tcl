@@ -56,15 +56,6 @@ proc point_name {path_end which} {
   return [get_full_name [get_property $path_end $which]]
 }
 
-# top, or the partition copy that holds the pin
-proc scope_of {name} {
-  set head [lindex [split $name /] 0]
-  if {$head in $::instances && [string first / $name] > 0} {
-    return $head
-  }
-  return top
-}
-
 # Path ends live only until the next search, so each is read at once.
 proc group_figures {group side} {
   set worst [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
@@ -140,15 +131,6 @@ if {$scope eq "partition"} {
 }
 
 # ---------------------------------------------------------------- boundary crossings
-proc fed_by_clock {pin} {
-  foreach source [get_fanin -to $pin -startpoints_only -flat] {
-    if {[sta::is_clock_src $source]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set boundary {}
 foreach instance $instances {
   foreach pin [get_pins $instance/*] {

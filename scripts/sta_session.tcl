@@ -157,3 +157,22 @@ proc read_session_constraints {scope} {
   }
   set_operating_conditions -analysis_type on_chip_variation
 }
+
+# ---------------------------------------------------------------- pins
+# top, or the partition copy that holds the pin
+proc scope_of {name} {
+  set head [lindex [split $name /] 0]
+  if {$head in $::instances && [string first / $name] > 0} {
+    return $head
+  }
+  return top
+}
+
+proc fed_by_clock {pin} {
+  foreach source [get_fanin -to $pin -startpoints_only -flat] {
+    if {[sta::is_clock_src $source]} {
+      return 1
+    }
+  }
+  return 0
+}
