@@ -18,6 +18,7 @@ import glob
 import hashlib
 import os
 import re
+import subprocess
 import sys
 import time
 
@@ -25,13 +26,22 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 FLOW_WORK = os.path.join(ROOT, "build", "flow")
 PARTITION = os.path.join(FLOW_WORK, "txa_subblock", "views")
 
-RTL_COMMON = {
-    "txa_subblock": ["rtl/txa_pkg.sv", "rtl/common/txa_clock_gate.sv",
-                     "rtl/common/txa_sram_256x128.sv", "rtl/subblock/*.sv"],
-    "txa_top": ["rtl/txa_pkg.sv", "rtl/common/txa_sync.sv", "rtl/common/txa_clock_gate.sv",
-                "rtl/common/txa_sram_256x64.sv", "rtl/common/txa_sram_256x32.sv",
-                "rtl/top/*.sv"],
-}
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+LEVELS = ["txa_subblock", "txa_top"]
+
+
+def verilog_files(level):
+    """The level's RTL as ORFS resolves VERILOG_FILES from its config.mk."""
+    printed = subprocess.run(
+        ["make", "--no-print-directory", "-s", "-f", os.path.join(FLOW_HOME, "Makefile"),
+         f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", "print-VERILOG_FILES"],
+        capture_output=True, text=True, check=True).stdout
+    for line in printed.splitlines():
+        if line.startswith("VERILOG_FILES: "):
+            files = line.split(": ", 1)[1].split()
+            if files:
+                return [os.path.relpath(name, ROOT) for name in files]
+    sys.exit(f"flow_stamp: no VERILOG_FILES printed for {level}")
 
 
 # Settings that synthesis reads, from config.mk and flow.mk
@@ -43,7 +53,7 @@ SYNTH_SETTINGS = re.compile(r"^(export\s+)?(DESIGN_NAME|PLATFORM|ASAP7_USE_VT|CO
 def tier_inputs(level, tier):
     patterns = [f"flow/{level}/config.mk", f"flow/sdc/{level}.sdc", "flow/flow.mk"]
     if tier == "synth":
-        patterns += RTL_COMMON[level]
+        patterns += verilog_files(level)
     else:
         patterns += [f"flow/{level}/*.tcl", "flow/common/*"]
     files = []
@@ -118,12 +128,13 @@ def restore(level):
     keep_layout = keep_synth and matches(level, "layout")
     files = level_files(level)
     kept = [name for name in files if keep_layout or (keep_synth and is_synth_result(name))]
-    dropped = [name for name in files if name not in set(kept)]
+    kept_set = set(kept)
+    removed = [name for name in files if name not in kept_set and
+               ("/results/" in name or "/logs/" in name)]
 
     # Later results of a changed tier go, since their dates may still be new
-    for name in dropped:
-        if "/results/" in name or "/logs/" in name:
-            os.remove(name)
+    for name in removed:
+        os.remove(name)
 
     now = time.time_ns()
     for rank, name in enumerate(sorted(kept, key=lambda n: os.stat(n).st_mtime_ns)):
@@ -131,7 +142,7 @@ def restore(level):
         os.utime(name, ns=(stamp, stamp))
     print(f"flow_stamp: {level} synthesis {'kept' if keep_synth else 'to run'}, "
           f"layout {'kept' if keep_layout else 'to run'} ({len(kept)} files dated, "
-          f"{len([n for n in dropped if '/results/' in n or '/logs/' in n])} removed)")
+          f"{len(removed)} removed)")
 
 
 def record(level, tier):
@@ -142,7 +153,7 @@ def record(level, tier):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("action", choices=["restore", "record"])
-    parser.add_argument("level", choices=sorted(RTL_COMMON))
+    parser.add_argument("level", choices=LEVELS)
     parser.add_argument("tier", nargs="?", choices=["synth", "layout"])
     args = parser.parse_args()
     os.makedirs(os.path.join(FLOW_WORK, args.level), exist_ok=True)
