@@ -2,10 +2,11 @@
 # pin_straps.tcl : keep partition pins off the M5 supply straps
 # ============================================================================
 
-# The M5 straps run the full height of the partition, because its core is
-# its die. The pin placer does not see them, and a pin on a strap is a short
-# that also leaves the pin without access from the top. Each strap, with
-# the spacing of the layer on both sides, is excluded on both edges.
+# The M5 straps run the height of the core, up to one row from the north
+# and south edges. The pin placer does not see them, and with the core at
+# the die's edges a pin on a strap was a short that also had no access from
+# the top. Each strap, with the spacing of the layer on both sides, stays
+# excluded on both edges.
 
 set block   [ord::get_db_block]
 set spacing 0.072
@@ -35,7 +36,7 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       foreach strap $straps {
         lassign $strap west east
-        if {[$box xMax] > $west - 72 && [$box xMin] < $east + 72} {
+        if {[$box xMax] > $west - [ord::microns_to_dbu $spacing] && [$box xMin] < $east + [ord::microns_to_dbu $spacing]} {
           error "pin [$bterm getName] lies on an M5 strap"
         }
       }

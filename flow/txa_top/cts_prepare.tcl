@@ -12,8 +12,7 @@ source [file join [file dirname [info script]] .. common cts_prepare.tcl]
 set ::partition_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "txa_subblock"} continue
-  set pin [$inst findITerm clk]
-  lappend ::partition_clocks [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
+  lappend ::partition_clocks [$inst getName]
+  [$inst findITerm clk] disconnect
 }
 puts "Partition clock pins taken off the tree: [llength $::partition_clocks]"

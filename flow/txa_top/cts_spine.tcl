@@ -21,8 +21,7 @@ proc spine_buffer {name master x y input_net} {
 
 # ---------------------------------------------------------------- pin positions
 set pins {}
-foreach entry $::partition_clocks {
-  lassign $entry name
+foreach name $::partition_clocks {
   set pin  [[$block findInst $name] findITerm clk]
   set box  [$pin getBBox]
   lappend pins [list $name [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
