@@ -114,7 +114,13 @@ signoff-summary:
 	  case "$$line" in "SCAN PASS"*) ;; *) status=1 ;; esac; \
 	done; \
 	grep -h '^flat-timing .* flat ' $(SIGNOFF_LOGS)/flat_timing.log || { echo "flat timing: no result"; status=1; }; \
-	for log in $(SIGNOFF_LOGS)/check_placed_*.log $(SIGNOFF_LOGS)/check_clock.log; do \
+	line=$$(grep -h '^FOURSTATE ' $(SIGNOFF_LOGS)/fourstate.log 2>/dev/null | tail -1); \
+	echo "fourstate: $${line:-no closing line}"; \
+	case "$$line" in "FOURSTATE PASS"*) ;; *) status=1 ;; esac; \
+	line=$$(grep -hE '^check-clock: [0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/check_clock.log 2>/dev/null | tail -1); \
+	echo "$${line:-check-clock: no closing line}"; \
+	case "$$line" in *" 0 failed") ;; *) status=1 ;; esac; \
+	for log in $(SIGNOFF_LOGS)/check_placed_*.log; do \
 	  line=$$(grep -hE '^[0-9]+ passed, [0-9]+ failed$$' $$log | tail -1); \
 	  echo "$$(basename $$log .log): $${line:-no closing line}"; \
 	  case "$$line" in *" 0 failed") ;; *) status=1 ;; esac; \
