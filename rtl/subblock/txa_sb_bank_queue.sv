@@ -163,8 +163,19 @@ module txa_sb_bank_queue
 
   // ---------------------------------------------------------------- read after write
   // No tone may be read while its write still waits in this queue or in the
-  // input register.
-  read_after_write : assert property (@(posedge clk) disable iff (!rst_n)
+  // input register. The check starts with the first reset: before it the
+  // state is arbitrary, and a gate-level run from random flop values (seed
+  // 3) failed it at 2 ns. reset_seen feeds only the assertion, so synthesis
+  // removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_after_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read_hit && holds_write(read_buffer, read_address)));
 
   function automatic logic holds_write(input logic buffer, input logic [7:0] address);
