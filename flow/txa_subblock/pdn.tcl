@@ -16,9 +16,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-# M5 pairs every 2.7 um: at 5.4 um, single cells between the pairs near the
-# SRAM halos dropped 10.3 mV (1.48%, run P7) against the 0.8% share.
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 0.300
+source [file join [file dirname [info script]] straps.tcl]
+add_pdn_stripe -grid core -layer M5 -width $::m5_strap_width -spacing $::m5_strap_spacing \
+  -pitch $::m5_strap_pitch -offset $::m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

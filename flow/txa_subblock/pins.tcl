@@ -14,13 +14,17 @@ set die   [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set north [ord::dbu_to_microns [$die yMax]]
 
-# The M5 straps of pdn.tcl run the full height, a pair every 2.7 um from
-# 0.3 um on, 0.312 um wide. A pin that would fall on a pair, or within
-# 0.1 um of it, moves east past it.
+# The M5 straps of pdn.tcl run the full height, one pair a pitch, with
+# the first strap centred on the offset. A pin that would fall on a pair,
+# or within 0.1 um of it, moves east past it.
+source [file join [file dirname [info script]] straps.tcl]
+
 proc clear_of_straps {x} {
-  set start [expr {0.3 + 2.7 * floor(($x - 0.3 + 0.1) / 2.7)}]
-  if {$x > $start - 0.1 && $x < $start + 0.312 + 0.1} {
-    set x [expr {$start + 0.312 + 0.15}]
+  set first [expr {$::m5_strap_offset - $::m5_strap_width / 2}]
+  set span  [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
+  set start [expr {$first + $::m5_strap_pitch * floor(($x - $first + 0.1) / $::m5_strap_pitch)}]
+  if {$x > $start - 0.1 && $x < $start + $span + 0.1} {
+    set x [expr {$start + $span + 0.15}]
   }
   return $x
 }
