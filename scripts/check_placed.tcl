@@ -757,6 +757,129 @@ check scan_chains "[dict get $target chains] chains scan_in\[i\] to scan_out\[i\
   }
 }
 
+# ---------------------------------------------------------------- scan entry
+# The top's func mode sets false the paths into each partition's scan_in.
+# The proof is structural: inside the partition every scan_in reaches only
+# SI pins, through buffers and inverters, of flops whose SE is scan_en
+# without inversion, and at the top every partition's scan_en comes from
+# the scan_en port, which the func mode holds at 0. SI then reaches no Q.
+proc fanout_pins {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {$depth < 8 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend found {*}[fanout_pins [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# The port that drives a net through buffers and inverters, with the
+# number of inversions on the way, or NULL
+proc source_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return NULL
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc pin_name {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return [$pin getName]
+  }
+  return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+if {$level eq "txa_subblock"} {
+  check scan_entry "every scan_in reaches only SI pins of flops whose SE is scan_en" {
+    set problems {}
+    set reached 0
+    set chains [dict get $target chains]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set bterm [$block findBTerm "scan_in\[$chain\]"]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend problems "scan_in\[$chain\] missing"
+        continue
+      }
+      foreach pin [fanout_pins [$bterm getNet] 0] {
+        if {[string match *dbBTerm* $pin]} {
+          lappend problems "scan_in\[$chain\] reaches port [$pin getName]"
+          continue
+        }
+        set inst [$pin getInst]
+        if {[[$pin getMTerm] getName] ne "SI" || ![string match SDFH* [[$inst getMaster] getName]]} {
+          lappend problems "scan_in\[$chain\] reaches [pin_name $pin]"
+          continue
+        }
+        set enable [source_port [[$inst findITerm SE] getNet]]
+        if {$enable ne [list scan_en 0]} {
+          lappend problems "[$inst getName]/SE not driven by scan_en"
+          continue
+        }
+        incr reached
+      }
+    }
+    set ok [expr {[llength $problems] == 0 && $reached > 0}]
+    set figure "$chains scan inputs reach $reached SI pins, SE from scan_en"
+    if {[llength $problems]} {
+      set figure "$figure, [join [lrange $problems 0 3] {, }]"
+    }
+  }
+} else {
+  check scan_entry "every partition's scan_en driven by the scan_en port" {
+    set problems {}
+    set partitions 0
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne "txa_subblock"} continue
+      incr partitions
+      set net [[$inst findITerm scan_en] getNet]
+      if {$net eq "NULL" || [source_port $net] ne [list scan_en 0]} {
+        lappend problems "[$inst getName]/scan_en not driven by scan_en"
+      }
+    }
+    set ok [expr {[llength $problems] == 0 && $partitions > 0}]
+    set figure "$partitions partitions"
+    if {[llength $problems]} {
+      set figure "$figure, [join $problems {, }]"
+    }
+  }
+}
+
 # ---------------------------------------------------------------- constraints, func mode
 set ::env(TIMING_MODE) func
 set sdc_text ""

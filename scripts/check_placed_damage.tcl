@@ -62,8 +62,38 @@ switch -- $::env(DAMAGE) {
     $bpin setPlacementStatus PLACED
     puts "[$bterm getName] on the north end of the M5 strap at x [$strap xMin]"
   }
+  scan_in_to_d {
+    # The first flop of chain 0 takes scan_in[0] on its D pin as well
+    set port_net [[$block findBTerm {scan_in[0]}] getNet]
+    set net      $port_net
+    set flop     NULL
+    for {set depth 0} {$depth < 8 && $flop eq "NULL" && $net ne "NULL"} {incr depth} {
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set flop [$iterm getInst]
+        } else {
+          foreach out [[$iterm getInst] getITerms] {
+            if {[$out isOutputSignal]} {
+              set next [$out getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    if {$flop eq "NULL"} {
+      error "no SI pin found behind scan_in\[0\]"
+    }
+    set net $port_net
+    set data [$flop findITerm D]
+    $data disconnect
+    $data connect $net
+    puts "[$flop getName]/D on the net of scan_in\[0\]"
+  }
   default {
-    error "DAMAGE must be sram_orientation, pin_east or pin_on_strap"
+    error "DAMAGE must be sram_orientation, pin_east, pin_on_strap or scan_in_to_d"
   }
 }
 

@@ -46,6 +46,7 @@ run_check "$original" "$work/undamaged.log" "$work/empty.pending"
 expect "$work/undamaged.log" '^PASS macro_placement ' "undamaged partition passes macro_placement"
 expect "$work/undamaged.log" '^PASS pin_edges ' "undamaged partition passes pin_edges"
 expect "$work/undamaged.log" '^PASS pin_clearance ' "undamaged partition passes pin_clearance"
+expect "$work/undamaged.log" '^PASS scan_entry ' "undamaged partition passes scan_entry"
 
 # ---------------------------------------------------------------- SRAM turned
 # Bank 0's buffer 0 stands R0 where MY is planned.
@@ -95,6 +96,19 @@ else
   failures=1
 fi
 
-grep -hE '^(FAIL|MISS) (macro_placement|pin_edges|pin_clearance|stale)' "$work/damaged_sram.log" \
-  "$work/damaged_pin.log" "$work/damaged_strap.log"
+# ---------------------------------------------------------------- scan_in on a D pin
+# The first flop of chain 0 also takes scan_in[0] on its D pin
+entered=$work/damaged_scan.odb
+if damage scan_in_to_d "$original" "$entered"; then
+  status=0
+  run_check "$entered" "$work/damaged_scan.log" "$work/empty.pending" || status=$?
+  expect_exit $status "$work/damaged_scan.log"
+  expect "$work/damaged_scan.log" '^FAIL scan_entry .*scan_in\[0\] reaches .*/D' "scan_in on a D pin fails scan_entry"
+else
+  echo "FAIL scan damage not applied"
+  failures=1
+fi
+
+grep -hE '^(FAIL|MISS) (macro_placement|pin_edges|pin_clearance|scan_entry|stale)' "$work/damaged_sram.log" \
+  "$work/damaged_pin.log" "$work/damaged_strap.log" "$work/damaged_scan.log"
 exit $failures

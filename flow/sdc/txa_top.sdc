@@ -63,6 +63,18 @@ if {$timing_mode eq "func"} {
   set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
+# ---------------------------------------------------------------- partition scan entry
+# A partition's scan_in reaches only SI pins of flops whose SE is the
+# partition's scan_en, which the scan_en port drives (item scan_entry of
+# make check-placed, at both levels). With scan_en held at 0 no path
+# through scan_in is real in func. In the flow, shift setup is left to the
+# shift mode's period.
+if {$timing_mode eq "func"} {
+  set_false_path -to [get_pins u_subblock*/scan_in*]
+} elseif {$timing_mode eq "flow"} {
+  set_false_path -setup -to [get_pins u_subblock*/scan_in*]
+}
+
 # ---------------------------------------------------------------- drivers and loads
 # Timing views are written with TIMING_VIEW=1 and no driving cell, because
 # write_timing_model would add the clock port's driver to every arc.
