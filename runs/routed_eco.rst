@@ -48,3 +48,43 @@ pass passes 10 violations per touched net; that guard has not been seen to
 fire, because the router crashed first. Two ways remain untried: routing
 every net again from the kept guides (a full detailed route), and holding
 the untouched nets as special nets while the touched ones are routed.
+
+3 Route from the kept global routes
+===================================
+
+Two more ways were tried on the routed databases of P8 and P9, in scratch
+work folders at six threads, with the same repair and legalization as above.
+
+The router's own schedule (``detailed_route`` with the untouched wires kept)
+diverged in the same way as the stepped pass. On P8 (71 cells new, moved or
+resized, 150 nets touched, 170 nets to route) it reached 791,778
+violations at 30% of the first pass and 2,015,652 at its end, then reported
+broken connectivity on untouched nets (``_00004_`` and onwards). On P9 (19
+cells, 40 nets touched, 45 to route) it crashed with signal 11 after
+``checkConnectivity break, net scan_out[6]``, a net that the ECO had not
+touched. The router also printed 91 degenerate path segments
+(``bp.y() >= ep.y()``) while it read the kept wiring. Keeping wires of a
+routed database is therefore not usable with this router.
+
+The ECO now removes the wires of every signal net once the incremental
+global route has finished, and routes them all again from the global
+routes, which keep the untouched nets' paths. On P9 this converged:
+
+======================  ==================  ==================
+P9                      Before the ECO      After the ECO
+======================  ==================  ==================
+SS setup / hold         -15.7 / +7.5 ps     +8.0 / +4.4 ps
+FF setup / hold         +131.0 / -15.9 ps   +140.7 / -19.2 ps
+Route violations        0                   0
+Cells changed           (none)              19 (3 Vt swaps, 1 hold buffer)
+Nets rerouted           (none)              27,988 (all signal nets)
+Run time                (none)              1,955 s at six threads
+======================  ==================  ==================
+
+The route is clean and setup at SS is met. Hold at FF is not: the repair
+stopped with RSZ-0064 at ``u_write_port.ru_map[61]``, whose enable comes
+from the ``ctl_map_load`` port with a minimum input delay of 0, and it
+inserted one buffer. The routed P9 that the sign-off judged was made with
+``ROUTED_ECO = 0``, because the trial ended after that run. The ECO is
+enabled in the next partition run, with delay cells on the RU map's load
+pins for the hold left by the repair.

@@ -192,29 +192,18 @@ if {![file exists $routed_report]} {
 set routed_violations [regexp -all -line {^violation type:} [read [set channel [open $routed_report]]]]
 close $channel
 
-# The router's own schedule makes three passes over the whole block before
-# it repairs locally, each as slow as a full route once the block is wired.
-# The ECO steps the router itself: one incremental pass routes only the
-# nets without wires and keeps the others' wires, on large clips to save
-# the clips' margins, and repair passes then work only where violations
-# are. On P5 the incremental pass diverges as soon as it meets a net to
-# route: 0.6 million violations a third of the way through, with sizing
-# alone as with hold buffers, against 66 with nothing to route. A route
-# past the divergence bound stops the ECO at once.
-proc eco_route {route_args limit diverged} {
-  detailed_route -single_step_dr {*}$route_args
-  drt::step_dr 21 0 3 8 0 8 0.95 3 1
-  set violations [drt::detailed_route_num_drvs]
-  puts "ECO: $violations route violations after the incremental pass"
-  if {$violations > $diverged} {
-    error "ECO: the incremental route diverged with $violations violations"
+# Every signal net is routed again from the kept global routes. The
+# router's own schedule on a routed database with the untouched wires kept
+# diverged on P8 and P9 (2.0 million violations and a crash on nets that
+# were not touched), and so did its incremental pass stepped by hand on P5.
+proc eco_route {route_args} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend nets $net
   }
-  set offsets {0 -1 -2 -3 -4 -5 -6}
-  for {set step 0} {$step < 14 && [drt::detailed_route_num_drvs] > $limit} {incr step} {
-    drt::step_dr 7 [lindex $offsets [expr {$step % 7}]] 8 8 32 16 0.95 0 0
-    puts "ECO: [drt::detailed_route_num_drvs] route violations after repair pass [expr {$step + 1}]"
-  }
-  drt::step_end
+  puts "ECO: the wires of [eco_unroute $nets] nets are removed"
+  detailed_route {*}$route_args
 }
 
 # A pin beside a new cell can lose its access point, and the router then
@@ -227,14 +216,12 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-# More than ten violations a touched net after the first pass means the
-# route has diverged (P5's full route left fewer than one a net there)
-set diverged [expr {10 * [dict size $touched] + $routed_violations}]
 set route_log $::env(LOG_DIR)/6_eco_route.log
 for {set attempt 1} {1} {incr attempt} {
   utl::teeFileBegin $route_log
-  set failed [catch {eco_route $route_args $routed_violations $diverged} message]
+  set failed [catch {eco_route $route_args} message]
   utl::teeFileEnd
   if {!$failed} break
   set stuck [dict create]

@@ -99,11 +99,9 @@ export MAX_ROUTING_LAYER = M6
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The ECO is off until its detailed route converges. Its timing now equals
-# sign-off's (P5 at SS, setup -602.7 ps and hold -804.3 ps), but on P5 the
-# router's incremental pass diverges as soon as it has nets to route (0.6
-# million violations after 309 resized cells and no new ones). Its timing
-# report still runs.
+# The ECO is off until its detailed route converges (runs/routed_eco.rst):
+# on a routed database the router diverged whether stepped by hand (P5) or
+# on its own schedule with the untouched wires kept (P8, P9).
 export ROUTED_ECO            = 0
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
