@@ -65,6 +65,14 @@ partition's 21 clock gates were replaced by load enables, which took its
 `test_mode` pin (d8520ec). Each change had a fresh review, and its
 findings are rows of doc/design_review.rst.
 
+The commits after the runs in the table have not yet been judged by a
+recorded sign-off run: the bank queue's `read_after_write` assertion now
+waits for the first reset (c15bd0a, for the gate-level failure of T8), the
+top's func mode sets the paths into the partitions' `scan_in` false with a
+structural proof (item `scan_entry` of `make check-placed`), and the routed
+ECO routes every net again from the kept global routes, which converged in
+a trial on partition run P9 (runs/routed_eco.rst) but stays off.
+
 Closed:
 - Specification, interface specification and review record (doc/).
 - RTL of both levels, reference model, test cases and self-checking bench;
