@@ -167,6 +167,16 @@ included, macros and the partitions excluded.
      - 1 after routing; deck clean on 46 sampled windows
      - 4,610 (57.0%)
      - partition_clock.rst
+   * - P9
+     - txa_subblock, assertion fix (new netlist), strap file
+     - GDS, full sign-off (FAIL: electrical, record; OPEN: slack)
+     - -15.7
+     - -134.0
+     - -12.7 (FF)
+     - 0
+     - 0 after routing; deck clean on 46 sampled windows
+     - 4,321 (53.4%)
+     - routed_eco.rst
    * - T7
      - txa_top, on P7's final views
      - GDS; sign-off without a closing verdict (the partition's views changed under it)

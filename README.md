@@ -72,6 +72,12 @@ top's func mode sets the paths into the partitions' `scan_in` false with a
 structural proof (item `scan_entry` of `make check-placed`), and the routed
 ECO routes every net again from the kept global routes, which converged in
 a trial on partition run P9 (runs/routed_eco.rst) but stays off.
+Partition run P9 (commit edab169, flow and RTL of c15bd0a to 6542cea) was
+judged by a full `signoff run` without --record: SIGNOFF FAIL on
+electrical (2 slew pins, 350.2 ps against 320 ps) and on record (the new
+netlist's figures differ from P8's), OPEN on slack (setup -15.7 ps at SS,
+hold -12.7 ps at FF), with routing now clean and utilization after
+routing 53.4% by `make check-placed`. Its figures are not yet in the table.
 
 Closed:
 - Specification, interface specification and review record (doc/).
