@@ -192,23 +192,6 @@ if {![file exists $routed_report]} {
 set routed_violations [regexp -all -line {^violation type:} [read [set channel [open $routed_report]]]]
 close $channel
 
-# Every signal net is routed again from the kept global routes. The
-# router's own schedule on a routed database with the untouched wires kept
-# diverged on P8 and P9 (2.0 million violations and a crash on nets that
-# were not touched), and so did its incremental pass stepped by hand on P5.
-proc eco_route {route_args} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    lappend nets $net
-  }
-  puts "ECO: the wires of [eco_unroute $nets] nets are removed"
-  detailed_route {*}$route_args
-}
-
-# A pin beside a new cell can lose its access point, and the router then
-# stops with DRT-1231 on a net that was not touched. Those nets lose their
-# wires too, and the route runs again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -218,28 +201,22 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-set route_log $::env(LOG_DIR)/6_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $route_log
-  set failed [catch {eco_route $route_args} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set stuck [dict create]
-  set text [read [set channel [open $route_log]]]
-  close $channel
-  foreach {match inst_name pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-    if {$inst eq "NULL"} continue
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL"} {
-      dict set stuck [$net getName] $net
-    }
-  }
-  if {$attempt > 3 || [dict size $stuck] == 0} {
-    error "ECO: detailed route failed: $message"
-  }
-  puts "ECO: DRT-1231 on [join [dict keys $stuck] {, }]; their wires are removed and the route runs again"
-  eco_unroute [dict values $stuck]
+# Every signal net is routed again from the kept global routes. The
+# router's own schedule on a routed database with the untouched wires kept
+# diverged on P8 and P9 (2.0 million violations and a crash on nets that
+# were not touched), and so did its incremental pass stepped by hand on P5.
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  lappend signal_nets $net
+}
+puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
+
+utl::teeFileBegin $::env(LOG_DIR)/6_eco_route.log
+set failed [catch {detailed_route {*}$route_args} message]
+utl::teeFileEnd
+if {$failed} {
+  error "ECO: detailed route failed: $message"
 }
 
 set violations [drt::detailed_route_num_drvs]
