@@ -206,3 +206,7 @@ that of T5 is sign-off's cell area.
 
 The reorder-depth study (reorder_depth.rst) ran synthesis and the bench
 only.
+
+Run P9's routed layout is pictures/txa_subblock_p9_final.png, drawn from its
+routed database (5_route.odb, which its final database copies while the ECO
+is off), and its sign-off verdicts are excerpts/signoff_txa_subblock_p9.txt.
