@@ -62,7 +62,9 @@ set tns_percent    [eco_env ECO_TNS_PERCENT 100]
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+set slew_pins   [sta::max_slew_violation_count]
+puts "ECO: $slew_pins pins over their slew limit"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_pins == 0} {
   puts "ECO: no violation, the routed database stands"
   return
 }
@@ -95,6 +97,9 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# Slew and capacitance first, as in the stages before: P9 ended with two
+# pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
+repair_design -slew_margin 0 -cap_margin 0 -verbose
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns $tns_percent -skip_buffering \
     -skip_gate_cloning -skip_last_gasp -verbose
@@ -110,6 +115,73 @@ if {[sta::worst_slack -min] < 0} {
     }
     puts "ECO: hold repair stopped at its cap of $buffer_percent% of the cells in buffers"
   }
+}
+
+# Hold repair can stop short of an endpoint with RSZ-0064: on P9 it left
+# u_write_port.ru_map at -19.2 ps at FF, behind the ctl_map_load port, after
+# one buffer. Each endpoint still short gets a hold delay cell on its own
+# load pin, the smallest that covers the miss at FF, where the endpoint's
+# setup slack at SS keeps room for that cell's slow delay; one that has no
+# such room is reported and left. More than `limit` cells would be a hold
+# repair, not a touch-up: the rest are then reported and left.
+proc eco_hold_cells {rounds limit} {
+  # Delay at FF and at SS with a light load (ps), from the kit's Liberty
+  set cells {
+    HB1xp67_ASAP7_75t_R 11.6 22.5
+    HB2xp67_ASAP7_75t_R 18.2 35.8
+    HB3xp67_ASAP7_75t_R 25.6 50.7
+    HB4xp67_ASAP7_75t_R 33.8 67.1
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Paths first, pins after: a pin's slack query frees the path objects
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    if {![llength $ends]} break
+    set placed 0
+    foreach {name slack} $ends {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL"} {
+        puts [format "ECO: hold %.1f ps at %s left: a port" $slack $name]
+        continue
+      }
+      set setup [get_property [get_pins $name] slack_max]
+      set chosen ""
+      foreach {cell fast slow} $cells {
+        if {$fast >= -$slack + 3} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        lassign [lrange $cells end-2 end] chosen fast slow
+      }
+      if {$inserted >= $limit} {
+        puts [format "ECO: hold %.1f ps at %s left: %d delay cells already" $slack $name $limit]
+        continue
+      }
+      if {$setup < 1.1 * $slow + 10} {
+        puts [format "ECO: hold %.1f ps at %s left: setup slack %.1f ps has no room for %s" $slack $name $setup $chosen]
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr inserted
+      insert_buffer -buffer_cell $chosen -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      puts [format "ECO: hold %.1f ps at %s: %s inserted (setup slack %.1f ps)" $slack $name $chosen $setup]
+      incr placed
+    }
+    if {!$placed} break
+  }
+  return $inserted
+}
+if {[sta::worst_slack -min] < 0} {
+  puts "ECO: [eco_hold_cells 3 100] hold delay cells on load pins"
 }
 
 # ---------------------------------------------------------------- legalize

@@ -99,10 +99,12 @@ export MAX_ROUTING_LAYER = M6
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The ECO is off until its detailed route converges (runs/routed_eco.rst):
-# on a routed database the router diverged whether stepped by hand (P5) or
-# on its own schedule with the untouched wires kept (P8, P9).
-export ROUTED_ECO            = 0
+# The router diverged on a routed database whether stepped by hand (P5) or
+# on its own schedule with the untouched wires kept (P8, P9). Routing every
+# signal net again from the kept global routes converged on P9 (0
+# violations, setup at SS from -15.7 to +8.0 ps), so the ECO is on
+# (runs/routed_eco.rst).
+export ROUTED_ECO            = 1
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
 export KEEP_VARS             = 1
