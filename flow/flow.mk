@@ -23,6 +23,26 @@ flow_results = $(FLOW_WORK)/$(1)/results/asap7/$(1)/base
 flow_restore = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py restore $(1)
 flow_record  = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py record $(1) $(2)
 
+# The finishing stages, with the routed ECO in the fill stage. An ECO that
+# fails (a detailed route that ends worse than the routed database, or a
+# crash) leaves no fill result; the routed database is then finished
+# without it, the ECO's log is kept beside it as 6_1_fill_eco_failed.log,
+# and reports/.../eco_status.txt says so, for the run record.
+flow_logs    = $(FLOW_WORK)/$(1)/logs/asap7/$(1)/base
+flow_reports = $(FLOW_WORK)/$(1)/reports/asap7/$(1)/base
+flow_finish  = mkdir -p $(call flow_reports,$(1)) && \
+               if $(call flow_orfs,$(1)) finish; then \
+                 echo "routed ECO: finished as configured" > $(call flow_reports,$(1))/eco_status.txt; \
+               else \
+                 echo "flow: the routed ECO of $(1) failed; finishing the routed database without it"; \
+                 for log in $(call flow_logs,$(1))/6_1_fill.tmp.log $(call flow_logs,$(1))/6_1_fill.log; do \
+                   if [ -f $$log ]; then cp $$log $(call flow_logs,$(1))/6_1_fill_eco_failed.log; fi; \
+                 done; \
+                 echo "routed ECO: FAILED, the routed database was finished without it (logs: 6_1_fill_eco_failed.log)" \
+                   > $(call flow_reports,$(1))/eco_status.txt; \
+                 $(call flow_orfs,$(1)) ROUTED_ECO=0 finish; \
+               fi
+
 # Placed timing of one mode at the slow corner, in logs/.../timing_MODE.log
 flow_timing = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/timing_report.tcl \
                 CORNERS=slow TIMING_MODE=$(3) REPORT_SOURCE=$(2) RUN_LOG_NAME_STEM=timing_$(3)
@@ -77,7 +97,7 @@ flow-subblock-route: flow-subblock-grt
 	$(call flow_record,txa_subblock,layout)
 
 flow-subblock-final: flow-subblock-route
-	$(call flow_orfs,txa_subblock) finish
+	$(call flow_finish,txa_subblock)
 	$(call flow_record,txa_subblock,layout)
 
 # Pictures of the routed partition: cells, and the final report's routing
@@ -167,7 +187,7 @@ flow-top-route: flow-top-grt
 	$(call flow_record,txa_top,layout)
 
 flow-top-final: flow-top-route
-	$(call flow_orfs,txa_top) finish
+	$(call flow_finish,txa_top)
 	$(call flow_record,txa_top,layout)
 
 flow-top-report: flow-top-place

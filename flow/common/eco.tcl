@@ -94,6 +94,9 @@ foreach inst [$block getInsts] {
 # with RSZ-0074 on P5.
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(GRT_CHANNELS_TCL)]} {
+  source $::env(GRT_CHANNELS_TCL)
+}
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -83,9 +83,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # Run T7 ended 9.3 ps short of hold at FF (109 endpoints) and with 279 pins
 # over the slew limit at SS, on the long wires into the scan lockup latches,
-# so the repairs keep margins for routing.
+# so the repairs keep margins for routing. A hold margin of 25 ps (T8) built
+# chains of HB4 delay cells on the map_data and rx_in input paths, which
+# then missed setup by 45 to 82 ps; the routed ECO now mends the last hold
+# misses, so the margin is 10 ps as in the partition.
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
@@ -95,7 +98,10 @@ export SKIP_REPORT_METRICS    = 1
 # was left to the routed ECO, because the partition's gated trees made its
 # views' clock arrivals far worse there than on the placement estimate.
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/grt_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/txa_top/grt_repair.tcl
+# The partition row's channels close below M7 in every global route, the
+# routed ECO's too, so that the strip-to-band nets cross on M7
+export GRT_CHANNELS_TCL        = $(FLOW_DIR)/txa_top/grt_channels.tcl
 # A trial global route of the first netlist overflowed along the partitions'
 # south edges. The route goes on with its overflow, which detailed routing
 # must then clear, so that the congestion map of the full netlist is seen.
@@ -110,12 +116,9 @@ export MAX_ROUTING_LAYER = M7
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The ECO is off until its detailed route converges. Its timing now equals
-# sign-off's (P5 at SS, setup -602.7 ps and hold -804.3 ps), but on P5 the
-# router's incremental pass diverges as soon as it has nets to route (0.6
-# million violations after 309 resized cells and no new ones). Its timing
-# report still runs.
-export ROUTED_ECO            = 0
+# The ECO routes every signal net again from the kept global routes, which
+# converged on the partition (P9, P10); see runs/routed_eco.rst.
+export ROUTED_ECO            = 1
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
 export KEEP_VARS             = 1
