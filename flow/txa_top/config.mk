@@ -77,8 +77,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASA
 # Small clusters keep each leaf net short, as in the partition. A buffer
 # every 30 um as well made the top's tree 11 levels deep over the 500 um die
 # (up to 850 ps at SS), so the tree builder spaces its buffers itself here.
-export CTS_CLUSTER_SIZE       = 12
-export CTS_CLUSTER_DIAMETER   = 20
+# T8 read 106.8 ps of clock slew at TT against 60 ps at 50 register clock
+# pins, on the 12-sink leaves behind the tagger's entry gates in the crowded
+# north strip; the same leaves read 51 to 58 ps at SS on the placement
+# estimate of a trial tree, so routing doubles them. Leaves of 8 sinks
+# within 15 um halve each leaf's load and wire.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # Run T7 ended 9.3 ps short of hold at FF (109 endpoints) and with 279 pins

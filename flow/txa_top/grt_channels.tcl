@@ -32,12 +32,17 @@ foreach part $row {
   lappend edges [lindex $part 0] [lindex $part 1]
 }
 lappend edges [ord::dbu_to_microns [$core xMax]]
-set tech   [ord::get_db_tech]
+# Each region reaches 1.2 um (two global-routing cells) into the partitions
+# on both sides: a region that ends on a partition's edge left the column of
+# cells across that edge open, and the trial route then took the crossing
+# into scan_lockup_4_0 187 um down it on M3 (684.5 ps of slew).
+set margin 1.2
 set closed 0
 foreach {west east} $edges {
   if {$east <= $west} continue
   foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment [list $west $south $east $north] -layer $layer -adjustment 1.0
+    set_global_routing_region_adjustment [list [expr {$west - $margin}] $south [expr {$east + $margin}] $north] \
+      -layer $layer -adjustment 1.0
   }
   incr closed
 }
