@@ -118,3 +118,49 @@ evens out the mean arrival of each group, not each register pair, and the
 top's own registers sit about 495 ps late at SS behind seven trunk
 buffers from the north-east port. Flat timing was not run on P8 and T8.
 
+
+4 Trial global routes for T10
+=============================
+
+The top was placed and given its clock tree in a scratch work folder on the
+views of P10's placed database (synthesis, floorplan, placement and the
+tree of the flow of commit a6f8fc8, six threads), and its clock-tree
+database was routed globally in probe sessions of three threads. The
+timing of these sessions is that of placed partition views and is not
+judged; only the routes and the slews of the scan crossings are read.
+Slews are on the global-route estimate at SS.
+
+==============================  ==========  ======================  ===============
+Global route                    M7 demand   Worst lockup D slew     Slew pins over
+                                (of 759k)                           320 ps
+==============================  ==========  ======================  ===============
+As in T8                        1,857       697.7 ps (3_0), 654.8   118
+                                (0.24%)     (4_0), 530.2 (2_0),
+                                            392.9 (1_0)
+Channels and slivers closed     7,655       684.5 ps (4_0), 492.5   112
+on M2 to M6, at the partition   (1.01%)     (5_0), 336.7 (3_0)
+edges
+The same, two cells (1.2 um)    10,744      319.0 ps (3_0), 300.4   107
+into the partitions             (1.41%)     (2_0), 270.7 (4_0)
+==============================  ==========  ======================  ===============
+
+As in T8, the crossing ``scan_cross_3_north_net`` ran 48 um west along the
+band, 187 um up the west sliver on M3 and back east along the strip,
+although its driver and the lockup latch stand at the same x (56.2 um):
+the global router used the channels and slivers on M2 to M6 in preference
+to M7 over the partitions, where M7 was almost unused. Closed exactly at
+the partitions' edges, the regions left the column of global-routing cells
+across each edge open, and the crossing into ``scan_lockup_4_0`` took it
+on M3 (210 um of M3 in its guides). Reaching two cells into the
+partitions, every crossing ran over the partitions on M7 and the worst
+lockup slew fell to 319.0 ps, with no overflow in any of the three. The
+last is in the flow (``flow/txa_top/grt_channels.tcl``, before the global
+route and in the routed ECO). The crossings still carry up to 50 um of M2
+and M4 in the strip and the band where an M7 track is not free above the
+driver, so the margin to the limit is small; the routed ECO cannot repair
+them, since the crossing nets are kept as stitched.
+
+The trial tree's register clock pins read 51 to 58 ps of slew at SS on the
+placement estimate behind the tagger's entry gates and the stations'
+gates (12-sink leaves); T8 read 106.8 ps at TT on the routed leaves. T10
+builds 8-sink leaves within 15 um.

@@ -88,3 +88,38 @@ inserted one buffer. The routed P9 that the sign-off judged was made with
 ``ROUTED_ECO = 0``, because the trial ended after that run. The ECO is
 enabled in the next partition run, with delay cells on the RU map's load
 pins for the hold left by the repair.
+
+4 Run P10: the ECO in the flow
+==============================
+
+P10 is the flow of commit a6f8fc8 on the RTL of P9: the partition's
+synthesis, placement, tree and route repeated P9 exactly at eight threads
+(the ECO's first timing equals P9's to the tenth of a picosecond), and the
+ECO ran in the fill stage with ``ROUTED_ECO = 1``. It now repairs slew and
+capacitance first, and gives each endpoint that hold repair leaves short a
+hold delay cell on its own load pin (the smallest that covers the miss at
+FF, where setup at SS has room for the cell's slow delay).
+
+==========================  ===================  ===================
+P10                         Before the ECO       After the ECO
+==========================  ===================  ===================
+SS setup / hold             -15.7 / +7.5 ps      -13.4 / +26.6 ps
+FF setup / hold             +131.0 / -15.9 ps    +140.6 / +1.1 ps
+Slew pins (flow's limit)    2                    (repaired: 1 buffer)
+Route violations            0                    0
+Cells changed               (none)               24: 3 Vt swaps, 1 slew
+                                                 buffer, 1 hold buffer,
+                                                 4 HB4 delay cells
+                                                 (``u_write_port.ru_map``
+                                                 48, 52, 53, 56), and the
+                                                 cells moved to legalize
+                                                 them
+Nets touched / rerouted     (none)               49 / 27,989 (all)
+Run time                    (none)               1,808 s at eight threads
+==========================  ===================  ===================
+
+Hold at FF is met. Setup at SS is not: the repair reached +5.9 ps on its
+own estimate, and routing every net again took it to -13.4 ps, where P9's
+trial had gained 2 ps. Setup is now repaired to a margin of 25 ps
+(``ECO_SETUP_MARGIN``). That ECO was run on P10's routed database in a
+scratch folder as run P11 (below).

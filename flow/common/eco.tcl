@@ -58,6 +58,10 @@ if {!$::env(ROUTED_ECO)} {
 set setup_bound    [eco_env ECO_SETUP_BOUND 100]
 set hold_bound     [eco_env ECO_HOLD_BOUND 100]
 set buffer_percent [eco_env ECO_BUFFER_PERCENT 1]
+# Routing every signal net again moves setup by up to 20 ps either way: on
+# P9's trial the repair's +6 ps came out at +8.0 ps, on P10 its +5.9 ps at
+# -13.4 ps. Setup is repaired to this margin so that the reroute keeps it met.
+set setup_margin   [eco_env ECO_SETUP_MARGIN 0]
 set tns_percent    [eco_env ECO_TNS_PERCENT 100]
 
 set setup_slack [sta::worst_slack -max]
@@ -104,7 +108,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns $tns_percent -skip_buffering \
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent -skip_buffering \
     -skip_gate_cloning -skip_last_gasp -verbose
 }
 

@@ -124,6 +124,9 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 # The ECO routes every signal net again from the kept global routes, which
 # converged on the partition (P9, P10); see runs/routed_eco.rst.
 export ROUTED_ECO            = 1
+# Setup is repaired to 25 ps in the ECO, since rerouting every net moved
+# P10's repaired setup at SS from +5.9 to -13.4 ps (runs/routed_eco.rst)
+export ECO_SETUP_MARGIN      = 25
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
 export KEEP_VARS             = 1
