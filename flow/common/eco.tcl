@@ -127,20 +127,37 @@ if {[sta::worst_slack -min] < 0} {
 # Hold repair can stop short of an endpoint with RSZ-0064: on P9 it left
 # u_write_port.ru_map at -19.2 ps at FF, behind the ctl_map_load port, after
 # one buffer. Each endpoint still short gets a hold delay cell on its own
-# load pin, the smallest that covers the miss at FF, where the endpoint's
-# setup slack at SS keeps room for that cell's slow delay; one that has no
-# such room is reported and left. More than `limit` cells would be a hold
-# repair, not a touch-up: the rest are then reported and left.
-proc eco_hold_cells {rounds limit} {
-  # Delay at FF and at SS with a light load (ps), from the kit's Liberty
-  set cells {
-    HB1xp67_ASAP7_75t_R 11.6 22.5
-    HB2xp67_ASAP7_75t_R 18.2 35.8
-    HB3xp67_ASAP7_75t_R 25.6 50.7
-    HB4xp67_ASAP7_75t_R 33.8 67.1
+# load pin. The cell is sized on the timer, not on a table: the smallest
+# that meets hold at the endpoint while its setup slack stays at
+# `setup_keep` or more, else the largest that keeps that setup slack. P11's
+# cells were chosen from the Liberty's light-load delays, and an HB4 that
+# the table put at 67 ps at SS took 103.7 ps there and broke setup at
+# ru_map[53] (-15.4 ps). An endpoint where even the smallest cell breaks
+# setup keeps no cell and is reported. More than `limit` cells would be a
+# hold repair, not a touch-up: the rest are then reported and left.
+proc eco_pin_slacks {name} {
+  set pin [get_pins $name]
+  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+
+# Takes a delay cell out again, its loads back on its input net
+proc eco_unbuffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
   }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc eco_hold_cells {rounds limit setup_keep} {
+  set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set db    [ord::get_db]
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
+  set dbu   [$block getDbUnitsPerMicron]
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Paths first, pins after: a pin's slack query frees the path objects
@@ -156,31 +173,35 @@ proc eco_hold_cells {rounds limit} {
         puts [format "ECO: hold %.1f ps at %s left: a port" $slack $name]
         continue
       }
-      set setup [get_property [get_pins $name] slack_max]
-      set chosen ""
-      foreach {cell fast slow} $cells {
-        if {$fast >= -$slack + 3} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        lassign [lrange $cells end-2 end] chosen fast slow
-      }
       if {$inserted >= $limit} {
         puts [format "ECO: hold %.1f ps at %s left: %d delay cells already" $slack $name $limit]
         continue
       }
-      if {$setup < 1.1 * $slow + 10} {
-        puts [format "ECO: hold %.1f ps at %s left: setup slack %.1f ps has no room for %s" $slack $name $setup $chosen]
-        continue
-      }
+      lassign [eco_pin_slacks $name] hold_before setup_before
       lassign [[$iterm getInst] getLocation] x y
       incr inserted
-      insert_buffer -buffer_cell $chosen -load_pins [get_pins $name] \
+      # insert_buffer appends a number to the names that it is given
+      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-      puts [format "ECO: hold %.1f ps at %s: %s inserted (setup slack %.1f ps)" $slack $name $chosen $setup]
+        -buffer_name eco_hold_ -net_name eco_hold_net_]]
+      set kept ""
+      foreach cell $cells {
+        $inst swapMaster [$db findMaster $cell]
+        lassign [eco_pin_slacks $name] hold setup
+        if {$setup < $setup_keep} break
+        lassign [list $cell $hold $setup] kept kept_hold kept_setup
+        if {$hold >= 0} break
+      }
+      if {$kept eq ""} {
+        eco_unbuffer $inst
+        incr inserted -1
+        puts [format "ECO: hold %.1f ps at %s left: setup slack %.1f ps, %.1f ps with %s" \
+          $hold_before $name $setup_before $setup [lindex $cells 0]]
+        continue
+      }
+      $inst swapMaster [$db findMaster $kept]
+      puts [format "ECO: hold %.1f ps at %s: %s, hold %.1f ps, setup %.1f ps (from %.1f ps)" \
+        $hold_before $name $kept $kept_hold $kept_setup $setup_before]
       incr placed
     }
     if {!$placed} break
@@ -188,7 +209,7 @@ proc eco_hold_cells {rounds limit} {
   return $inserted
 }
 if {[sta::worst_slack -min] < 0} {
-  puts "ECO: [eco_hold_cells 3 100] hold delay cells on load pins"
+  puts "ECO: [eco_hold_cells 3 100 10] hold delay cells on load pins"
 }
 
 # ---------------------------------------------------------------- legalize
