@@ -123,3 +123,25 @@ own estimate, and routing every net again took it to -13.4 ps, where P9's
 trial had gained 2 ps. Setup is now repaired to a margin of 25 ps
 (``ECO_SETUP_MARGIN``). That ECO was run on P10's routed database in a
 scratch folder as run P11 (below).
+
+5 Run P11: a setup margin, and the delay cells' own cost
+========================================================
+
+P11 ran the ECO with ``ECO_SETUP_MARGIN = 25`` on P10's routed database in
+a scratch folder (the flow of commit 5c7a1eb, five threads). Setup repair
+reached +26.6 ps on its estimate (26 cells resized, 20 of them to a faster
+Vt), and the route was clean again, but setup at SS ended at -15.4 ps
+(FF hold +2.6 ps, 2,919 s). The worst paths were not those that the
+repair had mended: they ended at ``u_write_port.ru_map[53]``, 52, 99, 56
+and 108, where the ECO's hold delay cells stood. The HB4 cell behind
+``ctl_ru_map[53]``, chosen from the Liberty's light-load delay at SS
+(67 ps), took 103.7 ps on the path and used up its 94.1 ps of setup slack.
+P10's miss at -13.4 ps had the same cells, so the reroute was not its
+cause.
+
+The delay cells are now sized on the timer: each starts as HB1 and grows
+only while the endpoint's setup slack stays at 10 ps or more, and an
+endpoint where even HB1 breaks setup keeps no cell. On P10's routed
+database with its extracted parasitics, before any other repair, this
+placed 16 cells (14 HB1, 2 HB2), took hold at FF from -15.9 to +0.1 ps,
+and left the RU map's endpoints with 51 ps or more of setup slack.
