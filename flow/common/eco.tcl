@@ -212,6 +212,16 @@ if {[sta::worst_slack -min] < 0} {
   puts "ECO: [eco_hold_cells 3 100 10] hold delay cells on load pins"
 }
 
+# Hold repair sets setup aside down to 0 ps: on P12 it put a BUFx2 on the
+# 36 loads of ctl_map_load's net (233.6 ps of slew), and after the reroute
+# the RU map missed setup by 6.6 ps at SS. Setup is repaired again to the
+# margin, by sizing only, with the hold cells in place.
+if {[sta::worst_slack -max] < $setup_margin && $setup_slack < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent -skip_buffering \
+    -skip_gate_cloning -skip_last_gasp -verbose
+}
+eco_report repaired
+
 # ---------------------------------------------------------------- legalize
 # Only new and resized cells move: the rest are locked while the placer
 # legalizes. Unlocked, P5's ECO moved cells by 1,714 um in all (up to
