@@ -216,7 +216,7 @@ if {[sta::worst_slack -min] < 0} {
 # 36 loads of ctl_map_load's net (233.6 ps of slew), and after the reroute
 # the RU map missed setup by 6.6 ps at SS. Setup is repaired again to the
 # margin, by sizing only, with the hold cells in place.
-if {[sta::worst_slack -max] < $setup_margin && $setup_slack < 0} {
+if {[sta::worst_slack -max] < 0 || ([sta::worst_slack -max] < $setup_margin && $setup_slack < 0)} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent -skip_buffering \
     -skip_gate_cloning -skip_last_gasp -verbose
 }
