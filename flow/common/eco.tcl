@@ -178,7 +178,14 @@ proc eco_hold_cells {rounds limit setup_keep} {
         continue
       }
       lassign [eco_pin_slacks $name] hold_before setup_before
-      lassign [[$iterm getInst] getLocation] x y
+      # At the pin itself: a block's origin lies far from its pins. T10's
+      # cells for the partitions' input pins were placed at the partitions'
+      # south-west corners, and their wires into the north pins took setup
+      # at SS to -1,006.9 ps.
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       incr inserted
       # insert_buffer appends a number to the names that it is given
       set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
