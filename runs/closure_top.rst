@@ -164,3 +164,28 @@ The trial tree's register clock pins read 51 to 58 ps of slew at SS on the
 placement estimate behind the tagger's entry gates and the stations'
 gates (12-sink leaves); T8 read 106.8 ps at TT on the routed leaves. T10
 builds 8-sink leaves within 15 um.
+
+5 Run T10
+=========
+
+T10 was built in the project's build on P10's final views (flow of commit
+5ddb3b5 to the route, eight threads): channels closed below M7 in the
+global route, 8-sink leaves within 15 um, a hold margin of 10 ps. The spine
+balanced the partitions at 451 to 477 ps at SS (u_subblock0 476.8 ps with
+no delay buffer, u_subblock3 470.1 ps with seven). After the tree's repair,
+setup read +1.9 ps and hold +8.9 ps on the placement estimate. Global
+routing ended with no overflow (M7 at 1.44%); its repair left 2,493 hold
+endpoints to the hold stage, which ended at -24.4 ps on
+``u_ingress.beat_match``. Detailed routing took 52:42 at eight threads and
+ended with no violation. On the ECO's extraction of the routed database:
+setup -32.4 ps at SS (TNS -923.9 ps), hold -41.4 ps at FF (TNS -2,240.5
+ps, 894 endpoints), 8 pins over the slew limit.
+
+The ECO broke setup (section 6 of routed_eco.rst) and T10 was finished
+without it. The partition's views were then replaced by P13's, and a
+finishing step in the build read them as new inputs and began to rebuild
+the top from synthesis, so the build's clock-tree and placement results
+are no longer T10's; the routed and final databases are. T10 was not judged
+by sign-off in this session. Its routing picture is
+``runs/pictures/txa_top_t10_routed.png``: the strip and the band routed,
+the channels empty below M7.

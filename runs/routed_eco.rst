@@ -145,3 +145,64 @@ endpoint where even HB1 breaks setup keeps no cell. On P10's routed
 database with its extracted parasitics, before any other repair, this
 placed 16 cells (14 HB1, 2 HB2), took hold at FF from -15.9 to +0.1 ps,
 and left the RU map's endpoints with 51 ps or more of setup slack.
+
+6 Runs P12 and P13, and T10's ECO
+=================================
+
+Both ran in scratch folders on P10's routed database, with the delay cells
+sized on the timer.
+
+P12 (flow of commit aa55713, six threads, 2,618 s): HB3 cells at four RU
+map endpoints, hold at FF +2.8 ps, setup at SS -6.6 ps. The hold repair
+had put a BUFx2 (``hold10415``) on the 36 loads of ``ctl_map_load``'s net,
+with 233.6 ps of slew, and the RU map's paths through it missed setup after
+the reroute. Setup is now repaired again, by sizing, once the hold stage
+has finished.
+
+P13 (flow of commit 1402d5c, seven threads, 2,399 s): on its own
+estimate before the route, setup +25.9 ps at SS and hold +3.0 ps at FF; 54
+cells new, moved or resized and 116 nets touched; the router ended with no
+violation in its own count, and the extraction read setup +4.3 ps at SS
+and hold +1.1 ps at FF. P13 was finished in the project's build and judged
+by a full ``signoff run --record`` (verdict lines in
+excerpts/signoff_txa_subblock_p13.txt, routing picture
+pictures/txa_subblock_p13_final.png): SIGNOFF FAIL, 23 checks passing.
+
+==================  ==========================================================
+Check               P13
+==================  ==========================================================
+slack               setup -1.2 ps at SS (one endpoint, ``ctl_map_load`` to
+                    ``u_write_port.ru_map[24]``), hold met at every corner
+electrical          pass: the ECO's slew repair cleared P9's two pins
+routing             6,238 corner-spacing markers (804 on M2, 3,406 on M3,
+                    2,028 on M4) and more in other rules, where P9's route
+                    had none
+drc                 418 M2.S.6 and 1,545 M3.S.6 corner-to-corner markers
+lvs and drc         6 wires, vias or pins of the database missing from the
+                    GDS (M2)
+==================  ==========================================================
+
+The router's own check does not see the corner-spacing rule that
+sign-off applies, and the full reroute of every net from the kept global
+routes leaves thousands of such corners, where the stage's own detailed
+route (the same command, arguments and guides, in the route stage) left
+none. The cause was not found in this session: the route stage differs
+from the ECO session in the settings it erases before routing
+(``erase_non_stage_variables route``), which the ECO keeps
+(``KEEP_VARS = 1``). This is the third well-founded attempt at a routed
+ECO on a routed database: stepped by hand (P5), with the untouched wires
+kept (P8, P9) and with every net rerouted (P10 to P13). The ECO is off at
+both levels (``ROUTED_ECO = 0``); its repair, delay cells and reports stay
+in ``flow/common/eco.tcl``.
+
+On the top, T10's ECO (flow of commit aa55713) read setup -32.4 ps at SS
+and hold -41.4 ps at FF (894 endpoints) before the repair, resized 400
+cells, added 544 hold buffers before the 1% cap and 82 delay cells, and
+rerouted 51,315 nets with no violation in the router's count in 3,263 s.
+Setup at SS then read -1,006.9 ps at ``u_subblock0/wr_data[340]``: the
+delay cells of the partitions' input pins had been placed at the
+partitions' origins (their south-west corners, ``getLocation`` of the
+block), 186 um from the north pins that they drive, with 1.8 ns of slew.
+They are now placed at the pin (commit 5490006). The ECO's database was
+set aside, and T10 was finished with ``ROUTED_ECO=0`` on the command line
+(reports/.../eco_status.txt says so).

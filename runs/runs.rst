@@ -198,6 +198,56 @@ included, macros and the partitions excluded.
      - 0 after routing; deck clean on 265 sampled windows
      - not measured
      - closure_top.rst
+   * - P10
+     - txa_subblock, P9's flow with the routed ECO on
+     - GDS, ECO's extraction only
+     - -13.4 (ECO), -15.7 (routed)
+     - -179.7 (ECO)
+     - +1.1 (FF, ECO)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P11
+     - txa_subblock, P10 routed, ECO with a 25 ps setup margin (scratch)
+     - ECO's route
+     - -15.4
+     - -70.2
+     - +2.6 (FF)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P12
+     - txa_subblock, P10 routed, delay cells sized on the timer (scratch)
+     - ECO's route
+     - -6.6
+     - -16.6
+     - +2.8 (FF)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P13
+     - txa_subblock, P10 routed, setup repaired after hold
+     - GDS, full sign-off --record (FAIL: routing, drc, lvs)
+     - -1.2
+     - -1.2
+     - met
+     - 0
+     - 6,238 corner-spacing markers at sign-off
+     - 4,243 (cell area)
+     - routed_eco.rst
+   * - T10
+     - txa_top on P10's views, channels closed below M7
+     - GDS without the ECO; not judged by sign-off
+     - -32.4
+     - -923.9
+     - -41.4 (FF)
+     - 0
+     - 0 after routing
+     - not measured
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

@@ -101,10 +101,13 @@ export MAX_ROUTING_LAYER = M6
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 # The router diverged on a routed database whether stepped by hand (P5) or
 # on its own schedule with the untouched wires kept (P8, P9). Routing every
-# signal net again from the kept global routes converged on P9 (0
-# violations, setup at SS from -15.7 to +8.0 ps), so the ECO is on
-# (runs/routed_eco.rst).
-export ROUTED_ECO            = 1
+# signal net again from the kept global routes ends with no violation in
+# the router's own count and met timing in P13 (setup +4.3 ps at SS, hold
+# +1.1 ps at FF), but sign-off's routing check found 6,238 corner-spacing
+# markers on M2 to M4 in P13's database, its deck 1,963 more, and 6 wires
+# missing from the GDS, where the routed database had none. The ECO is off
+# until its route is clean at sign-off (runs/routed_eco.rst).
+export ROUTED_ECO            = 0
 # Setup is repaired to 25 ps in the ECO, since rerouting every net moved
 # P10's repaired setup at SS from +5.9 to -13.4 ps (runs/routed_eco.rst)
 export ECO_SETUP_MARGIN      = 25

@@ -90,10 +90,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # over the slew limit at SS, on the long wires into the scan lockup latches,
 # so the repairs keep margins for routing. A hold margin of 25 ps (T8) built
 # chains of HB4 delay cells on the map_data and rx_in input paths, which
-# then missed setup by 45 to 82 ps; the routed ECO now mends the last hold
-# misses, so the margin is 10 ps as in the partition.
+# then missed setup by 45 to 82 ps. T10 ran at 10 ps, for the routed ECO to
+# mend the last hold misses, and its routed database read -41.4 ps of hold
+# at FF (894 endpoints) on the ECO's extraction. With the ECO off the
+# margin is 25 ps again.
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 25
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
@@ -121,9 +123,9 @@ export MAX_ROUTING_LAYER = M7
 # repairs the last violations on extracted parasitics and reroutes only the
 # nets that it touches.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The ECO routes every signal net again from the kept global routes, which
-# converged on the partition (P9, P10); see runs/routed_eco.rst.
-export ROUTED_ECO            = 1
+# The ECO is off, as in the partition: its full reroute leaves markers that
+# sign-off's routing check and deck find (P13, runs/routed_eco.rst).
+export ROUTED_ECO            = 0
 # Setup is repaired to 25 ps in the ECO, since rerouting every net moved
 # P10's repaired setup at SS from +5.9 to -13.4 ps (runs/routed_eco.rst)
 export ECO_SETUP_MARGIN      = 25

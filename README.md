@@ -65,19 +65,26 @@ partition's 21 clock gates were replaced by load enables, which took its
 `test_mode` pin (d8520ec). Each change had a fresh review, and its
 findings are rows of doc/design_review.rst.
 
-The commits after the runs in the table have not yet been judged by a
-recorded sign-off run: the bank queue's `read_after_write` assertion now
-waits for the first reset (c15bd0a, for the gate-level failure of T8), the
-top's func mode sets the paths into the partitions' `scan_in` false with a
-structural proof (item `scan_entry` of `make check-placed`), and the routed
-ECO routes every net again from the kept global routes, which converged in
-a trial on partition run P9 (runs/routed_eco.rst) but stays off.
-Partition run P9 (commit edab169, flow and RTL of c15bd0a to 6542cea) was
-judged by a full `signoff run` without --record: SIGNOFF FAIL on
-electrical (2 slew pins, 350.2 ps against 320 ps) and on record (the new
-netlist's figures differ from P8's), OPEN on slack (setup -15.7 ps at SS,
-hold -12.7 ps at FF), with routing now clean and utilization after
-routing 53.4% by `make check-placed`. Its figures are not yet in the table.
+Runs after the table (runs/runs.rst, runs/routed_eco.rst,
+runs/closure_top.rst), on the RTL of commit c15bd0a:
+- P10 repeated P9's partition exactly and ran the routed ECO in the flow;
+  P11 to P13 ran it again on P10's routed database. P13 (flow of commit
+  1402d5c) met hold at every corner and cleared the two slew pins, with
+  setup -1.2 ps at SS, but its full `signoff run --record` ends SIGNOFF
+  FAIL: the ECO's reroute of every net left 6,238 corner-spacing markers
+  in sign-off's routing check, corner-to-corner markers in the deck and
+  6 wires missing from the GDS (runs/excerpts/signoff_txa_subblock_p13.txt).
+  runs/signoff.csv holds P13's figures (24,470 cells in synthesis, cell
+  area 4,242.8 um2). The ECO is therefore off again at both levels
+  (`ROUTED_ECO = 0`), and the partition as the flow now builds it is P10's
+  routed database, whose figures equal P9's: routing clean, setup -15.7 ps
+  at SS, hold -12.7 ps at FF and 2 slew pins at sign-off.
+- T10 built the top on P10's views with the partition row's channels closed
+  below M7 in global routing (the scan crossings then run on M7 over the
+  partitions; T8 read 742 ps of slew on them) and 8-sink clock leaves. Its
+  routed database read setup -32.4 ps at SS and hold -41.4 ps at FF on an
+  extraction; its ECO broke setup and was set aside, and T10 was not judged
+  by sign-off. With the ECO off, the top's hold margin is 25 ps again.
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -105,33 +112,33 @@ Closed:
   database (`make flow-subblock-clock-gates`).
 
 Open (each miss stands in signoff/pending with its figure):
-- Partition timing: setup -10.1 ps at SS (5 endpoints, the lane bus to bank
-  2) and hold -12.6 ps at FF (26 endpoints, `ctl_map_load` to the RU map),
-  and one M3 corner-spacing marker, in P8. These are the routed ECO's work.
-- The routed ECO is off (`ROUTED_ECO = 0`). Its timing now equals
-  sign-off's, but on P5 the router's incremental pass diverges as soon as it
-  has nets to route (runs/routed_eco.rst).
-- Partition utilization is 57.0% after routing against 52% within 2
-  points. The load enables cost 607 um2 in synthesis and the outline is at
-  its cap; a reorder depth of 4 would restore the area but breaks the
-  reference model's timing of the back-to-back case.
+- Partition timing and slew: setup -15.7 ps at SS (13 endpoints, the read
+  index into bank 0), hold -12.7 ps at FF (the RU map behind
+  `ctl_map_load`) and 2 pins over the slew limit, in P9 and P10. The
+  routed ECO mends all three (P13), but its route is not clean at
+  sign-off, so it is off; three ways of routing it have been tried
+  (runs/routed_eco.rst).
+- Partition utilization at placement is 49.8% of the free core (P9's
+  netlist) against 52% within 2 points; after routing P9 reads 53.4%,
+  within the band (`make check-placed`).
 - Top timing and clocks in T8: port-register skew 54.7 ps at SS against
   44.6 ps, clock slew 106.8 ps at TT behind the tagger's entry gates, 15
   slew pins on the wires into the scan lockup latches, hold -5.7 ps at FF,
   flat insertion 563.2 ps against 450 ps and boundary skew up to 131.9 ps
   against 30 ps (runs/closure_top.rst).
-- In the `func` mode, sign-off times the path from a top lockup latch into
-  a partition's `scan_in`, because the partition's timing view keeps its
-  scan arcs in every mode; it is T7's and T8's worst setup path. An
-  exception needs its proof, which is not written yet.
-- The gate-level runs of the top's synthesized netlist fail from random
-  seed 3: the bank queue's read-after-write assertion fires before the
-  first reset reaches the partitions. The assertion must wait for the
-  first reset; that change alters the synthesized netlist (a trial
-  synthesis mapped the partition to 24,478 cells), so it follows the runs
-  recorded here.
-- The M7 route of the south band's clock over the middle channel is not
-  enforced: this OpenROAD has no per-net layer range.
+- In the `func` mode, the path from a top lockup latch into a partition's
+  `scan_in` (T7's and T8's worst setup path) is now false, with the
+  structural proof of item `scan_entry` of `make check-placed`; the top has
+  not been judged by sign-off since.
+- The gate-level runs of T8's synthesized netlist failed from random seed
+  3 on the bank queue's read-after-write assertion; the assertion now waits
+  for the first reset (c15bd0a), and the top's gate-level runs have not
+  been repeated on it.
+- The scan crossings of the partition row ran on M2 to M6 down the
+  channels in T8 (742 ps of slew); T10's global route closes the channels
+  below M7, which also puts the south band's clock drop on M7, but T10 was
+  not judged by sign-off and the trial route read up to 319 ps of slew
+  against 320 ps on the crossings.
 - Flat timing (`make flat-timing`) and the port budgets were not run on P8
   and T8; the budgets are still those set from P5 and T5.
 - `make signoff` has not been run end to end from a clean checkout; its
