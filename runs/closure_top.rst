@@ -185,7 +185,31 @@ The ECO broke setup (section 6 of routed_eco.rst) and T10 was finished
 without it. The partition's views were then replaced by P13's, and a
 finishing step in the build read them as new inputs and began to rebuild
 the top from synthesis, so the build's clock-tree and placement results
-are no longer T10's; the routed and final databases are. T10 was not judged
-by sign-off in this session. Its routing picture is
+are no longer T10's; the routed and final databases are. T10 was not given
+a full sign-off. A partial run (``--only parasitics, corners, electrical,
+slack, clocks, gatesim, routing``; verdict lines in
+excerpts/signoff_txa_top_t10_partial.txt), on T10's final database merged
+with P13's partition GDS and with P13's views, read:
+
+=================  ==========================================================
+Check              T10, partial run
+=================  ==========================================================
+slack              setup -32.4 ps at SS (198 endpoints, inside
+                   ``u_alloc.u_map``); hold -28.8 ps at FF (344 endpoints,
+                   worst ``map_tag[9]`` to ``u_ingress.beat_match``); the
+                   scan path into ``scan_in`` is no longer among them
+electrical         8 pins over the slew limit at SS, worst 579.5 ps at
+                   ``scan_lockup_3_0/D`` (T8: 15 pins, 742 ps), then
+                   ``u_return.sm_data[479]/SI`` at 415.9 ps
+routing            pass
+gatesim            every run passes, on the synthesized and the final
+                   netlist; T8's seed-3 failure is gone with c15bd0a, and the
+                   pending row is removed
+=================  ==========================================================
+
+The closed channels took the crossings' worst slew from 742 to 579.5 ps,
+not under the limit: the detailed route still gives the crossing into
+``scan_lockup_3_0`` more resistance than the trial's global-route estimate
+(319.0 ps). Its routing picture is
 ``runs/pictures/txa_top_t10_routed.png``: the strip and the band routed,
 the channels empty below M7.

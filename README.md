@@ -83,8 +83,12 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
   below M7 in global routing (the scan crossings then run on M7 over the
   partitions; T8 read 742 ps of slew on them) and 8-sink clock leaves. Its
   routed database read setup -32.4 ps at SS and hold -41.4 ps at FF on an
-  extraction; its ECO broke setup and was set aside, and T10 was not judged
-  by sign-off. With the ECO off, the top's hold margin is 25 ps again.
+  extraction; its ECO broke setup and was set aside. A partial sign-off of
+  T10 without its ECO (runs/excerpts/signoff_txa_top_t10_partial.txt)
+  reads setup -32.4 ps at SS, hold -28.8 ps at FF, 8 slew pins (worst
+  579.5 ps at `scan_lockup_3_0/D`, T8 742 ps), routing pass, and every
+  gate-level run passing. With the ECO off, the top's hold margin is 25 ps
+  again.
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -132,13 +136,12 @@ Open (each miss stands in signoff/pending with its figure):
   not been judged by sign-off since.
 - The gate-level runs of T8's synthesized netlist failed from random seed
   3 on the bank queue's read-after-write assertion; the assertion now waits
-  for the first reset (c15bd0a), and the top's gate-level runs have not
-  been repeated on it.
+  for the first reset (c15bd0a), and every gate-level run of T10 passes
+  (partial sign-off).
 - The scan crossings of the partition row ran on M2 to M6 down the
   channels in T8 (742 ps of slew); T10's global route closes the channels
-  below M7, which also puts the south band's clock drop on M7, but T10 was
-  not judged by sign-off and the trial route read up to 319 ps of slew
-  against 320 ps on the crossings.
+  below M7, which also puts the south band's clock drop on M7; T10's
+  crossings still read up to 579.5 ps against 320 ps.
 - Flat timing (`make flat-timing`) and the port budgets were not run on P8
   and T8; the budgets are still those set from P5 and T5.
 - `make signoff` has not been run end to end from a clean checkout; its
