@@ -107,9 +107,12 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Slew and capacitance first, as in the stages before: P9 ended with two
 # pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
 repair_design -slew_margin 0 -cap_margin 0 -verbose
-if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent -skip_buffering \
+proc eco_repair_setup {margin tns_percent} {
+  repair_timing -setup -setup_margin $margin -repair_tns $tns_percent -skip_buffering \
     -skip_gate_cloning -skip_last_gasp -verbose
+}
+if {$setup_slack < 0} {
+  eco_repair_setup $setup_margin $tns_percent
 }
 
 # The buffer cap (at least 100 buffers) ends hold repair with RSZ-0060.
@@ -224,8 +227,7 @@ if {[sta::worst_slack -min] < 0} {
 # the RU map missed setup by 6.6 ps at SS. Setup is repaired again to the
 # margin, by sizing only, with the hold cells in place.
 if {[sta::worst_slack -max] < 0 || ([sta::worst_slack -max] < $setup_margin && $setup_slack < 0)} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_percent -skip_buffering \
-    -skip_gate_cloning -skip_last_gasp -verbose
+  eco_repair_setup $setup_margin $tns_percent
 }
 eco_report repaired
 

@@ -96,8 +96,8 @@ export MAX_ROUTING_LAYER = M6
 
 # ---------------------------------------------------------------- routed ECO
 # The fill stage starts from the routed database, so the ECO hook there
-# repairs the last violations on extracted parasitics and reroutes only the
-# nets that it touches.
+# repairs the last violations on extracted parasitics and routes every
+# signal net again from the kept global routes.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 # The router diverged on a routed database whether stepped by hand (P5) or
 # on its own schedule with the untouched wires kept (P8, P9). Routing every

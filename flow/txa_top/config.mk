@@ -120,8 +120,8 @@ export MAX_ROUTING_LAYER = M7
 
 # ---------------------------------------------------------------- routed ECO
 # The fill stage starts from the routed database, so the ECO hook there
-# repairs the last violations on extracted parasitics and reroutes only the
-# nets that it touches.
+# repairs the last violations on extracted parasitics and routes every
+# signal net again from the kept global routes.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 # The ECO is off, as in the partition: its full reroute leaves markers that
 # sign-off's routing check and deck find (P13, runs/routed_eco.rst).
