@@ -21,9 +21,11 @@ the run that produced it. The partition's figures come from run P8 and the
 top's from run T8, both routed to GDS on the RTL of commit d8520ec (the
 partition's clock gates replaced by load enables) with the flow of commit
 1dd2ba3, and judged by a full `signoff run` of each level, the partition
-first (runs/partition_clock.rst, runs/closure_top.rst, runs/signoff.csv).
+first (runs/partition_clock.rst, runs/closure_top.rst; runs/signoff.csv
+holds T8's figures and, since run P13's recorded sign-off, P13's for the
+partition).
 The pending list of those runs is that of commit 28ece21 for the partition
-and of this commit for the top. The design is **not signed off**: P8 ends
+and that of commit 5ea3ff7 for the top. The design is **not signed off**: P8 ends
 SIGNOFF OPEN with 26 checks passing and slack and routing open, and T8
 ends SIGNOFF OPEN with 24 checks passing and gatesim, slack, clocks, electrical and levels open, with every miss in signoff/pending.
 
