@@ -7,19 +7,27 @@
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+set ::eco_script_dir [file dirname [file normalize [info script]]]
 
 # ---------------------------------------------------------------- timing views
-# extract_parasitics fills the database only, and the timer sees nothing of
-# it until the SPEF is read back. Each corner reads it on its own, as
-# sign-off does: one read for all corners left the fast corner's setup 19 ps
-# off sign-off's on P5.
+# Parasitics are extracted in a process of their own, from the database as
+# it stands, and read back for each corner on its own, as sign-off does
+# (one read for all corners left the fast corner's setup 19 ps off
+# sign-off's on P5). extract_parasitics rewrites the routed wires of the
+# session that runs it: on P10's clean routed database, OpenROAD's DRC
+# engine counted 26 markers in a 20 x 25 um window before an extraction
+# and 31,567 after it (shorts to the rails, min area, rect only). P13's
+# ECO wrote its database after its closing extraction, and sign-off found
+# 6,238 corner-spacing markers and wires missing from its GDS
+# (runs/routed_eco.rst, section 7).
 proc eco_extract {spef} {
-  if {![info exists ::eco_rc_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_rc_corner X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set odb [file rootname $spef].odb
+  write_db $odb
+  set threads [eco_env NUM_CORES 1]
+  exec env ECO_EXTRACT_ODB=$odb ECO_EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -no_splash -threads $threads $::eco_script_dir/eco_extract.tcl \
+    >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -320,16 +328,23 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-# Every signal net is routed again from the kept global routes. The
-# router's own schedule on a routed database with the untouched wires kept
-# diverged on P8 and P9 (2.0 million violations and a crash on nets that
-# were not touched), and so did its incremental pass stepped by hand on P5.
-set signal_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  lappend signal_nets $net
+# ECO_REROUTE_ALL = 1 routes every signal net again from the kept global
+# routes; 0 keeps the wires of the nets that the repair did not touch. The
+# router's schedule with the untouched wires kept diverged on P8 and P9
+# (2.0 million violations and a crash on nets that were not touched), and
+# so did its incremental pass stepped by hand on P5; all three ran on wires
+# that the ECO's own extraction had rewritten (section 7 of
+# runs/routed_eco.rst).
+if {[eco_env ECO_REROUTE_ALL 1]} {
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend signal_nets $net
+  }
+  puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
+} else {
+  puts "ECO: the wires of the untouched nets are kept"
 }
-puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
 
 utl::teeFileBegin $::env(LOG_DIR)/6_eco_route.log
 set failed [catch {detailed_route {*}$route_args} message]
@@ -352,7 +367,7 @@ if {![design_is_routed]} {
 }
 
 # ---------------------------------------------------------------- timing after
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract $::env(OBJECTS_DIR)/eco_final.spef
 eco_report after
 puts [format "ECO: finished in %d s" [expr {[clock seconds] - $start}]]
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

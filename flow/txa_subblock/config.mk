@@ -96,20 +96,19 @@ export MAX_ROUTING_LAYER = M6
 
 # ---------------------------------------------------------------- routed ECO
 # The fill stage starts from the routed database, so the ECO hook there
-# repairs the last violations on extracted parasitics and routes every
-# signal net again from the kept global routes.
+# repairs the last violations on extracted parasitics and routes the nets
+# that the repair touched, with every other wire kept.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The router diverged on a routed database whether stepped by hand (P5) or
-# on its own schedule with the untouched wires kept (P8, P9). Routing every
-# signal net again from the kept global routes ends with no violation in
-# the router's own count and met timing in P13 (setup +4.3 ps at SS, hold
-# +1.1 ps at FF), but sign-off's routing check found 6,238 corner-spacing
-# markers on M2 to M4 in P13's database, its deck 1,963 more, and 6 wires
-# missing from the GDS, where the routed database had none. The ECO is off
-# until its route is clean at sign-off (runs/routed_eco.rst).
-export ROUTED_ECO            = 0
-# Setup is repaired to 25 ps in the ECO, since rerouting every net moved
-# P10's repaired setup at SS from +5.9 to -13.4 ps (runs/routed_eco.rst)
+# The ECO's own extraction rewrote the routed wires of its session: the
+# router diverged on them with the untouched wires kept (P8, P9), and P13's
+# full reroute was written after its closing extraction, where sign-off
+# found 6,238 corner-spacing markers. Extracted in a process of its own,
+# the ECO with the untouched wires kept converged in three passes to no
+# violation on P10's routed database (P15, runs/routed_eco.rst, section 7).
+export ROUTED_ECO            = 1
+export ECO_REROUTE_ALL       = 0
+# Setup is repaired to 25 ps in the ECO, since the routes of the touched
+# nets took P15's repaired setup at SS from +25.9 to +1.7 ps
 export ECO_SETUP_MARGIN      = 25
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.

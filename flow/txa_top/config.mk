@@ -84,18 +84,24 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASA
 # within 15 um halve each leaf's load and wire.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 15
+# The builder kept 8 sinks to a leaf but not the diameter behind the clock
+# gates: T10's station and tagger entry leaves spread over up to 109 um and
+# read 81.8 ps at TT. cts_spine.tcl splits a leaf wider than this
+# (half-perimeter, um) onto copies of its buffer.
+export CTS_LEAF_SPAN          = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # Run T7 ended 9.3 ps short of hold at FF (109 endpoints) and with 279 pins
 # over the slew limit at SS, on the long wires into the scan lockup latches,
 # so the repairs keep margins for routing. A hold margin of 25 ps (T8) built
 # chains of HB4 delay cells on the map_data and rx_in input paths, which
-# then missed setup by 45 to 82 ps. T10 ran at 10 ps, for the routed ECO to
-# mend the last hold misses, and its routed database read -41.4 ps of hold
-# at FF (894 endpoints) on the ECO's extraction. With the ECO off the
-# margin is 25 ps again.
+# then missed setup by 45 to 82 ps. The routed ECO mends the last hold
+# misses on extracted parasitics with setup in view: on T10's routed
+# database (10 ps here, hold -41.4 ps at FF, 894 endpoints) its repair
+# ended at setup +25.1 ps and hold -19.9 ps (runs/routed_eco.rst, section
+# 7), so the margin is 10 ps.
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 export SKIP_REPORT_METRICS    = 1
@@ -120,14 +126,14 @@ export MAX_ROUTING_LAYER = M7
 
 # ---------------------------------------------------------------- routed ECO
 # The fill stage starts from the routed database, so the ECO hook there
-# repairs the last violations on extracted parasitics and routes every
-# signal net again from the kept global routes.
+# repairs the last violations on extracted parasitics and routes the nets
+# that the repair touched, with every other wire kept, as in the partition
+# (runs/routed_eco.rst, section 7).
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
-# The ECO is off, as in the partition: its full reroute leaves markers that
-# sign-off's routing check and deck find (P13, runs/routed_eco.rst).
-export ROUTED_ECO            = 0
-# Setup is repaired to 25 ps in the ECO, since rerouting every net moved
-# P10's repaired setup at SS from +5.9 to -13.4 ps (runs/routed_eco.rst)
+export ROUTED_ECO            = 1
+export ECO_REROUTE_ALL       = 0
+# Setup is repaired to 25 ps in the ECO, since the routes of the touched
+# nets took the partition's repaired setup at SS from +25.9 to +1.7 ps (P15)
 export ECO_SETUP_MARGIN      = 25
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.

@@ -58,6 +58,96 @@ foreach name $::partition_clocks {
   $pin connect $output
 }
 
+# ---------------------------------------------------------------- wide leaves
+# The tree builder clustered the gated trees' registers (station, tagger
+# entry and ingress clocks) into 8-sink leaves spread over up to 109 um of
+# half-perimeter on T10, whatever CTS_CLUSTER_DIAMETER asked: 62 of 1,140
+# leaves spanned more than 30 um, and 15 clock pins under them read up to
+# 81.8 ps of slew at TT against 60 ps. Such a leaf is split along its longer
+# side into parts of at most CTS_LEAF_SPAN um, each on a copy of the leaf's
+# buffer at the part's centre, driven from the leaf buffer's input.
+proc leaf_span {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_leaf {net limit} {
+  set block [ord::get_db_block]
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend points [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $points] < 2} {
+    return 0
+  }
+  if {[leaf_span $points] <= $limit} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set parts {}
+  set part {}
+  foreach point [lsort -integer -index $axis $points] {
+    if {[llength $part] && [leaf_span [concat $part [list $point]]] > $limit} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $point
+  }
+  lappend parts $part
+  set input [[$driver findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+    if {$index == 0} {
+      $driver setLocation $x $y
+    } else {
+      set name [regsub -all {[^A-Za-z0-9_]} [$net getName]_split$index _]
+      set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $input
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$inst findITerm Y] connect $output
+      foreach point $part {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    incr index
+  }
+  return [expr {[llength $parts] - 1}]
+}
+
+set leaf_limit [ord::microns_to_dbu [expr {[info exists ::env(CTS_LEAF_SPAN)] ? $::env(CTS_LEAF_SPAN) : 30}]]
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} continue
+  set added [split_leaf $net $leaf_limit]
+  if {$added} {
+    incr split_leaves
+    incr split_buffers $added
+  }
+}
+puts "Wide leaves: $split_leaves split with $split_buffers more buffers"
+
 # ---------------------------------------------------------------- groups
 # A group is the set of registers behind one spine tap, one clock gate or
 # one partition, with the pin in front of which delay buffers go.
