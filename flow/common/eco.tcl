@@ -31,6 +31,13 @@ proc eco_extract {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # The port budgets count from the register clocked nearest the mean
+  # arrival (at_mean_arrival), which the stage's written SDC froze on the
+  # tree's placement estimate. Read again on the extraction, the SDC picks
+  # it as sign-off does: P16's ECO read setup +1.7 ps at SS against a
+  # register 3.9 ps early of sign-off's, which read -2.2 ps.
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
 proc eco_report {stage} {
@@ -66,9 +73,9 @@ if {!$::env(ROUTED_ECO)} {
 set setup_bound    [eco_env ECO_SETUP_BOUND 100]
 set hold_bound     [eco_env ECO_HOLD_BOUND 100]
 set buffer_percent [eco_env ECO_BUFFER_PERCENT 1]
-# Routing every signal net again moves setup by up to 20 ps either way: on
-# P9's trial the repair's +6 ps came out at +8.0 ps, on P10 its +5.9 ps at
-# -13.4 ps. Setup is repaired to this margin so that the reroute keeps it met.
+# The routes of the touched nets take setup from the repair's estimate (P16:
+# +25.9 ps repaired, +1.7 ps routed). Setup is repaired to this margin so
+# that the route keeps it met.
 set setup_margin   [eco_env ECO_SETUP_MARGIN 0]
 set tns_percent    [eco_env ECO_TNS_PERCENT 100]
 
@@ -92,47 +99,9 @@ if {$setup_slack < -$setup_bound || $hold_slack < -$hold_bound} {
 file delete $::env(RESULTS_DIR)/6_1_fill.odb
 set start [clock seconds]
 
-# ---------------------------------------------------------------- cells before
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# ---------------------------------------------------------------- repair
-# Unchanged nets keep their extracted parasitics through the repair, and
-# the nets that it edits are estimated from incremental global routes.
-# Setup repair only sizes and swaps: rebuffering builds its trees from the
-# routed database's guides, which no longer reach every pin, and stopped
-# with RSZ-0074 on P5.
-remove_fillers
-source $::env(FASTROUTE_TCL)
-if {[info exists ::env(GRT_CHANNELS_TCL)]} {
-  source $::env(GRT_CHANNELS_TCL)
-}
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Slew and capacitance first, as in the stages before: P9 ended with two
-# pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
-repair_design -slew_margin 0 -cap_margin 0 -verbose
 proc eco_repair_setup {margin tns_percent} {
   repair_timing -setup -setup_margin $margin -repair_tns $tns_percent -skip_buffering \
     -skip_gate_cloning -skip_last_gasp -verbose
-}
-if {$setup_slack < 0} {
-  eco_repair_setup $setup_margin $tns_percent
-}
-
-# The buffer cap (at least 100 buffers) ends hold repair with RSZ-0060.
-# The buffers placed so far stay, and the misses left stand in the final
-# report.
-if {[sta::worst_slack -min] < 0} {
-  if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-      error $message
-    }
-    puts "ECO: hold repair stopped at its cap of $buffer_percent% of the cells in buffers"
-  }
 }
 
 # Hold repair can stop short of an endpoint with RSZ-0064: on P9 it left
@@ -226,44 +195,7 @@ proc eco_hold_cells {rounds limit setup_keep} {
   }
   return $inserted
 }
-if {[sta::worst_slack -min] < 0} {
-  puts "ECO: [eco_hold_cells 3 100 10] hold delay cells on load pins"
-}
 
-# Hold repair sets setup aside down to 0 ps: on P12 it put a BUFx2 on the
-# 36 loads of ctl_map_load's net (233.6 ps of slew), and after the reroute
-# the RU map missed setup by 6.6 ps at SS. Setup is repaired again to the
-# margin, by sizing only, with the hold cells in place.
-if {[sta::worst_slack -max] < 0 || ([sta::worst_slack -max] < $setup_margin && $setup_slack < 0)} {
-  eco_repair_setup $setup_margin $tns_percent
-}
-eco_report repaired
-
-# ---------------------------------------------------------------- legalize
-# Only new and resized cells move: the rest are locked while the placer
-# legalizes. Unlocked, P5's ECO moved cells by 1,714 um in all (up to
-# 10 um), and the incremental global route then ended congested.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---------------------------------------------------------------- touched nets
-# Nets of new, moved or resized cells lose their wires, so that the
-# router does not stop on pins without access. The resizer's own
-# incremental global route has already dropped most of them.
 proc eco_unroute {nets} {
   set count 0
   foreach net $nets {
@@ -274,40 +206,6 @@ proc eco_unroute {nets} {
     }
   }
   return $count
-}
-
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-set removed [eco_unroute [dict values $touched]]
-puts "ECO: $changed cells new, moved or resized, [dict size $touched] nets touched, $removed more wires removed"
-
-global_route -end_incremental -allow_congestion
-
-# The incremental global route also drops the wires of the nets that it
-# reroutes, and every net without wires is routed again in full. A count
-# far above the touched nets means the route would redo the block.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "ECO: $unrouted nets to route"
-if {$unrouted > 2 * [dict size $touched] + 100} {
-  error "ECO: the global route dropped the wires of $unrouted nets for [dict size $touched] touched ones"
 }
 
 # ---------------------------------------------------------------- route
@@ -328,35 +226,162 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 
-# ECO_REROUTE_ALL = 1 routes every signal net again from the kept global
-# routes; 0 keeps the wires of the nets that the repair did not touch. The
-# router's schedule with the untouched wires kept diverged on P8 and P9
-# (2.0 million violations and a crash on nets that were not touched), and
-# so did its incremental pass stepped by hand on P5; all three ran on wires
-# that the ECO's own extraction had rewritten (section 7 of
-# runs/routed_eco.rst).
-if {[eco_env ECO_REROUTE_ALL 1]} {
-  set signal_nets {}
+# ---------------------------------------------------------------- rounds
+# Unchanged nets keep their extracted parasitics through a repair, and the
+# nets that it edits are estimated from incremental global routes, which
+# read short: P16's repaired +25.9 ps of setup at SS came out at +1.7 ps
+# once those nets were routed. A round repairs, legalizes, routes the
+# touched nets and extracts again; another round follows while a miss is
+# left, up to ECO_ROUNDS.
+# Setup repair only sizes and swaps: rebuffering builds its trees from the
+# routed database's guides, which no longer reach every pin, and stopped
+# with RSZ-0074 on P5.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+if {[info exists ::env(GRT_CHANNELS_TCL)]} {
+  source $::env(GRT_CHANNELS_TCL)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set rounds [eco_env ECO_ROUNDS 2]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_slack [sta::worst_slack -max]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d slew pins" $round $setup_slack \
+    [sta::worst_slack -min] [sta::max_slew_violation_count]]
+  # ---------------------------------------------------------------- cells before
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  global_route -start_incremental
+  # Slew and capacitance first, as in the stages before: P9 ended with two
+  # pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  if {$setup_slack < 0} {
+    eco_repair_setup $setup_margin $tns_percent
+  }
+
+  # The buffer cap (at least 100 buffers) ends hold repair with RSZ-0060.
+  # The buffers placed so far stay, and the misses left stand in the final
+  # report.
+  if {[sta::worst_slack -min] < 0} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent -verbose} message]} {
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "ECO: hold repair stopped at its cap of $buffer_percent% of the cells in buffers"
+    }
+  }
+  if {[sta::worst_slack -min] < 0} {
+    puts "ECO: [eco_hold_cells 3 100 10] hold delay cells on load pins"
+  }
+
+  # Hold repair sets setup aside down to 0 ps: on P12 it put a BUFx2 on the
+  # 36 loads of ctl_map_load's net (233.6 ps of slew), and after the reroute
+  # the RU map missed setup by 6.6 ps at SS. Setup is repaired again to the
+  # margin, by sizing only, with the hold cells in place.
+  if {[sta::worst_slack -max] < 0 || ([sta::worst_slack -max] < $setup_margin && $setup_slack < 0)} {
+    eco_repair_setup $setup_margin $tns_percent
+  }
+  eco_report repaired
+
+  # ---------------------------------------------------------------- legalize
+  # Only new and resized cells move: the rest are locked while the placer
+  # legalizes. Unlocked, P5's ECO moved cells by 1,714 um in all (up to
+  # 10 um), and the incremental global route then ended congested.
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ---------------------------------------------------------------- touched nets
+  # Nets of new, moved or resized cells lose their wires, so that the
+  # router does not stop on pins without access. The resizer's own
+  # incremental global route has already dropped most of them.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  set removed [eco_unroute [dict values $touched]]
+  puts "ECO: $changed cells new, moved or resized, [dict size $touched] nets touched, $removed more wires removed"
+
+  global_route -end_incremental -allow_congestion
+
+  # The incremental global route also drops the wires of the nets that it
+  # reroutes, and every net without wires is routed again in full. A count
+  # far above the touched nets means the route would redo the block.
+  set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    lappend signal_nets $net
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
   }
-  puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
-} else {
-  puts "ECO: the wires of the untouched nets are kept"
-}
+  puts "ECO: $unrouted nets to route"
+  if {$unrouted > 2 * [dict size $touched] + 100} {
+    error "ECO: the global route dropped the wires of $unrouted nets for [dict size $touched] touched ones"
+  }
 
-utl::teeFileBegin $::env(LOG_DIR)/6_eco_route.log
-set failed [catch {detailed_route {*}$route_args} message]
-utl::teeFileEnd
-if {$failed} {
-  error "ECO: detailed route failed: $message"
-}
+  # ECO_REROUTE_ALL = 1 routes every signal net again from the kept global
+  # routes; 0 keeps the wires of the nets that the repair did not touch. The
+  # router's schedule with the untouched wires kept diverged on P8 and P9
+  # (2.0 million violations and a crash on nets that were not touched), and
+  # so did its incremental pass stepped by hand on P5; all three ran on wires
+  # that the ECO's own extraction had rewritten (section 7 of
+  # runs/routed_eco.rst).
+  if {[eco_env ECO_REROUTE_ALL 1]} {
+    set signal_nets {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      lappend signal_nets $net
+    }
+    puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
+  } else {
+    puts "ECO: the wires of the untouched nets are kept"
+  }
 
-set violations [drt::detailed_route_num_drvs]
-puts "ECO: $violations route violations, against $routed_violations in the routed database"
-if {$violations > $routed_violations} {
-  error "ECO: the detailed route left $violations violations, more than the routed database's $routed_violations"
+  utl::teeFileBegin $::env(LOG_DIR)/6_eco_route_round$round.log
+  set failed [catch {detailed_route {*}$route_args} message]
+  utl::teeFileEnd
+  if {$failed} {
+    error "ECO: detailed route failed: $message"
+  }
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO: $violations route violations, against $routed_violations in the routed database"
+  if {$violations > $routed_violations} {
+    error "ECO: the detailed route left $violations violations, more than the routed database's $routed_violations"
+  }
+
+  eco_extract $::env(OBJECTS_DIR)/eco_round$round.spef
+  eco_report round$round
+  set last $round
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0} {
+    break
+  }
 }
 
 # ---------------------------------------------------------------- fill
@@ -366,8 +391,10 @@ if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
 
-# ---------------------------------------------------------------- timing after
+# ---------------------------------------------------------------- result
+# Written before any extraction in this session (there is none): the
+# last round's extraction is the final one, and fillers add no wire.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-eco_extract $::env(OBJECTS_DIR)/eco_final.spef
+file copy -force $::env(OBJECTS_DIR)/eco_round$last.spef $::env(OBJECTS_DIR)/eco_final.spef
 eco_report after
 puts [format "ECO: finished in %d s" [expr {[clock seconds] - $start}]]

@@ -108,8 +108,10 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 export ROUTED_ECO            = 1
 export ECO_REROUTE_ALL       = 0
 # Setup is repaired to 25 ps in the ECO, since the routes of the touched
-# nets took P15's repaired setup at SS from +25.9 to +1.7 ps
+# nets took P15's repaired setup at SS from +25.9 to +1.7 ps. A second
+# round repairs again on the first round's extraction if a miss is left.
 export ECO_SETUP_MARGIN      = 25
+export ECO_ROUNDS            = 2
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
 export KEEP_VARS             = 1
