@@ -206,3 +206,110 @@ block), 186 um from the north pins that they drive, with 1.8 ns of slew.
 They are now placed at the pin (commit 5490006). The ECO's database was
 set aside, and T10 was finished with ``ROUTED_ECO=0`` on the command line
 (reports/.../eco_status.txt says so).
+
+7 The extraction rewrote the wires: P14 to P16
+==============================================
+
+Cause. The ECO extracted parasitics in its own session, before the repair
+and again after the route, and wrote its database after the second
+extraction. OpenROAD's DRC engine (``drt::check_drc``) on one 20 x 25 um
+window (x 0 to 20 um, y 160 to 185 um) of P10's routed database, the
+route stage's own and clean at sign-off, counted 26 markers when read
+alone and 31,567 after an ``extract_parasitics`` in the same session
+(10,000 shorts and 10,000 rect-only markers, the engine's cap, then min
+area, spacing and corner spacing), among them signal wires shorted to the
+M2 rails and the M6 straps. P13's written database counted 31,333 in the
+same window. ORFS's own final report writes its database before it
+extracts. So every routed-ECO trial since P5 ran on wires that its first
+extraction had rewritten: the router's divergence with the untouched
+wires kept (P5, P8, P9) started from them, and P13's full reroute, clean in
+the router's count, was written after its closing extraction, which is
+what sign-off's routing check, deck and GDS comparison then found.
+
+Fix (commit 583562c). The ECO writes its database and extracts it in a
+process of its own (``flow/common/eco_extract.tcl``), then reads the SPEF
+back per corner; its session never extracts. ``ECO_REROUTE_ALL`` chooses
+between routing every signal net again (1) and keeping the wires of the
+nets that the repair did not touch (0).
+
+Runs, on P10's routed database with the same repair as P13 (54 cells new,
+moved or resized, 114 nets touched, 116 nets to route):
+
+========================  ============  ============  ============  ==========
+Run                       Route         Setup SS      Hold FF       Time
+========================  ============  ============  ============  ==========
+before (P10 routed)       0 markers     -15.7 ps      -15.9 ps
+ECO repair, estimated                   +25.9 ps      +3.0 ps
+P14: every net again,     20,834 ... 4,  +2.8 ps       +2.3 ps       2,359 s
+seven threads             1, 1, 0
+P15: untouched wires      846, 45, 30,  +1.7 ps       +3.0 ps       851 s
+kept, seven threads       0 in four
+                          passes
+P16: as P15, eight        846, 45, 30,  +1.7 ps       +3.0 ps       935 s
+threads, in the build     0
+========================  ============  ============  ============  ==========
+
+Setup and hold after the route are the ECO's own extraction (the same
+RCX rules as sign-off). The same DRC window counted 23 markers on P14's
+written database and 26 on P16's final one, as on P10's. Both ways now
+converge; the flow keeps the untouched wires (``ECO_REROUTE_ALL = 0``),
+which routes 116 nets instead of 28,038 and takes a third of the time. The routes
+of the 116 touched nets still took 24 ps of the repair's setup margin at
+SS (+25.9 to +1.7 ps), which is why the margin stays at 25 ps.
+
+P16 was finished in the project's build and judged by a full ``signoff
+run --record`` (excerpts/signoff_txa_subblock_p16.txt): 26 checks pass,
+routing, drc and lvs among them, and the two slew pins are gone; setup at
+SS reads -2.2 ps (5 of 10,220 endpoints, ``ctl_map_load`` to
+``u_write_port.ru_map[24]``), hold at FF +5.6 ps. The data path is the
+same in the ECO's timing and in sign-off's, to the picosecond; the input
+budget is not. The port budgets count from the register clocked nearest
+the mean arrival (``at_mean_arrival``), which the flow's written SDC had
+frozen on the tree's placement estimate
+(``g_bank[2].u_queue.g_entry[4].stored_data[117]``, 217.5 ps at SS), while
+sign-off picks it on the extraction (``g_bank[1].u_queue.g_entry[0].stored_data[83]``,
+221.4 ps): 3.9 ps. A session that read P16's SPEF and then the SDC again
+read -2.6 ps at the same endpoint, hold +5.6 ps at FF.
+
+The ECO now reads the SDC again after each extraction, and repairs,
+routes and extracts in rounds (``ECO_ROUNDS``, two in the partition), a
+second round only while a miss is left (commit 6a8de28). P17 (scratch,
+four threads, on P10's routed database): before the repair setup -15.7 ps
+at SS and hold -13.0 ps at FF on the SDC read again (sign-off read -15.7
+and -12.7 ps on P9); the first round's repair sized or added 35 cells and
+touched 79 nets, the router converged in three passes (764, 25, 0), and
+the round's extraction read setup +5.5 ps at SS and hold +2.3 ps at FF, so
+no second round ran (1,476 s).
+
+On the top, T10's routed database with the untouched wires kept stopped
+twice before the router's first pass with DRT-1231 (the ``SE`` pin of
+``u_trunk.g_station[0].held_data[28]``, a station flop that the repair did
+not touch, without an access point): once with the hold buffer cap raised
+to 3% (1,451 cells new, moved or resized, 2,808 nets to route) and once at
+the flow's 1% with OpenROAD's ``pin_access`` run on every instance first
+(1,173 cells, 2,255 nets). The
+cause is not known. Routing every signal net again converged on the same
+database (T10's ECO in section 6), so the top keeps ``ECO_REROUTE_ALL =
+1``, in one round for its run time (about 55 minutes at eight threads).
+
+P18 is P17's ECO run in the project's build at eight threads, on the same
+routed database; its ECO read the same figures (setup +5.5 ps at SS, hold
++2.3 ps at FF, 804 s). Its full ``signoff run --record``, with the
+partition's two pending rows removed, ends **SIGNOFF PASS** with 28
+checks passing (excerpts/signoff_txa_subblock_p18.txt): setup +5.5 ps at
+SS, hold +2.6 ps at FF, no slew pin, routing, drc and lvs clean. Its
+routing picture is pictures/txa_subblock_p18_final.png.
+
+======================  ==============  ==============  ========  ===========
+Partition               Setup SS        Hold FF         Slew      Route
+                        (sign-off)      (sign-off)      pins      (sign-off)
+======================  ==============  ==============  ========  ===========
+P9/P10, no ECO          -15.7 ps        -12.7 ps        2         pass
+P13, full reroute       -1.2 ps         met             0         fail
+P16, kept wires         -2.2 ps         +5.6 ps         0         pass
+P18, SDC read again     +5.5 ps         +2.6 ps         0         pass
+======================  ==============  ==============  ========  ===========
+
+Nets touched: P13 54 cells and 116 nets, then every net rerouted; P16 the
+same repair with 116 nets routed; P18 35 cells and 79 nets touched, 81
+nets routed.

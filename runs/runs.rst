@@ -248,6 +248,56 @@ included, macros and the partitions excluded.
      - 0 after routing
      - not measured
      - closure_top.rst
+   * - P14
+     - txa_subblock, P10 routed, ECO extracting apart, every net rerouted
+     - ECO's route (scratch)
+     - +2.8
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P15
+     - txa_subblock, P10 routed, ECO extracting apart, untouched wires kept
+     - ECO's route (scratch)
+     - +1.7
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P16
+     - txa_subblock, as P15 at eight threads, in the build
+     - GDS, full sign-off --record (SIGNOFF FAIL on a stale pending row; slack open)
+     - -2.2
+     - -6.6
+     - +5.6 (FF)
+     - 0
+     - pass
+     - 4,243 (cell area)
+     - routed_eco.rst
+   * - P17
+     - txa_subblock, P10 routed, ECO reading the SDC again, in rounds
+     - ECO's route (scratch)
+     - +5.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0 in the router's count
+     - not measured
+     - routed_eco.rst
+   * - P18
+     - txa_subblock, as P17 at eight threads, in the build
+     - GDS, full sign-off --record: SIGNOFF PASS
+     - +5.5 (sign-off)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - pass
+     - 4,242 (cell area)
+     - routed_eco.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

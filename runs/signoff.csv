@@ -3,18 +3,18 @@ txa_subblock,bench_cycles,57869
 txa_subblock,bench_fill_tones_per_cycle,3.991
 txa_subblock,bench_rx_latency_cycles,3
 txa_subblock,bench_tone_latency_cycles,12
-txa_subblock,cell_area_um2,4242.78
+txa_subblock,cell_area_um2,4241.51
 txa_subblock,core_area_um2,20453.8
 txa_subblock,die_area_um2,20516.8
 txa_subblock,excepted_endpoints,0
 txa_subblock,exceptions,2
-txa_subblock,hold_slack_ns,0.005604
+txa_subblock,hold_slack_ns,0.002571
 txa_subblock,period_ns,0.8928
-txa_subblock,power_mw,72.0073
-txa_subblock,setup_slack_ns,-0.0022
+txa_subblock,power_mw,72.0069
+txa_subblock,setup_slack_ns,0.005541
 txa_subblock,synth_cells,24470
 txa_subblock,timed_endpoints,20720
-txa_subblock,wire_length_um,374942
+txa_subblock,wire_length_um,374949
 txa_top,bench_cycles,57869
 txa_top,bench_fill_tones_per_cycle,3.991
 txa_top,bench_rx_latency_cycles,3

@@ -97,9 +97,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # chains of HB4 delay cells on the map_data and rx_in input paths, which
 # then missed setup by 45 to 82 ps. The routed ECO mends the last hold
 # misses on extracted parasitics with setup in view: on T10's routed
-# database (10 ps here, hold -41.4 ps at FF, 894 endpoints) its repair
-# ended at setup +25.1 ps and hold -19.9 ps (runs/routed_eco.rst, section
-# 7), so the margin is 10 ps.
+# database (10 ps here, hold -41.4 ps at FF, 894 endpoints) its repair,
+# with its hold buffer cap raised to 3%, ended at setup +25.1 ps and hold
+# -19.9 ps on its estimate (runs/routed_eco.rst, section 7), so the margin
+# is 10 ps.
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 10
 export SLEW_MARGIN            = 30
