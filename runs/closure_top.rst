@@ -213,3 +213,59 @@ not under the limit: the detailed route still gives the crossing into
 (319.0 ps). Its routing picture is
 ``runs/pictures/txa_top_t10_routed.png``: the strip and the band routed,
 the channels empty below M7.
+
+6 Run T11
+=========
+
+T11 is the top on P18's views, with the flow of commit 6a8de28 (top
+configuration of commit 4b4661f): the routed ECO on, routing every signal
+net again in one round; a hold margin of 10 ps before routing, the ECO
+mending the rest on extracted parasitics; and the gated trees' wide leaves
+split after the tree (``cts_spine.tcl``).
+
+Wide leaves. On T10's tree the builder had clustered 8 sinks to a leaf but
+not within the 15 um asked for behind the clock gates: 62 of 1,140 leaf
+nets spanned more than 30 um of half-perimeter, up to 109.5 um
+(``clknet_leaf_43_u_tagger.g_entry[1].entry_clock``), all behind the
+station, tagger-entry and ingress clocks, and the worst of T10's 15 clock
+pins over 60 ps at TT sat under one of them
+(``u_trunk.g_station[3].held_rotation[2]``, 81.8 ps, on a BUFx12 leaf with
+8 sinks spread over 108 um in x). ``cts_spine.tcl`` now
+splits such a leaf along its longer side into parts of at most 30 um, each
+on a copy of the leaf buffer at the part's centre, before the spine is
+balanced. On T10's tree database the split took 62 leaves and 65 buffers
+and left no leaf wider than 30.0 um; on T11's own tree it split 57 leaves
+with 59 buffers.
+
+A first pass of T11 was built on P16's views. P18's views were installed
+while its route ran, and the flow's finishing step, which ORFS dates
+against its inputs, then rebuilt the top from synthesis on P18's views;
+the first pass's route (no violation) was lost, and T11 is the second.
+
+Scan crossings. The crossing into ``scan_lockup_3_0`` on T10 is one net of
+about 302 um (``scan_cross_3_north_net``, a BUFx12f in the band at y =
+18.1 um driving the lockup latch in the strip at y = 207.9 um): 189.1 um on
+M7 over the partitions, but also 60.4 um on M2 and 30.5 um on M4 at its
+ends. M2 has about 3.7 times M7's resistance per micron in the platform's
+figures, so the short legs set much of the slew. The crossings are
+``dont_touch`` (scan_stitch.tcl: no buffer can stand over a partition), so
+neither the flow's repairs nor the ECO may buffer them. The fixes left are
+a repeater in a channel between partitions, with the crossing routed down
+that channel, or a wider rule and a layer range for these nets.
+
+Hold at the input ports. T10's routed database timed with its extraction
+and the SDC read again (as the ECO now does) reads hold -34.0 ps at FF
+(worst ``u_subblock1/wr_data[253]``) and setup -32.4 ps at SS. At
+``u_ingress.beat_match`` (hold -29.3 ps) the budgets count from
+``u_tagger.entry_index[69]``, the register that sign-off's
+``at_mean_arrival`` picks. Its clock comes through the tagger's entry gate
+and one of the wide leaves above (``clkbuf_leaf_42``, 53.0 ps at FF,
+76.0 ps at SS); ``beat_match``'s comes down the spine's north tap through
+three delay buffers. ``beat_match`` is clocked 85.2 ps after the reference
+at FF but 35 ps before it at SS, so its window is set by a skew that
+changes sign between the corners: the map-tag path (68 ps at FF) misses
+hold, while the vector path into the same flop (361 ps at SS from
+``txv_valid``) keeps +89.3 ps of setup at SS, room for a delay cell of
+30 ps at FF, which takes about twice that at SS. The spine
+balances its taps at the slow corner only, and its long repeated wires
+and the gated branches' cells scale apart between corners.
