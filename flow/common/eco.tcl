@@ -208,6 +208,15 @@ proc eco_unroute {nets} {
   return $count
 }
 
+proc eco_unroute_all {block} {
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend signal_nets $net
+  }
+  puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
+}
+
 # ---------------------------------------------------------------- route
 # The routed database's own residual violations are the limit
 set routed_report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -353,12 +362,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # that the ECO's own extraction had rewritten (section 7 of
   # runs/routed_eco.rst).
   if {[eco_env ECO_REROUTE_ALL 1]} {
-    set signal_nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      lappend signal_nets $net
-    }
-    puts "ECO: the wires of [eco_unroute $signal_nets] nets are removed"
+    eco_unroute_all $block
   } else {
     puts "ECO: the wires of the untouched nets are kept"
   }
@@ -366,6 +370,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::teeFileBegin $::env(LOG_DIR)/6_eco_route_round$round.log
   set failed [catch {detailed_route {*}$route_args} message]
   utl::teeFileEnd
+  # With the untouched wires kept, the router stopped twice on T10's top
+  # with DRT-1231 (the scan-enable pin of an untouched station flop without
+  # an access point) before its first pass; the same database routed with
+  # no violation when every net was routed again. The round then does that.
+  if {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1]} {
+    puts "ECO: $message; every signal net is routed again"
+    eco_unroute_all $block
+    utl::teeFileBegin $::env(LOG_DIR)/6_eco_route_round${round}_all.log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+  }
   if {$failed} {
     error "ECO: detailed route failed: $message"
   }

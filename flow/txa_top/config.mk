@@ -127,18 +127,18 @@ export MAX_ROUTING_LAYER = M7
 
 # ---------------------------------------------------------------- routed ECO
 # The fill stage starts from the routed database, so the ECO hook there
-# repairs the last violations on extracted parasitics and routes every
-# signal net again from the kept global routes.
+# repairs the last violations on extracted parasitics and routes the nets
+# that the repair touched, with every other wire kept, as in the partition.
 export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 export ROUTED_ECO            = 1
-# With the untouched wires kept, as in the partition, the router stopped
-# twice on T10's routed database with DRT-1231 (the scan-enable pin of an
-# untouched station flop, u_trunk.g_station[0].held_data[28], without an
-# access point) before its first pass, also with a pin access of every
-# instance run first. Routing every signal net again converged on the same
-# database with no violation in 3,263 s (runs/routed_eco.rst, sections 6
-# and 7), so the top does that, in one round for its run time.
-export ECO_REROUTE_ALL       = 1
+# With the untouched wires kept the router stopped twice on T10's routed
+# database with DRT-1231 (the scan-enable pin of an untouched station flop,
+# u_trunk.g_station[0].held_data[28], without an access point) before its
+# first pass, also with a pin access of every instance run first. Routing
+# every signal net again converged on the same database with no violation
+# in 3,263 s (runs/routed_eco.rst, sections 6 and 7); the ECO falls back to
+# that when the router stops so. One round, for the run time.
+export ECO_REROUTE_ALL       = 0
 export ECO_ROUNDS            = 1
 # Setup is repaired to 25 ps in the ECO, since the routes of the touched
 # nets took the partition's repaired setup at SS from +25.9 to +1.7 ps (P16)
