@@ -269,3 +269,51 @@ hold, while the vector path into the same flop (361 ps at SS from
 30 ps at FF, which takes about twice that at SS. The spine
 balances its taps at the slow corner only, and its long repeated wires
 and the gated branches' cells scale apart between corners.
+
+T11's route ended with no violation. Its ECO (flow of commit ca452bd)
+read, on its extraction with the SDC read again, setup -99.2 ps at SS
+(TNS -4,089.8 ps), hold -41.9 ps at FF (TNS -712.7 ps) and 10 pins over
+the slew limit. Its repair sized or added 374 cells (2 hold delay cells),
+touched 787 nets and estimated setup +25.6 ps at SS and hold -29.8 ps at
+FF. The route with the untouched wires kept started this time: 1,424
+violations after its first pass and 285 after its second, and then the
+router stopped with DRT-1231 again, on the scan-enable pin of
+``u_tagger.entry_data[964]`` (both stops so far on the ``SE`` pin of an
+SDFHx1 flop), and the round fell back to routing all 53,531 signal nets
+again.
+
+Because that full reroute could not be finished and judged in the time
+left, T11's routed database was finished without its ECO in a scratch
+folder (``ROUTED_ECO=0``, the same commands as the flow's fallback) and
+judged by a full ``signoff run --record`` from a copy of the repository at
+commit ca452bd, with P18's views and sign-off outputs (verdict lines in
+excerpts/signoff_txa_top_t11.txt, routing picture
+pictures/txa_top_t11_routed.png):
+
+=================  ==================================  ==========================
+Check              T11, no ECO                         T10 (partial) and T8
+=================  ==================================  ==========================
+setup at SS        -99.2 ps, 118 endpoints inside      -32.4 ps (T10),
+                   ``u_alloc.u_map``                   -104.7 ps (T8)
+hold at FF         -41.6 ps, 103 endpoints,            -28.8 ps (T10),
+                   ``map_tag`` to ``beat_match``       -5.7 ps (T8)
+slew pins at SS    10; worst 736.2 ps at a gate clone  8, worst 579.5 ps (T10);
+                   of the global-route repair;         15, worst 742 ps (T8)
+                   ``scan_lockup_3_0/D``
+                   435.8 ps
+clock slew at TT   122.6 ps at 3 pins                  81.8 ps at 15 pins (T10),
+                                                       106.8 ps at 50 (T8)
+port skew at SS    51.1 ps, 7 of 2,168 registers       47.1 ps, 41 (T10);
+                                                       54.7 ps, 420 (T8)
+routing, lvs, ir,  pass                                routing, gatesim (T10);
+gatesim                                                lvs, ir (T8)
+=================  ==================================  ==========================
+
+The wide-leaf split took the clock-slew misses from 15 pins to 3, but the
+worst of them rose to 122.6 ps (``u_trunk.g_station[3].held_data[9]``),
+and the port-register skew misses fell from 41 registers to 7. Setup at
+SS is worse than T10's: the worst path runs through ``place9108``
+(BUFx12f) into ``clone19266``, a gate clone of the global-route repair,
+whose input net (75.6 fF) reads 736 ps of slew and whose delay is 438 ps;
+``clone19264`` and ``clone19265`` read 730 and 736 ps at their inputs too. The ECO's
+repair took setup to +25.6 ps on its estimate, slew repair first.

@@ -12,46 +12,47 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T8](runs/pictures/txa_top_t8_final.png)
+![Top level routed, run T11 without its routed ECO](runs/pictures/txa_top_t11_routed.png)
 
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with
 the run that produced it. The partition's figures come from run P18 and the
-top's from run T8, each routed to GDS and judged by a full `signoff run
---record` (runs/signoff.csv holds P18's and T8's figures). P18 is the
+top's from run T11 (without its routed ECO) unless a row names T8, each
+routed to GDS and judged by a full `signoff run --record` (runs/signoff.csv
+holds P18's and T11's figures). P18 is the
 partition of the RTL of commit c15bd0a routed by the flow of commit
 6a8de28 (the routed ECO included) and judged with the pending list of
 commit 4b4661f: **`txa_subblock` is signed off, SIGNOFF PASS with 28 checks
-passing** (runs/excerpts/signoff_txa_subblock_p18.txt). T8 is the top on the
-RTL of commit d8520ec with the flow of commit 1dd2ba3 and the pending list
-of commit 5ea3ff7: **`txa_top` is not signed off**; T8 ends SIGNOFF OPEN
-with 24 checks passing and gatesim, slack, clocks, electrical and levels
-open, every miss in signoff/pending. The rows marked P18 come from commit
-4b4661f's records; the top's rows are T8's unless a row names T10.
+passing** (runs/excerpts/signoff_txa_subblock_p18.txt). T11 is the top on the RTL of
+commit c15bd0a routed by the flow of commit ca452bd on P18's views,
+finished without its routed ECO and judged with the pending list of commit
+ca452bd: **`txa_top` is not signed off**; T11 ends SIGNOFF FAIL with 25
+checks passing, levels failing and slack, clocks and electrical open
+(runs/excerpts/signoff_txa_top_t11.txt), every miss in signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill, EHT data symbols | at least 3.6 tones/cycle | 3.991 | `signoff run`, bench `test=workload` |
 | Tone latency, no start held | at most 14 cycles | 12 | `signoff run`, bench `test=latency` |
 | Receive latency | exactly 3 cycles | 3 | `signoff run`, bench |
-| Bench runs | all pass | all pass at both levels | `signoff run`, P18 and T8 |
+| Bench runs | all pass | all pass at both levels | `signoff run`, P18 and T11 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run`, exclusions with reasons in the configurations |
 | Mutants caught, all / control, top | 85% / 70% | 93.3% / 90% | `signoff run`; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run`, P18 |
 | Partition cells, synthesis | about 22,000 (limit 44,000) | 24,470 | `signoff run`, P18 |
 | Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 37,120 (by unit in the specification, section 15.8) | `signoff run`, T8 |
 | Setup / hold, partition | met | +5.5 ps at SS / +2.6 ps at FF | `signoff run`, P18 |
-| Setup / hold, top | met | -104.7 ps at SS (scan lockup latches into a partition's `scan_in`) / -5.7 ps at FF (listed) | `signoff run`, T8 |
+| Setup / hold, top | met | -99.2 ps at SS (a gate clone behind a 736 ps net in `u_alloc.u_map`) / -41.6 ps at FF (`map_tag` into `u_ingress.beat_match`), without the routed ECO (listed) | `signoff run`, T11 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P18 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 106.8 / 54.7 ps (listed) | `signoff run`, T8 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 122.6 ps at 3 pins / 51.1 ps at 7 registers (listed) | `signoff run`, T11 |
 | `clk` insertion at SS, partition / flat | 250 / 450 ps | 249.5 ps / 563.2 ps (flat listed; 422.9 ps at FF) | `make check-clock` on the sign-off outputs |
 | Skew between registers across a boundary | at most 30 ps | 131.9 ps at SS, 106.6 ps at FF (listed) | `make check-clock` |
-| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.93% | `signoff run`, P18 and T8 |
-| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T8 |
-| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T8 |
-| LVS, equivalence, gate-level simulation | pass | partition pass (P18); top LVS and equivalence pass (T8); every gate-level run of the top passes (T10, partial run) | `signoff run` |
-| Power, partition / top | reported | 72.0 / 329.4 mW (the top with four partitions) | `signoff run`, P18 and T8 |
+| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.84% | `signoff run`, P18 and T11 |
+| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T11 |
+| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T11 |
+| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P18 and T11 |
+| Power, partition / top | reported | 72.0 / 329.4 mW (T8, the top with four partitions; T11's 42.1 mW counts no partition, see levels) | `signoff run`, P18, T8 and T11 |
 | Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P18 |
 | SLVT cells, partition / top | at most 28% | 24.1% / 5.6% | `scripts/check_placed.tcl` on P18 and T8 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
@@ -89,10 +90,16 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
   at SS, hold -28.8 ps at FF, 8 slew pins (worst 579.5 ps at
   `scan_lockup_3_0/D`), clock slew 81.8 ps at TT and port-register skew
   47.1 ps at SS, routing pass, and every gate-level run passing.
-- T11, the top on P18's views with the routed ECO (every net rerouted;
-  with the untouched wires kept the router stopped on T10 with DRT-1231),
-  a hold margin of 10 ps and the gated trees' leaves wider than 30 um
-  split: in progress when these figures were written.
+- T11, the top on P18's views with the gated trees' wide leaves split
+  (runs/closure_top.rst, section 6): its ECO's route with the untouched
+  wires kept stopped with DRT-1231, and its fallback, a reroute of every
+  net, could not be finished and judged in the session's time. T11 without
+  its ECO, judged by a full `signoff run --record`
+  (runs/excerpts/signoff_txa_top_t11.txt), reads setup -99.2 ps at SS (a
+  gate clone of the global-route repair behind a 736 ps net), hold
+  -41.6 ps at FF, 10 slew pins (`scan_lockup_3_0/D` 435.8 ps), clock slew
+  122.6 ps at 3 pins, port-register skew 51.1 ps at 7 registers; routing,
+  lvs, ir and gatesim pass.
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -117,17 +124,20 @@ Closed:
   database (`make flow-subblock-clock-gates`).
 
 Open (each miss stands in signoff/pending with its figure):
-- Top timing and clocks, last judged in full on T8: port-register skew
-  54.7 ps at SS against 44.6 ps, clock slew 106.8 ps at TT, 15 slew pins on
-  the wires into the scan lockup latches, setup -104.7 ps and hold -5.7 ps;
-  T10's partial run read the figures above. Flat insertion 563.2 ps
+- Top timing and clocks, judged in full on T11 without its routed ECO:
+  setup -99.2 ps at SS, hold -41.6 ps at FF, 10 slew pins, clock slew
+  122.6 ps at TT (3 pins), port-register skew 51.1 ps at SS (7 registers);
+  levels fails because the partition's GDS in the views differs in its
+  timestamps from the one P18's sign-off judged. Flat insertion 563.2 ps
   against 450 ps and boundary skew up to 131.9 ps against 30 ps (P8 and
-  T8, `make check-clock`).
-- The scan crossings of the partition row: T10's crossings read up to
-  579.5 ps against 320 ps after detailed routing, although its trial global
-  route estimated 319.0 ps.
-- The top's routed ECO keeps no wire: with the untouched wires kept the
-  router stopped on T10's database with DRT-1231 (cause not known).
+  T8, `make check-clock`, not run on P18 and T11).
+- The scan crossings of the partition row: T11's crossing into
+  `scan_lockup_3_0/D` reads 435.8 ps against 320 ps (T10 579.5 ps, T8
+  742 ps); the crossings are `dont_touch` single nets of about 300 um.
+- The top's routed ECO: with the untouched wires kept the router stops
+  with DRT-1231 on a flop's scan-enable pin (T10 twice, T11 once, cause not
+  known); the fallback reroutes every net (about an hour at eight threads),
+  and T11's had not ended when these figures were written.
 - Partition utilization at placement is 49.8% of the free core (P9's
   netlist) against 52% within 2 points; after routing P18 reads 53.5%,
   within the band (`make check-placed`).
