@@ -186,7 +186,7 @@ The router's own check does not see the corner-spacing rule that
 sign-off applies, and the full reroute of every net from the kept global
 routes leaves thousands of such corners, where the stage's own detailed
 route (the same command, arguments and guides, in the route stage) left
-none. The cause was not found in this session: the route stage differs
+none. The cause was not found then (section 7 gives it): the route stage differs
 from the ECO session in the settings it erases before routing
 (``erase_non_stage_variables route``), which the ECO keeps
 (``KEEP_VARS = 1``). This is the third well-founded attempt at a routed

@@ -93,7 +93,7 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
 - T11, the top on P18's views with the gated trees' wide leaves split
   (runs/closure_top.rst, section 6): its ECO's route with the untouched
   wires kept stopped with DRT-1231, and its fallback, a reroute of every
-  net, could not be finished and judged in the session's time. T11 without
+  net, could not be finished and judged in the time left. T11 without
   its ECO, judged by a full `signoff run --record`
   (runs/excerpts/signoff_txa_top_t11.txt), reads setup -99.2 ps at SS (a
   gate clone of the global-route repair behind a 736 ps net), hold
