@@ -298,6 +298,16 @@ included, macros and the partitions excluded.
      - pass
      - 4,242 (cell area)
      - routed_eco.rst
+   * - T11
+     - txa_top on P18's views, wide clock leaves split, hold margin 10 ps
+     - GDS without its ECO (the ECO's fallback reroute unfinished), full sign-off --record (FAIL: levels)
+     - -99.2
+     - -4,090 (ECO's extraction)
+     - -41.6 (FF)
+     - 0
+     - pass
+     - 7,932 (cell area)
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
