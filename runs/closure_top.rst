@@ -317,3 +317,14 @@ SS is worse than T10's: the worst path runs through ``place9108``
 whose input net (75.6 fF) reads 736 ps of slew and whose delay is 438 ps;
 ``clone19264`` and ``clone19265`` read 730 and 736 ps at their inputs too. The ECO's
 repair took setup to +25.6 ps on its estimate, slew repair first.
+
+The build's own T11 ECO went on after these figures were taken: its
+reroute of every net stalled at 260 violations from its fifth pass to
+its 64th (206 metal-spacing markers, 154 of the markers' sources on VDD or
+VSS, and the station clocks' first tree nets among the signal nets), so
+the ECO stopped with its own error (more violations than the routed
+database's none) and the flow finished the routed database without it
+(reports/.../eco_status.txt). The build therefore holds the database that
+was judged above. On T10 the same full reroute, started as the ECO's first
+route, had converged to no violation; here it followed a route stopped by
+DRT-1231 in the same session.

@@ -93,7 +93,8 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
 - T11, the top on P18's views with the gated trees' wide leaves split
   (runs/closure_top.rst, section 6): its ECO's route with the untouched
   wires kept stopped with DRT-1231, and its fallback, a reroute of every
-  net, could not be finished and judged in the time left. T11 without
+  net, stalled at 260 violations, so the flow finished T11 without the
+  ECO. T11 without
   its ECO, judged by a full `signoff run --record`
   (runs/excerpts/signoff_txa_top_t11.txt), reads setup -99.2 ps at SS (a
   gate clone of the global-route repair behind a 736 ps net), hold
@@ -136,8 +137,9 @@ Open (each miss stands in signoff/pending with its figure):
   742 ps); the crossings are `dont_touch` single nets of about 300 um.
 - The top's routed ECO: with the untouched wires kept the router stops
   with DRT-1231 on a flop's scan-enable pin (T10 twice, T11 once, cause not
-  known); the fallback reroutes every net (about an hour at eight threads),
-  and T11's had not ended when these figures were written.
+  known); T11's fallback reroute of every net then stalled at 260
+  violations (mostly metal spacing to the supply straps), so the ECO
+  failed and the flow finished T11 without it, as judged.
 - Partition utilization at placement is 49.8% of the free core (P9's
   netlist) against 52% within 2 points; after routing P18 reads 53.5%,
   within the band (`make check-placed`).
