@@ -103,7 +103,7 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/common/eco.tcl
 # router diverged on them with the untouched wires kept (P8, P9), and P13's
 # full reroute was written after its closing extraction, where sign-off
 # found 6,238 corner-spacing markers. Extracted in a process of its own,
-# the ECO with the untouched wires kept converged in three passes to no
+# the ECO with the untouched wires kept converged in four passes to no
 # violation on P10's routed database (P15, runs/routed_eco.rst, section 7).
 export ROUTED_ECO            = 1
 export ECO_REROUTE_ALL       = 0

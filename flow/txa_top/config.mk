@@ -137,7 +137,10 @@ export ROUTED_ECO            = 1
 # first pass, also with a pin access of every instance run first. Routing
 # every signal net again converged on the same database with no violation
 # in 3,263 s (runs/routed_eco.rst, sections 6 and 7); the ECO falls back to
-# that when the router stops so. One round, for the run time.
+# that when the router stops so. On T11 that fallback, after the stop in
+# the same session, stalled at 260 violations, and the flow finished T11
+# without the ECO (runs/closure_top.rst, section 6). One round, for the
+# run time.
 export ECO_REROUTE_ALL       = 0
 export ECO_ROUNDS            = 1
 # Setup is repaired to 25 ps in the ECO, since the routes of the touched
