@@ -282,8 +282,7 @@ router stopped with DRT-1231 again, on the scan-enable pin of
 SDFHx1 flop), and the round fell back to routing all 53,531 signal nets
 again.
 
-Because that full reroute could not be finished and judged in the time
-left, T11's routed database was finished without its ECO in a scratch
+Because that full reroute had not ended in time for a sign-off run, T11's routed database was finished without its ECO in a scratch
 folder (``ROUTED_ECO=0``, the same commands as the flow's fallback) and
 judged by a full ``signoff run --record`` from a copy of the repository at
 commit ca452bd, with P18's views and sign-off outputs (verdict lines in

@@ -300,7 +300,7 @@ included, macros and the partitions excluded.
      - routed_eco.rst
    * - T11
      - txa_top on P18's views, wide clock leaves split, hold margin 10 ps
-     - GDS without its ECO (the ECO's fallback reroute unfinished), full sign-off --record (FAIL: levels)
+     - GDS without its ECO (its fallback reroute stalled at 260 violations), full sign-off --record (FAIL: levels)
      - -99.2
      - -4,090 (ECO's extraction)
      - -41.6 (FF)

@@ -374,6 +374,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # with DRT-1231 (the scan-enable pin of an untouched station flop without
   # an access point) before its first pass; the same database routed with
   # no violation when every net was routed again. The round then does that.
+  # On T11, after a stop in the third pass, that second route stalled at 260
+  # violations and the ECO failed (runs/closure_top.rst, section 6).
   if {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1]} {
     puts "ECO: $message; every signal net is routed again"
     eco_unroute_all $block

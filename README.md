@@ -94,8 +94,7 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
   (runs/closure_top.rst, section 6): its ECO's route with the untouched
   wires kept stopped with DRT-1231, and its fallback, a reroute of every
   net, stalled at 260 violations, so the flow finished T11 without the
-  ECO. T11 without
-  its ECO, judged by a full `signoff run --record`
+  ECO. T11 without its ECO, judged by a full `signoff run --record`
   (runs/excerpts/signoff_txa_top_t11.txt), reads setup -99.2 ps at SS (a
   gate clone of the global-route repair behind a 736 ps net), hold
   -41.6 ps at FF, 10 slew pins (`scan_lockup_3_0/D` 435.8 ps), clock slew
