@@ -121,9 +121,11 @@ print(f"{out_file}: txa_subblock with {after} shapes, placed {placed} times "
 endef
 export handoff_gds_py
 
+# The partition's GDS is the views' copy, the file that both levels' sign-off
+# runs read.
 handoff-gds:
 	mkdir -p $(HANDOFF)
-	cp $(call flow_results,txa_subblock)/6_final.gds $(HANDOFF)/txa_subblock.gds
+	cp $(SUBBLOCK_VIEWS)/txa_subblock.gds $(HANDOFF)/txa_subblock.gds
 	$(PYTHON_EXE) -c "$$handoff_gds_py" $(call flow_results,txa_top)/6_final.gds \
 	  $(HANDOFF)/txa_subblock.gds $(HANDOFF)/txa_top.gds
 
@@ -169,7 +171,8 @@ handoff-sdc: handoff-views $(HANDOFF_WORK)/write_sdc.tcl
 # constraints and scripts
 handoff-sources:
 	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow scripts || echo ', with local changes in flow/ or scripts/')"; \
-	  $(foreach level,$(HANDOFF_LEVELS),sha256sum $(call flow_results,$(level))/6_final.odb $(call flow_results,$(level))/6_final.gds;) \
+	  $(foreach level,$(HANDOFF_LEVELS),sha256sum $(call flow_results,$(level))/6_final.odb;) \
+	  sha256sum $(SUBBLOCK_VIEWS)/txa_subblock.gds $(call flow_results,txa_top)/6_final.gds; \
 	  cd $(HANDOFF) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc; } > $(HANDOFF)/SOURCES
 	cat $(HANDOFF)/SOURCES
 

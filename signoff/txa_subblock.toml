@@ -8,7 +8,11 @@ design  = "designs/txa_subblock.json"
 [files]
 synth = "build/flow/txa_subblock/results/asap7/txa_subblock/base/1_2_yosys.v"
 odb   = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.odb"
-gds   = "build/flow/txa_subblock/results/asap7/txa_subblock/base/6_final.gds"
+# The GDS that the top merges, a copy of 6_final.gds made by
+# flow-subblock-views. Both levels thus read one file: ORFS's finishing step
+# may merge 6_final.gds again with new timestamps (T11's levels check failed
+# on such a copy, 724 bytes of dates apart from the GDS judged here).
+gds   = "build/flow/txa_subblock/views/txa_subblock.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -371,11 +371,46 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set failed [catch {detailed_route {*}$route_args} message]
   utl::teeFileEnd
   # With the untouched wires kept, the router stopped twice on T10's top
-  # with DRT-1231 (the scan-enable pin of an untouched station flop without
-  # an access point) before its first pass; the same database routed with
-  # no violation when every net was routed again. The round then does that.
-  # On T11, after a stop in the third pass, that second route stalled at 260
-  # violations and the ECO failed (runs/closure_top.rst, section 6).
+  # and once on T11's with DRT-1231 (the scan-enable pin of an untouched
+  # station or tagger flop without an access point), before its first pass
+  # and in its third. On T11 a reroute of every net in the same session
+  # then stalled at 260 violations (runs/closure_top.rst, section 6). The
+  # round now removes the wires of every net on the named pin's cell and
+  # routes again, as often as ECO_ACCESS_RETRIES allows, and only then
+  # routes every signal net again.
+  # The error's message is the bare code; the pin stands in the route's log.
+  set retry 0
+  set route_log $::env(LOG_DIR)/6_eco_route_round$round.log
+  while {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1] &&
+         $retry < [eco_env ECO_ACCESS_RETRIES 2]} {
+    incr retry
+    set channel [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+) does not have access point} [read $channel] -> pin]
+    close $channel
+    if {!$found} {
+      error "ECO: DRT-1231 without a pin name in $route_log"
+    }
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, whose cell is not in the block"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    puts "ECO: DRT-1231 at $pin; the wires of [eco_unroute $nets] nets of its cell are removed (retry $retry)"
+    set route_log $::env(LOG_DIR)/6_eco_route_round${round}_retry$retry.log
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route {*}$route_args} message]
+    utl::teeFileEnd
+  }
   if {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1]} {
     puts "ECO: $message; every signal net is routed again"
     eco_unroute_all $block
