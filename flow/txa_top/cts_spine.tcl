@@ -135,18 +135,108 @@ proc split_leaf {net limit} {
   return [expr {[llength $parts] - 1}]
 }
 
+# A register that the builder hung on a net of the tree above the leaves, or
+# on a leaf of a spine tap's tree (named clknet_N_M__leaf_...), escaped the
+# split on T11: u_trunk.g_station[3].held_data[9] sat with eight buffers on
+# clknet_3_1_0 of the station clock, 142.6 um of half-perimeter, and read
+# 122.6 ps of clock slew at TT (138.0 ps at SS); u_return.sm_first[3] sat on
+# a south tap's leaf of 83.3 um. On such a mixed net the buffers stay, the
+# driver stays, and the registers are split into parts of at most
+# CTS_LEAF_SPAN um, with the driver's point, each part on a copy of the
+# driver at its centre, driven from the driver's input.
+proc register_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  return [expr {![regexp {^(BUF|INV|ICG|CKINV)} [$master getName]]}]
+}
+
+proc split_mixed {net limit} {
+  set block [ord::get_db_block]
+  set driver ""
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[register_load $iterm]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend registers [list $iterm $x $y]
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || !$others || ![llength $registers]} {
+    return 0
+  }
+  lassign [$driver getLocation] dx dy
+  if {[leaf_span [concat $registers [list [list {} $dx $dy]]]] <= $limit} {
+    return 0
+  }
+  set xs [lmap point $registers {lindex $point 1}]
+  set ys [lmap point $registers {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set parts {}
+  set part {}
+  foreach point [lsort -integer -index $axis $registers] {
+    if {[llength $part] && [leaf_span [concat $part [list $point]]] > $limit} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $point
+  }
+  lappend parts $part
+  set input [[$driver findITerm A] getNet]
+  set index 0
+  foreach part $parts {
+    incr index
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+    set name [regsub -all {[^A-Za-z0-9_]} [$net getName]_regs$index _]
+    set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  return [llength $parts]
+}
+
 set leaf_limit [ord::microns_to_dbu [expr {[info exists ::env(CTS_LEAF_SPAN)] ? $::env(CTS_LEAF_SPAN) : 30}]]
 set split_leaves 0
 set split_buffers 0
+set split_mixed 0
+set mixed_buffers 0
 foreach net [$block getNets] {
-  if {![string match clknet_leaf* [$net getName]]} continue
-  set added [split_leaf $net $leaf_limit]
+  if {![string match clknet_* [$net getName]]} continue
+  if {[string match clknet_leaf* [$net getName]] || [string match clknet_*__leaf_* [$net getName]]} {
+    set added [split_leaf $net $leaf_limit]
+    if {$added} {
+      incr split_leaves
+      incr split_buffers $added
+      continue
+    }
+  }
+  set added [split_mixed $net $leaf_limit]
   if {$added} {
-    incr split_leaves
-    incr split_buffers $added
+    incr split_mixed
+    incr mixed_buffers $added
   }
 }
 puts "Wide leaves: $split_leaves split with $split_buffers more buffers"
+puts "Registers on wide tree nets: $split_mixed nets split with $mixed_buffers more buffers"
 
 # ---------------------------------------------------------------- groups
 # A group is the set of registers behind one spine tap, one clock gate or
