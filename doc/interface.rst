@@ -245,6 +245,32 @@ Bits     Meaning
 63:34    Stored and read back, not used
 =======  ======================================================================
 
+2.6 Fixed latencies
+-------------------
+
+Both latencies are fixed by the pipeline (specification, section 9) and are
+measured by the bench, which prints them as ``FIGURE`` lines.
+
+=================  ======================  ========  ===========================
+Latency            Limit                   Measured  Where
+=================  ======================  ========  ===========================
+Tone latency       at most 14 cycles       12        bench case ``latency``
+Receive latency    exactly 3 cycles        3         every bench case
+=================  ======================  ========  ===========================
+
+The tone latency counts the edges of ``clk`` from the one that accepts a
+symbol's last data beat on ``map_`` to the one that launches the same
+symbol's first tone on ``sm_``, with no start held and no contention on the
+trunk (specification, section 9.1). The receive latency is the distance from
+``rx_in_`` to ``rx_out_`` (section 9.2).
+
+Measured in run T11 (commit ca452bd), by ``signoff run`` at the top: 12 and
+3 on the RTL (bench case ``latency``; every case reads 3 for the receive
+latency), and 12 and 3 on T11's final netlist and on its synthesized
+netlist (gate-level runs of the case ``latency``, from three random starts
+and from all ones, on each netlist). The
+release run gives them again.
+
 3 Partition, txa_subblock
 =========================
 

@@ -73,27 +73,17 @@ proc leaf_span {points} {
                 [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-proc split_leaf {net limit} {
-  set block [ord::get_db_block]
-  set driver ""
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend points [list $iterm $x $y]
-    }
+# A load as {iterm x y}
+proc load_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $points] < 2} {
-    return 0
-  }
-  if {[leaf_span $points] <= $limit} {
-    return 0
-  }
+  return [list $iterm $x $y]
+}
+
+# Loads in parts of at most limit, along the longer side of their box
+proc span_parts {points limit} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -108,31 +98,58 @@ proc split_leaf {net limit} {
     lappend part $point
   }
   lappend parts $part
-  set input [[$driver findITerm A] getNet]
-  set index 0
-  foreach part $parts {
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
-    if {$index == 0} {
-      $driver setLocation $x $y
-    } else {
-      set name [regsub -all {[^A-Za-z0-9_]} [$net getName]_split$index _]
-      set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      [$inst findITerm A] connect $input
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      [$inst findITerm Y] connect $output
-      foreach point $part {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    incr index
+  return $parts
+}
+
+proc part_centre {part} {
+  set count [expr {double([llength $part])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / $count)}] \
+               [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / $count)}]]
+}
+
+# A copy of the driver at the part's centre, driven from the driver's
+# input, takes the part's loads onto a net of the given name
+proc hang_part {driver part name} {
+  set block [ord::get_db_block]
+  lassign [part_centre $part] x y
+  set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [[$driver findITerm A] getNet]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  foreach point $part {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $output
   }
-  return [expr {[llength $parts] - 1}]
+}
+
+proc split_leaf {net limit} {
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend points [load_point $iterm]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $points] < 2} {
+    return 0
+  }
+  if {[leaf_span $points] <= $limit} {
+    return 0
+  }
+  set parts [span_parts $points $limit]
+  $driver setLocation {*}[part_centre [lindex $parts 0]]
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    hang_part $driver $part [regsub -all {[^A-Za-z0-9_]} [$net getName]_split$index _]
+  }
+  return $index
 }
 
 # A register that the builder hung on a net of the tree above the leaves, or
@@ -153,7 +170,6 @@ proc register_load {iterm} {
 }
 
 proc split_mixed {net limit} {
-  set block [ord::get_db_block]
   set driver ""
   set registers {}
   set others 0
@@ -161,11 +177,7 @@ proc split_mixed {net limit} {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[register_load $iterm]} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
-      lappend registers [list $iterm $x $y]
+      lappend registers [load_point $iterm]
     } else {
       incr others
     }
@@ -173,45 +185,15 @@ proc split_mixed {net limit} {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || !$others || ![llength $registers]} {
     return 0
   }
-  lassign [$driver getLocation] dx dy
-  if {[leaf_span [concat $registers [list [list {} $dx $dy]]]] <= $limit} {
+  if {[leaf_span [concat $registers [list [list {} {*}[$driver getLocation]]]]] <= $limit} {
     return 0
   }
-  set xs [lmap point $registers {lindex $point 1}]
-  set ys [lmap point $registers {lindex $point 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set parts {}
-  set part {}
-  foreach point [lsort -integer -index $axis $registers] {
-    if {[llength $part] && [leaf_span [concat $part [list $point]]] > $limit} {
-      lappend parts $part
-      set part {}
-    }
-    lappend part $point
-  }
-  lappend parts $part
-  set input [[$driver findITerm A] getNet]
   set index 0
-  foreach part $parts {
+  foreach part [span_parts $registers $limit] {
     incr index
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
-    set name [regsub -all {[^A-Za-z0-9_]} [$net getName]_regs$index _]
-    set inst [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    foreach point $part {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
+    hang_part $driver $part [regsub -all {[^A-Za-z0-9_]} [$net getName]_regs$index _]
   }
-  return [llength $parts]
+  return $index
 }
 
 set leaf_limit [ord::microns_to_dbu [expr {[info exists ::env(CTS_LEAF_SPAN)] ? $::env(CTS_LEAF_SPAN) : 30}]]
