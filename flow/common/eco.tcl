@@ -133,6 +133,56 @@ proc eco_unbuffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# A delay cell in front of a pin on the endpoint's worst hold path, from
+# the startpoint's side: the first cell of the list, the smallest, that
+# leaves the pin's setup slack at setup_keep or more and mends the
+# endpoint's hold, or takes it furthest. Returns a line for the log, or ""
+# with nothing changed.
+proc eco_hold_upstream {end cells setup_keep} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "input" && ![$pin is_top_level_port] && [get_full_name $pin] ne $end} {
+        lappend candidates [get_full_name $pin]
+      }
+    }
+  }
+  foreach name $candidates {
+    lassign [eco_pin_slacks $name] pin_hold pin_setup
+    if {$pin_setup < $setup_keep} continue
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lassign [eco_pin_slacks $end] end_hold end_setup
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_]]
+    set kept ""
+    foreach cell $cells {
+      $inst swapMaster [$db findMaster $cell]
+      lassign [eco_pin_slacks $name] hold setup
+      lassign [eco_pin_slacks $end] hold_end setup_end
+      if {$setup < $setup_keep || $setup_end < min($setup_keep, $end_setup)} break
+      lassign [list $cell $hold_end $setup] kept kept_hold kept_setup
+      if {$hold_end >= 0} break
+    }
+    if {$kept eq "" || $kept_hold <= $end_hold} {
+      eco_unbuffer $inst
+      continue
+    }
+    $inst swapMaster [$db findMaster $kept]
+    return [format "%s in front of %s, hold %.1f ps, setup %.1f ps there (from %.1f ps)" \
+      $kept $name $kept_hold $kept_setup $pin_setup]
+  }
+  return ""
+}
+
 proc eco_hold_cells {rounds limit setup_keep} {
   set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set db    [ord::get_db]
@@ -182,7 +232,18 @@ proc eco_hold_cells {rounds limit setup_keep} {
       if {$kept eq ""} {
         eco_unbuffer $inst
         incr inserted -1
-        puts [format "ECO: hold %.1f ps at %s left: setup slack %.1f ps, %.1f ps with %s" \
+        # Up the path: a pin of the short path that the long paths into the
+        # endpoint do not pass may have the setup slack that the endpoint
+        # lacks. T11's ECO left u_ingress.ready and closing at -29.8 ps of
+        # hold at FF with 22.5 and 30.3 ps of setup at SS at the D pin.
+        set upstream [eco_hold_upstream $name $cells $setup_keep]
+        if {$upstream ne ""} {
+          incr inserted
+          incr placed
+          puts [format "ECO: hold %.1f ps at %s: %s" $hold_before $name $upstream]
+          continue
+        }
+        puts [format "ECO: hold %.1f ps at %s left: setup slack %.1f ps, %.1f ps with %s, and none up its path" \
           $hold_before $name $setup_before $setup [lindex $cells 0]]
         continue
       }
