@@ -133,15 +133,30 @@ proc eco_unbuffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# A delay cell in front of a pin, placed at the pin: a block's origin lies
+# far from its pins. T10's cells for the partitions' input pins were placed
+# at the partitions' south-west corners, and their wires into the north pins
+# took setup at SS to -1,006.9 ps. insert_buffer appends a number to the
+# names that it is given.
+proc eco_delay_cell {name cell} {
+  set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_ -net_name eco_hold_net_]]
+}
+
 # A delay cell in front of a pin on the endpoint's worst hold path, from
 # the startpoint's side: the first cell of the list, the smallest, that
 # leaves the pin's setup slack at setup_keep or more and mends the
 # endpoint's hold, or takes it furthest. Returns a line for the log, or ""
 # with nothing changed.
 proc eco_hold_upstream {end cells setup_keep} {
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
   set candidates {}
   foreach path [find_timing_paths -path_delay min -to [get_pins $end] -group_path_count 1 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
@@ -154,15 +169,8 @@ proc eco_hold_upstream {end cells setup_keep} {
   foreach name $candidates {
     lassign [eco_pin_slacks $name] pin_hold pin_setup
     if {$pin_setup < $setup_keep} continue
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
     lassign [eco_pin_slacks $end] end_hold end_setup
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_hold_ -net_name eco_hold_net_]]
+    set inst [eco_delay_cell $name [lindex $cells 0]]
     set kept ""
     foreach cell $cells {
       $inst swapMaster [$db findMaster $cell]
@@ -185,9 +193,7 @@ proc eco_hold_upstream {end cells setup_keep} {
 
 proc eco_hold_cells {rounds limit setup_keep} {
   set cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-  set db    [ord::get_db]
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
   set inserted 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Paths first, pins after: a pin's slack query frees the path objects
@@ -208,19 +214,8 @@ proc eco_hold_cells {rounds limit setup_keep} {
         continue
       }
       lassign [eco_pin_slacks $name] hold_before setup_before
-      # At the pin itself: a block's origin lies far from its pins. T10's
-      # cells for the partitions' input pins were placed at the partitions'
-      # south-west corners, and their wires into the north pins took setup
-      # at SS to -1,006.9 ps.
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-      }
       incr inserted
-      # insert_buffer appends a number to the names that it is given
-      set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $name] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_ -net_name eco_hold_net_]]
+      set inst [eco_delay_cell $name [lindex $cells 0]]
       set kept ""
       foreach cell $cells {
         $inst swapMaster [$db findMaster $cell]
