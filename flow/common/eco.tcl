@@ -99,31 +99,9 @@ if {$setup_slack < -$setup_bound || $hold_slack < -$hold_bound} {
 file delete $::env(RESULTS_DIR)/6_1_fill.odb
 set start [clock seconds]
 
-# A repair that resizes a cell estimates its nets from their global routes.
-# On T12 one such net's route no longer reached a pin of the new master
-# (RSZ-0074 at u_alloc.u_map.commit_segment_taken[0]/QN, net _02053_), and
-# the ECO stopped. The incremental global route is then closed, which routes
-# the changed nets again, and opened anew, and the repair goes on from where
-# it stood, up to three times.
-proc eco_grt_retry {script} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {uplevel 1 $script} message]} {
-      return
-    }
-    if {![string match *RSZ-0074* $message] || $attempt >= 3} {
-      error $message
-    }
-    puts "ECO: $message; the incremental global route is closed and opened again (attempt $attempt)"
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
-  }
-}
-
 proc eco_repair_setup {margin tns_percent} {
-  eco_grt_retry {
-    repair_timing -setup -setup_margin $margin -repair_tns $tns_percent -skip_buffering \
-      -skip_gate_cloning -skip_last_gasp -verbose
-  }
+  repair_timing -setup -setup_margin $margin -repair_tns $tns_percent -skip_buffering \
+    -skip_gate_cloning -skip_last_gasp -verbose
 }
 
 # Hold repair can stop short of an endpoint with RSZ-0064: on P9 it left
@@ -344,7 +322,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   # Slew and capacitance first, as in the stages before: P9 ended with two
   # pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
-  eco_grt_retry {repair_design -slew_margin 0 -cap_margin 0 -verbose}
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
   if {$setup_slack < 0} {
     eco_repair_setup $setup_margin $tns_percent
   }
@@ -353,7 +331,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The buffers placed so far stay, and the misses left stand in the final
   # report.
   if {[sta::worst_slack -min] < 0} {
-    if {[catch {eco_grt_retry {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent -verbose}} message]} {
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent $buffer_percent -verbose} message]} {
       if {![string match *RSZ-0060* $message]} {
         error $message
       }
