@@ -18,7 +18,8 @@ The block is 482.184 by 260.28 um at the next build, and the partition
 runs, P5 (partition) and T5 (top), are 114.912 by 185.76 um and 500.04 by
 260.28 um. Figures in these notes come from P5 and T5 unless a
 section says otherwise, and every layout figure and view of those runs will
-change with the next build. Neither level is signed off.
+change with the next build. The partition is signed off (P18, and P19, the
+same partition rebuilt from a clean checkout); the top is not.
 
 2 Clocks
 ========
@@ -237,19 +238,19 @@ hand-off.
 The flow's pin scripts (flow/txa_top/pins.tcl) fix the edge, the span and
 the layer of every pin. The order within a span is set by the pin placer in
 each run. The top's pins are listed below by edge, with spans and positions
-in die coordinates from T5.
+in die coordinates from T12 (die 482.184 by 260.28 um).
 
 =====  ====================================================  ======  ======================  ==========================
-Edge   Pins                                                  Layer   Span                    Pin centres in T5 (um)
+Edge   Pins                                                  Layer   Span                    Pin centres in T12 (um)
 =====  ====================================================  ======  ======================  ==========================
-North  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,     M5      Whole edge              x 14.892 to 499.212
+North  ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,     M5      Whole edge              x 14.604 to 481.356
        ``map_*``, ``txv_*``, ``ring_in_*``, ``ring_out_*``,
        ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
        ``scan_out[8:0]`` (745 pins)
-South  Lane n: ``sm_valid[n]``, ``sm_first[n]``,             M5      Below partition n       x 47.244 to 122.988,
-       ``sm_data[128n+127:128n]`` (4 x 130 pins)                                             162.540 to 236.652,
-                                                                                             266.412 to 359.724,
-                                                                                             377.004 to 482.412
+South  Lane n: ``sm_valid[n]``, ``sm_first[n]``,             M5      Below partition n       x 44.364 to 113.100,
+       ``sm_data[128n+127:128n]`` (4 x 130 pins)                                             161.676 to 231.180,
+                                                                                             267.468 to 349.260,
+                                                                                             363.564 to 468.108
 West   ``rx_in_valid``, ``rx_in_data[255:0]`` (257 pins)     M4, M6  South band, y 2.16      y 2.192 to 20.240
                                                                      to 20.25
 East   ``rx_out_valid``, ``rx_out_data[255:0]`` (257 pins)   M4, M6  South band, y 2.16      y 2.192 to 20.240
@@ -257,9 +258,9 @@ East   ``rx_out_valid``, ``rx_out_data[255:0]`` (257 pins)   M4, M6  South band,
 =====  ====================================================  ======  ======================  ==========================
 
 Each lane's pins are held to the span of the partition above it, lane 0 on
-the west. In T5 the partitions' west edges lie at x = 8.160, 131.088,
-254.016 and 376.944 um, and at the next build at 8.160, 126.624, 245.088
-and 363.552 um (specification, section 12.1). The receive buses lie at the
+the west. In T12 the partitions' west edges lie at x = 8.160, 126.624,
+245.088 and 363.552 um (specification, section 12.1); in T5, on its wider
+die, they lay at 8.160, 131.088, 254.016 and 376.944 um. The receive buses lie at the
 west and east ends of the south band, level with the three receive stages.
 
 8.2 Edge pin orders
@@ -269,8 +270,9 @@ The order of the pins along each edge is written from the final database by
 scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
-it was written from. The present files are from runs T5 and P5, and will be
-written again from the release run.
+it was written from. The present files are from runs T12 and P19 (neither
+signed off at the top; P19 is signed off), and will be written again from
+the release run.
 
 ==================================  ====================  ========================================
 File                                Team                  Content

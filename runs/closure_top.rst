@@ -327,3 +327,66 @@ database's none) and the flow finished the routed database without it
 was judged above. On T10 the same full reroute, started as the ECO's first
 route, had converged to no violation; here it followed a route stopped by
 DRT-1231 in the same session.
+
+7 Run T12
+=========
+
+T12 is the top on P18's views (P19, the partition rebuilt by the flow of
+commit 71b01a7, gave views byte-equal in LEF, Liberty and latency; only
+its GDS differs in timestamps), with the top's flow of commit 9dd5f42:
+
+- no gate cloning in the repair after the global route
+  (``flow/txa_top/grt_repair.tcl``; T11's worst setup path and three of
+  its slew pins were such clones);
+- the tree's registers on wide leaves of the spine taps' trees (nets named
+  ``clknet_N_M__leaf_...``, which T11's split missed) and on tree nets
+  above the leaves split like the gated trees' leaves (``cts_spine.tcl``;
+  T11's worst clock-slew pin, ``u_trunk.g_station[3].held_data[9]``, sat
+  with eight buffers on ``clknet_3_1_0`` of its station clock, 142.6 um of
+  half-perimeter, 138.0 ps of slew at SS in the flow's own timing of
+  T11's final database).
+
+Tree. The split took 94 leaves with 100 buffers (T11: 57 with 59) and one
+register on a net above the leaves with one buffer. The spine balanced its
+groups at SS to 458.8 to 510.1 ps on the placement estimate, with a delay
+buffer of 38.1 ps. On the tree's database (placement parasitics, the
+flow's M5 clock-wire setting, one corner a session) the mean clock arrival
+at the top's registers is 453.5 ps at SS and 311.2 ps at FF; the groups'
+mean arrivals spread from 459 to 510 ps at SS and from 303 to 371 ps at
+FF, the south taps latest at FF (``spine_tap_south3`` 371 ps, 60 ps after
+the mean at FF and 55 ps at SS): their branches are long repeated wires,
+which keep their delay at FF while the gated branches' cells lose about a
+third of theirs.
+
+Trim trial (not kept). In a scratch copy of T12's placement the spine's
+balance took a third and fourth pass with a smaller delay cell (BUFx2),
+for the groups still more than half a step early. It read 25.5 to 27.7 ps
+a cell at SS, little below the delay buffer's 38.1 ps, and the groups came
+out at 478.2 to 530.2 ps (one map-gate group overshot by 41 ps), and the
+partitions' pins, whose clock pin loads a BUFx2 heavily, at 516.0 to
+527.2 ps against 469.6 to 476.1 ps before. The trial was judged at the
+tree, three minutes a run, and dropped.
+
+Global route. With no cloning, the setup repair ended at +5.8 ps on the
+global-route parasitics (T11: -4.5 ps with 9 clones); hold repair added 9
+buffers and left -21.7 ps at ``u_ingress.ready`` (FF, hold margin 10 ps),
+an input-port window. The detailed route took 44.9 minutes at eight
+threads and ended with no violation.
+
+ECO. On its extraction with the SDC read again the routed database reads
+setup -66.2 ps at SS (TNS -4,171.1 ps, 453 endpoints, the slot-class
+registers of ``u_alloc.u_map``), hold -26.8 ps at FF (TNS -1,377.3 ps) and
+3 pins over the slew limit. Its setup repair stopped after 20 iterations
+(setup -9.3 ps on its estimate) with RSZ-0074: the global route of net
+``_02053_``, from ``u_alloc.u_map.commit_segment_taken[0]/QN``, reached
+one of its two pins. Three ways were tried in a scratch copy of the routed
+database, each a full ECO run of about four minutes to that point, and
+each stopped on the same net again: closing and reopening the incremental
+global route; connecting the net's pins again, so that the incremental
+route would take the net as changed, with its wires removed; and setting
+the net's cells back to their masters from before the round and
+dont_touch. None stays in the flow (commit d586685). The flow therefore
+finished T12 without its ECO, like T11, and the kept-wire route's new
+DRT-1231 handling and the ECO's new up-path hold cells (runs/routed_eco.rst,
+section 8) did not run on T12.
+

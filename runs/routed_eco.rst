@@ -313,3 +313,38 @@ P18, SDC read again     +5.5 ps         +2.6 ps         0         pass
 Nets touched: P13 54 cells and 116 nets, then every net rerouted; P16 the
 same repair with 116 nets routed; P18 35 cells and 79 nets touched, 81
 nets routed.
+
+8 DRT-1231, hold cells up the path, and RSZ-0074
+================================================
+
+DRT-1231. With the untouched wires kept, the top's ECO route stopped with
+DRT-1231 (a pin without an access point) twice on T10 and once on T11, each
+time on the scan-enable pin of an SDFHx1 whose nets the ECO had not
+touched, and T11's fallback, a reroute of every net in the same session,
+stalled at 260 violations. The round now reads the pin from its route's
+log, removes the wires of every net of that pin's cell and routes again,
+up to ``ECO_ACCESS_RETRIES`` times (2), and only then reroutes every net
+(commit 71b01a7). It has not yet run: P19's ECO routed without a stop, and
+T12's ECO stopped before its route (below). Its parsing and the cell lookup
+were run on T11's log and database: the pin
+``u_tagger.entry_data\[964\]$_DFF_P_/SE`` gives the cell and its nets
+CLK, QN, D, SE and SI.
+
+Hold cells up the path. A hold miss at a register whose D pin has too
+little setup slack for a delay cell (T11's ECO left ``u_ingress.ready``
+and ``closing`` at -29.8 ps of hold at FF with 22.5 and 30.3 ps of setup
+at SS there) now takes a cell in front of a pin of its worst hold path,
+from the startpoint's side, where the setup slack allows one (commit
+66851e1). Run alone on T11's sign-off database and parasitics, with the
+flow's SDC read after them, the hold-cell step placed 100 cells and one of
+them up a path: ``u_ingress.closing`` went from -28.7 to -15.2 ps with an
+HB1xp67 in front of the ``map_valid`` input buffer, and the worst hold at
+FF from -41.9 to -15.2 ps, setup at SS unchanged at -99.2 ps. In the flow
+the step runs only after ``repair_timing -hold``.
+
+RSZ-0074. T12's ECO stopped in its setup repair with RSZ-0074 on net
+``_02053_`` (closure_top.rst, section 7). Closing and reopening the
+incremental global route, marking the net changed by connecting its pins
+again, and holding its cells at their masters with dont_touch each
+stopped on the same net. The cause is not known; the next step is to read
+that net's global route in the routed database.

@@ -308,6 +308,26 @@ included, macros and the partitions excluded.
      - pass
      - 7,932 (cell area)
      - closure_top.rst
+   * - P19
+     - txa_subblock rebuilt from synthesis by make signoff-subblock in a clean checkout of commit 71b01a7
+     - GDS, full sign-off: SIGNOFF PASS, the figures of P18 (views byte-equal but for the GDS's timestamps)
+     - +5.5 (sign-off)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - pass
+     - 4,242 (cell area)
+     - closure_top.rst
+   * - T12
+     - txa_top on P18's views, no gate cloning after global route, registers on wide tap leaves split
+     - GDS without its ECO (RSZ-0074 in its setup repair), full sign-off --record
+     - T12_SETUP
+     - -4,171 (ECO's extraction)
+     - T12_HOLD
+     - 0
+     - pass
+     - T12_AREA
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
