@@ -787,10 +787,16 @@ proc fanout_pins {net depth} {
 }
 
 # The port that drives a net through buffers and inverters, with the
-# number of inversions on the way, or NULL
+# number of inversions on the way, or NULL. The walk ends at a net seen
+# before. It had a bound of 16 cells, and T12's repair drove scan_en to
+# three partitions through chains of more than 16 buffers (the port, an
+# HB4 hold cell, an input buffer, then a daisy chain along the partition
+# row), so the item failed on a connected net.
 proc source_port {net} {
   set inversions 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen $net]} {
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [list [$bterm getName] $inversions]
