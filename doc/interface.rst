@@ -268,8 +268,9 @@ Measured in run T11 (commit ca452bd), by ``signoff run`` at the top: 12 and
 3 on the RTL (bench case ``latency``; every case reads 3 for the receive
 latency), and 12 and 3 on T11's final netlist and on its synthesized
 netlist (gate-level runs of the case ``latency``, from three random starts
-and from all ones, on each netlist). The
-release run gives them again.
+and from all ones, on each netlist). Run T12's sign-off (commit d586685)
+read the same on the RTL and on T12's final netlist. The release run gives
+them again.
 
 3 Partition, txa_subblock
 =========================

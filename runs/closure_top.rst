@@ -390,3 +390,43 @@ finished T12 without its ECO, like T11, and the kept-wire route's new
 DRT-1231 handling and the ECO's new up-path hold cells (runs/routed_eco.rst,
 section 8) did not run on T12.
 
+Sign-off. T12's routed database, finished without the ECO in a scratch
+folder, was judged by a full ``signoff run --record`` with P19's views and
+sign-off outputs (verdict lines in excerpts/signoff_txa_top_t12.txt,
+routing picture pictures/txa_top_t12_routed.png):
+
+=================  ==================================  ==========================
+Check              T12, no ECO                         T11, no ECO
+=================  ==================================  ==========================
+setup at SS        -66.2 ps, 147 endpoints, from       -99.2 ps, 118 endpoints
+                   ``commit_segment_taken[0]`` into
+                   ``u_alloc.u_map``'s slot classes
+hold at FF         -26.9 ps, 268 endpoints,            -41.6 ps, 103 endpoints
+                   ``map_valid`` to ``u_ingress.ready``
+slew pins at SS    3; ``scan_lockup_3_0/D`` 612.9 ps,  10; clones 736 ps,
+                   ``u_return.sm_data[479]/SI``        ``scan_lockup_3_0/D``
+                   366.6 ps                            435.8 ps
+clock slew at TT   36.2 ps, pass                       122.6 ps at 3 pins
+port skew at SS    57.6 ps at 118 of 2,168 registers   51.1 ps at 7 registers
+                   (49.6 ps at TT, 45.8 ps at FF)
+levels             pass (the partition's run says      fail (GDS timestamps)
+                   PASS on the same GDS)
+power              330.3 mW with the four partitions   42.1 mW, no partition
+IR, VDD / VSS      1.92% / 1.85%                       1.84%
+routing, lvs, drc, pass                                pass
+gatesim
+=================  ==================================  ==========================
+
+The verdict is SIGNOFF FAIL only through the pending row of levels, which
+no longer fails and is removed; with it gone the run stands open in slack,
+clocks and electrical. The register split removed every clock-slew miss,
+and the views' GDS, now the file that both levels' sign-off read, closed
+levels. No cloning took the setup miss from -99.2 to -66.2 ps: the worst
+path now starts at ``commit_segment_taken[0]``, whose QN net is the one on
+which the ECO stopped. Port skew grew: 118 port registers against 7, the
+south taps and the latest gated groups about 55 to 60 ps after the mean at
+SS (see the tree above). The scan crossing into ``scan_lockup_3_0/D`` read
+612.9 ps against T11's 435.8 ps on a net of the same length, so its M2
+legs moved with the route. Both latencies, 12 and 3 cycles, were read
+again on T12's final netlist (four gate-level runs of the case
+``latency``).

@@ -320,13 +320,13 @@ included, macros and the partitions excluded.
      - closure_top.rst
    * - T12
      - txa_top on P18's views, no gate cloning after global route, registers on wide tap leaves split
-     - GDS without its ECO (RSZ-0074 in its setup repair), full sign-off --record
-     - T12_SETUP
+     - GDS without its ECO (RSZ-0074 in its setup repair), full sign-off --record (FAIL: a stale pending row of levels, which passes)
+     - -66.2 (sign-off)
      - -4,171 (ECO's extraction)
-     - T12_HOLD
+     - -26.9 (FF)
      - 0
      - pass
-     - T12_AREA
+     - 7,723 (cell area)
      - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks

@@ -12,49 +12,51 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T11 without its routed ECO](runs/pictures/txa_top_t11_routed.png)
+![Top level routed, run T12 without its routed ECO](runs/pictures/txa_top_t12_routed.png)
 
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with
-the run that produced it. The partition's figures come from run P18 and the
-top's from run T11 (without its routed ECO) unless a row names T8, each
-routed to GDS and judged by a full `signoff run --record` (runs/signoff.csv
-holds P18's and T11's figures). P18 is the
-partition of the RTL of commit c15bd0a routed by the flow of commit
-6a8de28 (the routed ECO included) and judged with the pending list of
-commit 4b4661f: **`txa_subblock` is signed off, SIGNOFF PASS with 28 checks
-passing** (runs/excerpts/signoff_txa_subblock_p18.txt). T11 is the top on the RTL of
-commit c15bd0a routed by the flow of commit ca452bd on P18's views,
-finished without its routed ECO and judged with the pending list of commit
-ca452bd: **`txa_top` is not signed off**; T11 ends SIGNOFF FAIL with 25
-checks passing, levels failing and slack, clocks and electrical open
-(runs/excerpts/signoff_txa_top_t11.txt), every miss in signoff/pending.
+the run that produced it. The partition's figures come from run P18 (P19,
+the same partition rebuilt from a clean checkout of commit 71b01a7 by
+`make signoff-subblock`, gave the same figures) and the top's from run T12
+(without its routed ECO) unless a row names another run, each routed to GDS
+and judged by a full `signoff run` (runs/signoff.csv holds P18's and T12's
+figures from `--record`). P18 is the partition of the RTL of commit c15bd0a
+routed by the flow of commit 6a8de28 (the routed ECO included):
+**`txa_subblock` is signed off, SIGNOFF PASS with 28 checks passing**
+(runs/excerpts/signoff_txa_subblock_p18.txt). T12 is the top on the RTL of
+commit c15bd0a routed by the flow of commit 9dd5f42 on P18's views,
+finished without its routed ECO and judged at commit d586685: **`txa_top`
+is not signed off**; T12 ends SIGNOFF FAIL with 24 checks passing, the one
+failure a pending row of levels that no longer fails (removed since), and
+slack, clocks and electrical open (runs/excerpts/signoff_txa_top_t12.txt),
+every miss in signoff/pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill, EHT data symbols | at least 3.6 tones/cycle | 3.991 | `signoff run`, bench `test=workload` |
 | Tone latency, no start held | at most 14 cycles | 12 | `signoff run`, bench `test=latency` |
 | Receive latency | exactly 3 cycles | 3 | `signoff run`, bench |
-| Bench runs | all pass | all pass at both levels | `signoff run`, P18 and T11 |
+| Bench runs | all pass | all pass at both levels | `signoff run`, P18 and T12 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run`, exclusions with reasons in the configurations |
 | Mutants caught, all / control, top | 85% / 70% | 93.3% / 90% | `signoff run`; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run`, P18 |
 | Partition cells, synthesis | about 22,000 (limit 44,000) | 24,470 | `signoff run`, P18 |
 | Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 37,120 (by unit in the specification, section 15.8) | `signoff run`, T8 |
 | Setup / hold, partition | met | +5.5 ps at SS / +2.6 ps at FF | `signoff run`, P18 |
-| Setup / hold, top | met | -99.2 ps at SS (a gate clone behind a 736 ps net in `u_alloc.u_map`) / -41.6 ps at FF (`map_tag` into `u_ingress.beat_match`), without the routed ECO (listed) | `signoff run`, T11 |
+| Setup / hold, top | met | -66.2 ps at SS (into `u_alloc.u_map`) / -26.9 ps at FF (`map_valid` into `u_ingress.ready`), without the routed ECO (listed) | `signoff run`, T12 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P18 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 122.6 ps at 3 pins / 51.1 ps at 7 registers (listed) | `signoff run`, T11 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 36.2 ps at TT / 57.6 ps at SS at 118 registers (listed) | `signoff run`, T12 |
 | `clk` insertion at SS, partition / flat | 250 / 450 ps | 249.5 ps / 563.2 ps (flat listed; 422.9 ps at FF) | `make check-clock` on the sign-off outputs |
 | Skew between registers across a boundary | at most 30 ps | 131.9 ps at SS, 106.6 ps at FF (listed) | `make check-clock` |
-| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.84% | `signoff run`, P18 and T11 |
-| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T11 |
-| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T11 |
-| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P18 and T11 |
-| Power, partition / top | reported | 72.0 / 329.4 mW (T8, the top with four partitions; T11's 42.1 mW counts no partition, see levels) | `signoff run`, P18, T8 and T11 |
+| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P18 and T12 |
+| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T12 |
+| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T12 |
+| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P18 and T12 |
+| Power, partition / top | reported | 72.0 / 330.3 mW (the top with its four partitions) | `signoff run`, P18 and T12 |
 | Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P18 |
-| SLVT cells, partition / top | at most 28% | 24.1% / 5.6% | `scripts/check_placed.tcl` on P18 and T8 |
+| SLVT cells, partition / top | at most 28% | 24.1% / 7.3% | `scripts/check_placed.tcl` on P18 and T12 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
 | Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T8 |
 | Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the final databases of P8 and T8 |
@@ -71,7 +73,7 @@ waits for the first reset (c15bd0a, after T8's gate-level failure). Each
 change had a fresh review, and its findings are rows of
 doc/design_review.rst.
 
-Runs after the table's top figures (runs/runs.rst, runs/routed_eco.rst,
+Recent runs (runs/runs.rst, runs/routed_eco.rst,
 runs/closure_top.rst), on the RTL of commit c15bd0a:
 - The routed ECO works. Every earlier trial (P5, P8 to P13) had run on
   wires that the ECO's own extraction had rewritten in its session
@@ -91,15 +93,23 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
   `scan_lockup_3_0/D`), clock slew 81.8 ps at TT and port-register skew
   47.1 ps at SS, routing pass, and every gate-level run passing.
 - T11, the top on P18's views with the gated trees' wide leaves split
-  (runs/closure_top.rst, section 6): its ECO's route with the untouched
-  wires kept stopped with DRT-1231, and its fallback, a reroute of every
-  net, stalled at 260 violations, so the flow finished T11 without the
-  ECO. T11 without its ECO, judged by a full `signoff run --record`
-  (runs/excerpts/signoff_txa_top_t11.txt), reads setup -99.2 ps at SS (a
-  gate clone of the global-route repair behind a 736 ps net), hold
-  -41.6 ps at FF, 10 slew pins (`scan_lockup_3_0/D` 435.8 ps), clock slew
-  122.6 ps at 3 pins, port-register skew 51.1 ps at 7 registers; routing,
-  lvs, ir and gatesim pass.
+  (runs/closure_top.rst, section 6), finished without its ECO (its route
+  stopped with DRT-1231 and the fallback reroute stalled), read setup
+  -99.2 ps at SS, hold -41.6 ps at FF, 10 slew pins, clock slew 122.6 ps
+  at 3 pins and port-register skew 51.1 ps at 7 registers
+  (runs/excerpts/signoff_txa_top_t11.txt).
+- T12, the top on P18's views with no gate cloning after the global route
+  and the registers on wide tap leaves and on tree nets above the leaves
+  split (runs/closure_top.rst, section 7): its ECO stopped in its setup
+  repair with RSZ-0074 on one net, three ways of going on stopped there
+  too, and the flow finished T12 without the ECO. Judged in full: clock
+  slew passes (36.2 ps), levels passes (both levels now read the views'
+  copy of the partition GDS), setup -66.2 ps at SS, hold -26.9 ps at FF,
+  3 slew pins (`scan_lockup_3_0/D` 612.9 ps), port-register skew 57.6 ps
+  at 118 registers; routing, lvs, drc, ir and gatesim pass.
+- P19: `make signoff-subblock` in a clean checkout of commit 71b01a7
+  rebuilt the partition from synthesis and signed it off (SIGNOFF PASS, 28
+  checks, the figures of P18, views byte-equal but for the GDS's dates).
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -116,29 +126,35 @@ Closed:
   and T8.
 - Four-state reset check in Icarus.
 - Hand-off views (`make handoff`), edge pin orders (`make pin-orders`) and
-  the integration notes (doc/integration.rst); the pin orders, the trial
-  views and the figures of the integration notes are from runs P5 and T5
-  and are written again from the release run.
+  the integration notes (doc/integration.rst); the pin orders are written
+  from T12 and P19, the trial views and most figures of the integration
+  notes from P5 and T5; all are written again from the release run.
+- Both fixed latencies in simulation: tone latency 12 cycles (at most 14)
+  and receive latency 3 cycles, on the RTL and on T11's and T12's final
+  netlists (doc/interface.rst, section 2.6).
 - The project's own checks: placement and settings, clock insertion and
   boundary skew, flat timing, and the clock gate report of a clock-tree
   database (`make flow-subblock-clock-gates`).
 
 Open (each miss stands in signoff/pending with its figure):
-- Top timing and clocks, judged in full on T11 without its routed ECO:
-  setup -99.2 ps at SS, hold -41.6 ps at FF, 10 slew pins, clock slew
-  122.6 ps at TT (3 pins), port-register skew 51.1 ps at SS (7 registers);
-  levels fails because the partition's GDS in the views differs in its
-  timestamps from the one P18's sign-off judged. Flat insertion 563.2 ps
-  against 450 ps and boundary skew up to 131.9 ps against 30 ps (P8 and
-  T8, `make check-clock`, not run on P18 and T11).
-- The scan crossings of the partition row: T11's crossing into
-  `scan_lockup_3_0/D` reads 435.8 ps against 320 ps (T10 579.5 ps, T8
-  742 ps); the crossings are `dont_touch` single nets of about 300 um.
-- The top's routed ECO: with the untouched wires kept the router stops
-  with DRT-1231 on a flop's scan-enable pin (T10 twice, T11 once, cause not
-  known); T11's fallback reroute of every net then stalled at 260
-  violations (mostly metal spacing to the supply straps), so the ECO
-  failed and the flow finished T11 without it, as judged.
+- Top timing and clocks, judged in full on T12 without its routed ECO:
+  setup -66.2 ps at SS, hold -26.9 ps at FF (an input-port register whose
+  D pin has too little setup slack for a delay cell), port-register skew
+  57.6 ps at SS (118 registers; the spine balances its groups at SS only,
+  and its long south branches keep their delay at FF). Flat insertion
+  563.2 ps against 450 ps and boundary skew up to 131.9 ps against 30 ps
+  (P8 and T8, `make check-clock`, not run on P18 and T12).
+- The scan crossings of the partition row: T12's crossing into
+  `scan_lockup_3_0/D` reads 612.9 ps against 320 ps (T11 435.8 ps); the
+  crossings are `dont_touch` single nets of about 300 um with M2 legs at
+  their ends. `u_return.sm_data[479]/SI` reads 366.6 ps.
+- The top's routed ECO has not yet completed on any top run: T10 and T11
+  stopped in the kept-wire route with DRT-1231 (now met by removing the
+  named cell's wires and routing again, not yet exercised), T11's full
+  reroute stalled at 260 violations, and T12's repair stopped with
+  RSZ-0074 on net `_02053_` (cause not known). The ECO's new up-path hold
+  cells were tried only on T11's sign-off database (worst hold at FF
+  -41.9 to -15.2 ps).
 - Partition utilization at placement is 49.8% of the free core (P9's
   netlist) against 52% within 2 points; after routing P18 reads 53.5%,
   within the band (`make check-placed`).
