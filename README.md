@@ -142,8 +142,10 @@ Open (each miss stands in signoff/pending with its figure):
   D pin has too little setup slack for a delay cell), port-register skew
   57.6 ps at SS (118 registers; the spine balances its groups at SS only,
   and its long south branches keep their delay at FF). Flat insertion
-  563.2 ps against 450 ps and boundary skew up to 131.9 ps against 30 ps
-  (P8 and T8, `make check-clock`, not run on P18 and T12).
+  556.3 ps against 450 ps and boundary skew up to 144.3 ps against 30 ps
+  (`make check-clock` on P19 and T12); flat timing across the boundary
+  setup -236.1 ps at SS and hold -22.1 ps at FF (`make flat-timing` on P19
+  and T12).
 - The scan crossings of the partition row: T12's crossing into
   `scan_lockup_3_0/D` reads 612.9 ps against 320 ps (T11 435.8 ps); the
   crossings are `dont_touch` single nets of about 300 um with M2 legs at
@@ -158,8 +160,8 @@ Open (each miss stands in signoff/pending with its figure):
 - Partition utilization at placement is 49.8% of the free core (P9's
   netlist) against 52% within 2 points; after routing P18 reads 53.5%,
   within the band (`make check-placed`).
-- Flat timing (`make flat-timing`) and the port budgets were last run on P5
-  and T5; the budgets are still those set from P5 and T5.
+- The port budgets are still those set from P5 and T5 (`make
+  port-budgets` not run on P19 and T12).
 - `make signoff` has not been run end to end from a clean checkout; its
   steps were run one at a time. Release 1.0 has not been made.
 - Known mutant survivors are listed with their reasons in tb/README.
