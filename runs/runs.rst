@@ -310,7 +310,7 @@ included, macros and the partitions excluded.
      - closure_top.rst
    * - P19
      - txa_subblock rebuilt from synthesis by make signoff-subblock in a clean checkout of commit 71b01a7
-     - GDS, full sign-off: SIGNOFF PASS, the figures of P18 (views byte-equal but for the GDS's timestamps)
+     - GDS, full sign-off: SIGNOFF PASS, the figures of P18 (views byte-equal but for the GDS's timestamps; excerpts/signoff_txa_subblock_p19.txt)
      - +5.5 (sign-off)
      - 0
      - +2.6 (FF)

@@ -48,8 +48,8 @@ every miss in signoff/pending.
 | Setup / hold, top | met | -66.2 ps at SS (into `u_alloc.u_map`) / -26.9 ps at FF (`map_valid` into `u_ingress.ready`), without the routed ECO (listed) | `signoff run`, T12 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P18 |
 | Clock slew and port-register skew, top | 60 ps / 44.6 ps | 36.2 ps at TT / 57.6 ps at SS at 118 registers (listed) | `signoff run`, T12 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 249.5 ps / 563.2 ps (flat listed; 422.9 ps at FF) | `make check-clock` on the sign-off outputs |
-| Skew between registers across a boundary | at most 30 ps | 131.9 ps at SS, 106.6 ps at FF (listed) | `make check-clock` |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 556.3 ps (flat listed; 440.7 ps at FF) | `make check-clock` on the sign-off outputs of P19 and T12 |
+| Skew between registers across a boundary | at most 30 ps | 144.3 ps at SS, 116.2 ps at FF (listed) | `make check-clock`, P19 and T12 |
 | Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P18 and T12 |
 | Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T12 |
 | DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T12 |
@@ -148,8 +148,8 @@ Open (each miss stands in signoff/pending with its figure):
   and T12).
 - The scan crossings of the partition row: T12's crossing into
   `scan_lockup_3_0/D` reads 612.9 ps against 320 ps (T11 435.8 ps); the
-  crossings are `dont_touch` single nets of about 300 um with M2 legs at
-  their ends. `u_return.sm_data[479]/SI` reads 366.6 ps.
+  crossings are `dont_touch` single nets of about 300 um, with M2 legs at
+  their ends as read on T10. `u_return.sm_data[479]/SI` reads 366.6 ps.
 - The top's routed ECO has not yet completed on any top run: T10 and T11
   stopped in the kept-wire route with DRT-1231 (now met by removing the
   named cell's wires and routing again, not yet exercised), T11's full
