@@ -8,6 +8,7 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::eco_script_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_script_dir port_clock.tcl]
 
 # ---------------------------------------------------------------- timing views
 # Parasitics are extracted in a process of their own, from the database as
@@ -314,27 +315,13 @@ proc eco_clock_pads {anchor} {
 }
 
 proc eco_clock_balance {limit} {
-  set block [ord::get_db_block]
   set clock [get_clocks -quiet clk]
   if {$clock eq "" || ![llength [get_cells -quiet spine_pad_*]]} {
     puts "ECO clock balance: no spine delay buffers, nothing to balance"
     return {}
   }
   # Port registers: a start or end of a path from or to a port
-  set ports {}
-  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    lappend ports $port
-  }
-  set on_port [dict create]
-  foreach direction {-from -to} {
-    foreach path [find_timing_paths $direction $ports -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-        if {![$pin is_top_level_port]} {
-          dict set on_port [get_full_name [$pin instance]] 1
-        }
-      }
-    }
-  }
+  set on_port [port_registers [concat [all_inputs -no_clocks] [all_outputs]]]
   # Arrivals (late at the slow corner, early at the fast) and groups
   set late {}
   set early {}
@@ -391,7 +378,6 @@ proc eco_clock_balance {limit} {
     }
     puts [format "ECO clock balance: %-50s %4d port registers, %d delay buffers, worst %5.1f ps, %+d buffers: %5.1f ps" \
       $anchor [llength $times] [llength $pads] $now $best_step $best_worst]
-    set iterm [sta::sta_to_db_pin [get_pins $anchor]]
     if {$best_step < 0} {
       # The buffers nearest the pin go; the pin joins the net in front of them
       set input [[[lindex $pads [expr {-$best_step - 1}]] findITerm A] getNet]
@@ -400,23 +386,9 @@ proc eco_clock_balance {limit} {
       }
       lappend changed $input
     } else {
-      set label  [regsub -all {[^A-Za-z0-9_]} [regsub {/[^/]*$} $anchor {}] _]
-      set master [[sta::sta_to_db_inst [lindex [get_cells spine_pad_*] 0]] getMaster]
-      lassign [$iterm getAvgXY] found x y
-      set net [$iterm getNet]
-      lappend changed $net
-      for {set k 1} {$k <= $best_step} {incr k} {
-        set name spine_pad_${label}_eco$k
-        set inst [odb::dbInst_create $block $master $name]
-        $inst setLocation [expr {$x + 1600 * $k}] [expr {$y + 1080}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block ${name}_clk]
-        $net setSigType CLOCK
-        [$inst findITerm Y] connect $net
-      }
-      $iterm disconnect
-      $iterm connect $net
+      set iterm [sta::sta_to_db_pin [get_pins $anchor]]
+      lappend changed [$iterm getNet]
+      add_pads [regsub {/[^/]*$} $anchor {}] $iterm $best_step eco
     }
   }
   return $changed
@@ -534,9 +506,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
       puts "ECO: hold repair stopped at its cap of $buffer_percent% of the cells in buffers"
     }
   }
+  # At most 100 delay cells a round, with those after the setup repair below
   set keep [eco_env ECO_HOLD_SETUP_KEEP 10]
+  set hold_cells 0
   if {[sta::worst_slack -min] < 0} {
-    puts "ECO: [eco_hold_cells 3 100 $keep] hold delay cells on load pins"
+    set hold_cells [eco_hold_cells 3 100 $keep]
+    puts "ECO: $hold_cells hold delay cells on load pins"
   }
 
   # Hold repair sets setup aside down to 0 ps: on P12 it put a BUFx2 on the
@@ -552,7 +527,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     eco_repair_setup $again $tns_percent
   }
   if {[eco_env ECO_HOLD_AFTER_SETUP 0] && [sta::worst_slack -min] < 0} {
-    puts "ECO: [eco_hold_cells 1 100 $keep] hold delay cells on load pins after the setup repair"
+    set more [eco_hold_cells 1 [expr {100 - $hold_cells}] $keep]
+    puts "ECO: $more hold delay cells on load pins after the setup repair"
   }
   eco_report repaired
 

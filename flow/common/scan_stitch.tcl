@@ -155,6 +155,43 @@ proc crossing {from name point} {
   return $net
 }
 
+# The nearest x to the given one whose column, widened by a margin, meets no
+# M7 supply strap between the two heights. A crossing climbs to M7 above its
+# driver and runs up the row on it; on a strap's column the router takes
+# the crossing sideways on M2 to M6 instead (T14: crossing 3 north at
+# x = 55.9 um, on the strip and band's strap pair at 6 + 25k um, read
+# 430.2 ps at its lockup latch against 320 ps).
+proc m7_clear_x {x bottom top} {
+  set block  [ord::get_db_block]
+  set margin [ord::microns_to_dbu 1.0]
+  set spans  {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box yMax] < $bottom || [$box yMin] > $top} continue
+        lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+      }
+    }
+  }
+  set step [ord::microns_to_dbu 0.216]
+  for {set k 0} {$k < 200} {incr k} {
+    set candidate [expr {$x + ($k % 2 ? ($k + 1) / 2 : -$k / 2) * $step}]
+    set clear 1
+    foreach span $spans {
+      if {$candidate >= [lindex $span 0] && $candidate <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return $candidate
+    }
+  }
+  error "no column clear of the M7 straps near x = [ord::dbu_to_microns $x] um"
+}
+
 # Negative-level lockup latch in front of a partition's scan input
 proc lockup {from into clock name point} {
   set latch [new_cell DLLx1_ASAP7_75t_R $name $point]
@@ -326,14 +363,24 @@ if {$top_ready} {
     set start_x [lindex [pin_point [$block findBTerm "scan_in\[$chain\]"] {}] 0]
     set strip_order [out_and_back [lindex $strip_lanes $chain] $start_x]
     set last [stitch $head $strip_order]
-    set east [lindex [center [lindex $strip_order end]] 0]
-    set down [crossing $last scan_cross_${chain}_south [list $east $strip_south]]
 
+    # The south crossing stands above the band's first flop, so that its
+    # dont_touch net runs straight down and the leg along the strip is a
+    # net that repair may buffer. T14's crossing into the band's first flop
+    # carried 103 um of M6 along the band (u_return.sm_data[479]/SI, 417.7
+    # ps against 320 ps).
     set band_order [lreverse [out_and_back [lindex $band_lanes $chain] $pin_x]]
+    set first_x [lindex [center [lindex $band_order 0]] 0]
+    set south_x [m7_clear_x $first_x [$die yMin] [$die yMax]]
+    set down [crossing $last scan_cross_${chain}_south [list $south_x $strip_south]]
     set last [stitch $down $band_order]
-    set up   [crossing $last scan_cross_${chain}_north [list $pin_x $band_north]]
 
-    lockup $up $entry $clock scan_lockup_${chain}_0 [list $pin_x [expr {[$row yMax] + $gap}]]
+    # The north crossing and its lockup latch share a column clear of the
+    # straps; the latch's output reaches the partition pin beside it.
+    set north_x [m7_clear_x $pin_x [$die yMin] [$die yMax]]
+    set up   [crossing $last scan_cross_${chain}_north [list $north_x $band_north]]
+
+    lockup $up $entry $clock scan_lockup_${chain}_0 [list $north_x [expr {[$row yMax] + $gap}]]
     dict set report $chain [concat $strip_order $band_order]
   }
 

@@ -9,6 +9,7 @@
 # is kept.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [file normalize [info script]]] port_clock.tcl]
 
 set corner [lindex $::env(CORNERS) 0]
 set stage  $::env(VIEW_SOURCE)
@@ -42,7 +43,6 @@ if {[info exists ::env(VIEW_LATENCY)] && $::env(VIEW_LATENCY)} {
   if {[string index $stage 0] < 4} {
     error "VIEW_LATENCY needs a database with its clock tree, not $stage"
   }
-  set port_registers [dict create]
   set test_ports {scan_in* scan_out* scan_en test_mode}
   set data_ports {}
   foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
@@ -56,15 +56,7 @@ if {[info exists ::env(VIEW_LATENCY)] && $::env(VIEW_LATENCY)} {
       lappend data_ports $port
     }
   }
-  foreach direction {-from -to} {
-    foreach path [find_timing_paths $direction $data_ports -group_path_count 100000 -endpoint_path_count 1] {
-      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-        if {![$pin is_top_level_port]} {
-          dict set port_registers [get_full_name [$pin instance]] 1
-        }
-      }
-    }
-  }
+  set port_registers [port_registers $data_ports]
   set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
   puts $latency "# Written by flow/common/views.tcl: late clock arrival at the port registers (ps)"
   foreach clock [all_clocks] {

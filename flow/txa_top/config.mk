@@ -164,9 +164,9 @@ export ECO_HOLD_AFTER_SETUP  = 1
 # balance). The flow's extraction read the groups within 3 ps of sign-off
 # on T12.
 export ECO_CLOCK_BALANCE     = 1
+export ECO_PORT_SKEW_TARGET  = 30
 # The scan crossings take wide wires in the ECO's route (eco.tcl)
 export ECO_WIDE_NETS         = scan_cross_*_net
-export ECO_PORT_SKEW_TARGET  = 30
 # The fill stage erases the settings of the earlier stages (fill cells,
 # padding, routing layers), which the ECO needs.
 export KEEP_VARS             = 1

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-set ::pad_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+source [file join [file dirname [file normalize [info script]]] .. common port_clock.tcl]
 
 # ---------------------------------------------------------------- partition latency
 # The mean late arrival at the partition's port registers, from the side file
@@ -286,29 +286,7 @@ proc partition_arrival {name} {
 set ::partition_latency $partition_latency
 
 # ---------------------------------------------------------------- delay buffers
-# Delay buffers go in front of a load pin, one after another beside it
-set ::pad_count [dict create]
-proc add_pads {label iterm count} {
-  set block [ord::get_db_block]
-  set net   [$iterm getNet]
-  set box   [$iterm getBBox]
-  set x     [$box xMin]
-  set y     [$box yMin]
-  for {set index 0} {$index < $count} {incr index} {
-    dict incr ::pad_count $label
-    set number [dict get $::pad_count $label]
-    set name   [regsub -all {[^A-Za-z0-9_]} spine_pad_${label}_$number _]
-    set inst   [odb::dbInst_create $block $::pad_master $name]
-    $inst setLocation [expr {$x + 1600 * $number}] [expr {$y + 1080}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$inst findITerm Y] connect $net
-  }
-  $iterm disconnect
-  $iterm connect $net
-}
+# Delay buffers go in front of a load pin (add_pads, port_clock.tcl)
 
 # ---------------------------------------------------------------- balance
 # Every group is brought to the latest group of the top's own registers at
