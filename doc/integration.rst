@@ -270,8 +270,10 @@ The order of the pins along each edge is written from the final database by
 scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
-it was written from. The present files are from runs T12 and P19 (neither
-signed off at the top; P19 is signed off), and will be written again from
+it was written from. The present files are from runs T15 and P20, the
+final databases of ``make signoff`` in a clean checkout of commit 2f68538
+(P20 is signed off, T15 is not); their pin orders equal those of T12 and
+P19, since the pin scripts fix every pin. They will be written again from
 the release run.
 
 ==================================  ====================  ========================================
@@ -389,9 +391,12 @@ each port budget is written against the register that ``at_mean_arrival``
 chose with the slow and fast corners loaded. The tone-grid and top SRAMs
 have no layout in the kit, so the GDS holds them as empty cells.
 
-The present views were built from the final databases of P5 and T5, with
-the constraints and scripts of the current checkout, in 5 to 6 minutes at 2
-threads. The partition's SDCs therefore leave P5's ``wr_last`` and
+The views were last built from the final databases of P20 and T15 (``make
+handoff HANDOFF_FLOW=`` in the clean checkout of commit 2f68538 after its
+``make signoff``), in 12.8 minutes at 2 threads; the checksums of that
+build are in the run record's excerpt handoff_sources_p20_t15.txt. The
+notes below on P5's pins describe an earlier build of the views from the
+final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and
 ``test_mode`` pins, which the partition no longer has, unconstrained. The
 top's GDS already held the partition's cell with its layout, and the
 assembly holds exactly P5's final GDS in it. Read back in OpenSTA with the

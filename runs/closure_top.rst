@@ -479,3 +479,150 @@ the south crossings above the first band flop, and the north crossings
 off the strip and band's M7 supply pairs (x = 6 + 25k um, on which
 crossing 3 north sits at x = 55.9 um); both change the stitch after
 global placement and need a new top run, which was not made.
+
+9 Runs P20 and T15: ``make signoff`` end to end
+===============================================
+
+P20 and T15 are one run of ``make signoff FLOW_THREADS=14 SO_JOBS=14`` in a
+clean clone of commit 2f68538 with ``build/`` empty, in a scratch folder on
+this machine: both levels from synthesis to GDS, the routed ECO of each,
+``signoff run`` of each, then the project's own checks. The clone lay
+where sign-off's lock check does not apply (its line reads N/A); the
+partition's release run below was made from a checkout of the same commit
+beside the locked limits, where it passes. Wall times:
+
+=========================================  ===================  ===========
+Step                                       Start to end (UTC)   Duration
+=========================================  ===================  ===========
+Partition, synthesis to views              21:45 to 23:19       1 h 34 min
+  of which detailed route                                       42 min
+  of which routed ECO                                           18 min
+Partition, ``signoff run`` (-j 14)         23:19 to 23:33       14 min
+Top, synthesis to global route             23:33 to 00:31       58 min
+Top, detailed route                        00:31 to 01:45       1 h 14 min
+Top, routed ECO (every net routed again)   01:45 to 02:56       1 h 10 min
+Top, fill, GDS and final report            02:56 to 03:02       6 min
+Top, ``signoff run`` (-j 14)               03:02 to 03:45       43 min
+Own checks (until this record)             03:45 to 04:23       38 min, not ended
+=========================================  ===================  ===========
+
+Detailed routing at 14 threads took longer than the partition's earlier
+routes at eight (26 minutes in the partition clock record), so the higher
+thread count showed no gain here, and the flow's default of eight stays.
+
+P20, the partition. Its routed ECO read setup -15.7 ps at SS and hold
+-13.0 ps at FF on its extraction before, +5.5 ps and +2.3 ps after (35
+cells new, moved or resized, 79 nets touched, no route violation). Its
+sign-off is SIGNOFF PASS with 28 checks, with the figures of P18 and P19
+(setup +5.5 ps at SS, hold +2.6 ps at FF, port-register skew 39.7 ps,
+clock slew 28.2 ps, IR 0.66%, 72.0 mW, 24,470 cells at synthesis; verdict
+lines in excerpts/signoff_txa_subblock_p20.txt). ``signoff run --release``
+on P20's outputs, from the checkout beside the locked limits, is SIGNOFF
+PASS with 29 checks, the lock included (27 minutes at -j 6;
+excerpts/release_txa_subblock_p20.txt). The partition's side file gives
+the mean late arrival at its 903 port registers as 195.7 ps at SS, from
+162.5 to 235.7 ps.
+
+T15, the top. The stitch of commit 2f68538 puts each south crossing above
+the band's first flop and each north crossing and its lockup latch on a
+column at least 1 um clear of any M7 supply strap. The north crossings and
+latches stand at x = 14.5 to 111.5 um (crossing 3 at 55.9 um, as in T14:
+the strip and band's M7 pairs lie at 7.9 + 25k um, not at 6 + 25k um as
+the record of T14 said, so that column was already clear). The spine
+balanced the top's groups to 490.5 ps at SS and the partitions' pins at
+469.6 to 476.3 ps with their latency (u_subblock0 with no delay buffer,
+u_subblock3 with seven). After the tree's repair, setup read +2.1 ps and
+hold -51.4 ps on the placement estimate; global routing with its repair
+(537 setup and 1,576 hold endpoints) took 30 minutes, and detailed routing
+ended with no violation. The routed ECO read setup -65.9 ps at SS and hold
+-16.1 ps at FF on its extraction, changed 6 of 12 port-register groups
+(delay buffers added in front of three south taps and the spare gate,
+one taken from north tap 03 and from station 0's gate), repaired 1,251 cells and
+routed 50,283 nets again with no violation: setup +3.3 ps at SS and hold
++1.6 ps at FF on its extraction.
+
+T15's sign-off (verdict lines in excerpts/signoff_txa_top_t15.txt) passes
+setup (+3.3 ps at SS) and hold (+1.6 ps at FF), routing, lvs, ir, gatesim,
+power and the rest, and fails through one clock net and three scan
+crossings:
+
+=====================  ============================  ============================
+Check                  T14                           T15
+=====================  ============================  ============================
+setup at SS            +11.7 ps                      +3.3 ps
+hold at FF             +2.3 ps                       +1.6 ps
+slew pins at SS        3                             16: 12 on one clock net,
+                                                     ``scan_lockup_3_0/D`` 379.8,
+                                                     ``scan_lockup_2_0/D`` 363.6,
+                                                     ``scan_lockup_4_0/D`` 363.5,
+                                                     and one data pin 321.6 ps
+sm_data[479]/SI        417.7 ps                      under the limit (not listed)
+clock slew at TT       37.1 ps                       537.8 ps at one register
+pulse width            pass                          -118.8 ps at SS at that
+                                                     register
+port skew              41.5 ps at SS                 29.2 ps at SS (24.5 TT,
+                                                     25.7 FF), pass
+routing, drc, lvs,     pass                          pass
+ir, gatesim, power     (1.92%, 330.3 mW)             (VDD 1.92%, VSS 1.85%,
+                                                     330.3 mW)
+=====================  ============================  ============================
+
+The clock net. ``clock_tree_synthesis -repair_clock_nets`` put one
+repeater (``wire12300``, BUFx16f) on the net below
+``clkbuf_3_3_0_u_trunk.g_station[3].station_clock``, at x = 330.6 um,
+driving 15 leaf buffers and the register
+``u_trunk.g_station[3].held_data[501]`` spread from x = 162.7 to 313 um in
+the strip. The routed net gives the far leaf buffers 0.44 to 0.63 ns of
+slew at SS, and the register on it 0.54 ns at TT, whose clock pulse then
+misses its minimum width. The split of wide leaves in
+``cts_spine.tcl`` takes leaf nets and registers on tree nets, not a
+repeater's net of leaf buffers, and the routed ECO does not repair clock
+nets. The fix belongs to the tree stage (the split applied to the
+repeater's net, or the tree built without ``-repair_clock_nets``) and
+needs a new top run; it was not made.
+
+The scan crossings. The south crossings' loads are now all under the
+limit: ``u_return.sm_data[479]/SI`` (417.7 ps in T14) is off the list. The
+north crossings, each on a column clear of the straps, still read 363.5
+to 379.8 ps at their lockup latches (T14: 430.2 and 339.0 ps for 3 and 4,
+and crossing 2 under the limit). A straight crossing of the partition row
+on the second M7 width thus reads about 360 ps, over the 320 ps limit, so
+neither the column nor the band leg is the cause: the length is. What is
+left is the wider M7 widths of the width table (0.288 to 0.544 um) in
+the ECO's rule, or a repeater site in the channels between partitions,
+which hold no rows now.
+
+Own checks of the same ``make signoff`` on P20 and T15: the placement
+check passes at both levels (13 of 13 each: partition utilization 53.5%,
+SLVT 24.1% and 7.4%, outline 1.85:1), the four-state reset check passes,
+and ``make check-clock`` passes 12 and fails 4 items: flat insertion
+719.9 ps at SS and 550.7 ps at FF against 450 ps, and boundary skew
+288.4 ps at SS and 253.0 ps at FF against 30 ps, the worst pair
+``u_trunk.g_station[3].held_rotation[3]`` into
+``u_subblock3/u_write_port.start_rotation[3]``, behind the tree repeater.
+``make flat-timing`` at SS reads setup -207.3 ps in ``func`` across the
+boundary and hold +15.4 ps, +507.1 ps of setup in ``shift``; inside the
+partition copies the slacks change by at most 0.4 ps from the partition
+alone. At FF in ``func`` the flat
+session reads setup +82.9 ps and hold +0.4 ps across the boundary (P19 and
+T14: hold -1.3 ps). The FF ``shift`` session, ``make port-budgets`` and
+the scan shift simulation of this ``make signoff`` were still running when
+this record was written, and their results are not read here; nor is the
+closing summary of ``make signoff``.
+
+The worst ``func`` setup paths across the boundary in the flat session
+start at the top's scan lockup latches and end at SI pins in the
+partitions (``scan_lockup_0_3/Q`` to
+``u_subblock3/u_write_port.lane_data[244]/SI``, -207.3 ps, and five more
+of the worst seven). The top's SDC removes these paths in ``func`` with
+``set_false_path -to [get_pins u_subblock*/scan_in*]``, on the
+partitions' pins, which sign-off times as the ends of the partitions'
+views; in the flat session those are hierarchical pins, where no path
+ends, and the paths are reported, so the exception did not remove them
+there (read from the report; OpenSTA's handling was not traced further). The flat check therefore
+reports paths that the constraints exclude, and its ``func`` setup
+figure is not the design's. The first functional path among them is
+``u_trunk.g_station[3].held_rotation[7]`` into
+``u_subblock3/u_write_port.start_rotation[7]`` (-134.8 ps), launched
+behind the tree repeater. The flat session needs the exception as a
+``-through`` of those pins; the change was not made or run.

@@ -348,6 +348,26 @@ included, macros and the partitions excluded.
      - pass
      - 7,825 (cell area)
      - closure_top.rst, routed_eco.rst
+   * - P20
+     - txa_subblock rebuilt from synthesis by make signoff (14 threads) in a clean checkout of commit 2f68538
+     - GDS, full sign-off: SIGNOFF PASS, 28 checks; signoff run --release: SIGNOFF PASS, 29 checks (excerpts/signoff_txa_subblock_p20.txt, release_txa_subblock_p20.txt)
+     - +5.5 (sign-off)
+     - 0
+     - +2.6 (FF)
+     - 0
+     - pass
+     - 4,242 (cell area)
+     - closure_top.rst
+   * - T15
+     - txa_top by the same make signoff on P20's views: crossings on columns clear of the M7 straps, south crossings above the band's first flop, routed ECO
+     - GDS, full sign-off (FAIL: slack, clocks and electrical, through one clock repeater net and three north scan crossings; excerpts/signoff_txa_top_t15.txt)
+     - +3.3 (sign-off)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - pass
+     - 7,815 (cell area)
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

@@ -12,53 +12,55 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T14 (T12 with its routed ECO)](runs/pictures/txa_top_t14_routed.png)
+![Top level routed, run T15 (make signoff of commit 2f68538)](runs/pictures/txa_top_t15_routed.png)
 
 ## Targets and results
 
 The table below gives each target against the latest measured figure, with
-the run that produced it. The partition's figures come from run P18 (P19,
-the same partition rebuilt from a clean checkout of commit 71b01a7 by
-`make signoff-subblock`, gave the same figures) and the top's from run T14
-(T12's routed database with the routed ECO of commit 6b29343) unless a row
-names another run, each routed to GDS
-and judged by a full `signoff run` (runs/signoff.csv holds P18's and T14's
-figures from `--record`; the README's figures are those of commit 6b29343's
-flow). P18 is the partition of the RTL of commit c15bd0a
-routed by the flow of commit 6a8de28 (the routed ECO included):
-**`txa_subblock` is signed off, SIGNOFF PASS with 28 checks passing**
-(runs/excerpts/signoff_txa_subblock_p18.txt). T14 is the top on the RTL of
-commit c15bd0a routed by the flow of commit 9dd5f42 on P18's views (T12),
-with the routed ECO of commit 6b29343: **`txa_top` is not signed off**;
-T14 passes slack, clocks and levels and stands open in electrical alone
-(3 slew pins on the scan crossings), its verdict FAIL only through the
-pending rows of slack, clocks and levels that no longer fail and are
-removed (runs/excerpts/signoff_txa_top_t14.txt), every miss in
-signoff/pending.
+the run that produced it. Its figures come from runs P20 and T15 unless a
+row names another run: one `make signoff` (14 threads) in a clean checkout
+of commit 2f68538 with `build/` empty, which built both levels from
+synthesis to GDS with their routed ECOs, ran `signoff run` at both and then
+the project's own checks (runs/closure_top.rst, section 9).
+**`txa_subblock` is signed off**: P20 is SIGNOFF PASS with 28 checks, the
+figures of P18 and P19 (runs/excerpts/signoff_txa_subblock_p20.txt), and
+`signoff run --release` on it, from a checkout of the same commit beside
+the locked limits, is SIGNOFF PASS with 29 checks
+(runs/excerpts/release_txa_subblock_p20.txt). **`txa_top` is not signed
+off**: T15 is SIGNOFF FAIL in slack and clocks and open in electrical
+(runs/excerpts/signoff_txa_top_t15.txt), all through one clock-tree
+repeater net behind station 3's clock gate and the three north scan
+crossings; its setup (+3.3 ps at SS), hold (+1.6 ps at FF) and
+port-register skew (29.2 ps) pass. The best top so far is T14 (commit
+6b29343's routed ECO on T12, open in electrical alone with 3 slew pins),
+whose database is no longer on this machine and which no commit rebuilds
+as it was. Every miss stands in signoff/pending. runs/signoff.csv holds
+P18's and T14's figures from `--record`; sign-off's record check finds
+P20's and T15's main figures within 2% of them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill, EHT data symbols | at least 3.6 tones/cycle | 3.991 | `signoff run`, bench `test=workload` |
 | Tone latency, no start held | at most 14 cycles | 12 | `signoff run`, bench `test=latency` |
 | Receive latency | exactly 3 cycles | 3 | `signoff run`, bench |
-| Bench runs | all pass | all pass at both levels | `signoff run`, P18 and T14 |
+| Bench runs | all pass | all pass at both levels | `signoff run`, P20 and T15 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run`, exclusions with reasons in the configurations |
 | Mutants caught, all / control, top | 85% / 70% | 93.3% / 90% | `signoff run`; survivors in tb/README |
-| Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run`, P18 |
-| Partition cells, synthesis | about 22,000 (limit 44,000) | 24,470 | `signoff run`, P18 |
+| Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run`, P20 |
+| Partition cells, synthesis | about 22,000 (limit 44,000) | 24,470 | `signoff run`, P20 |
 | Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 37,120 (by unit in the specification, section 15.8) | `signoff run`, T8 |
-| Setup / hold, partition | met | +5.5 ps at SS / +2.6 ps at FF | `signoff run`, P18 |
-| Setup / hold, top | met | +11.7 ps at SS / +2.3 ps at FF (T12 without its ECO: -66.2 / -26.9 ps) | `signoff run`, T14 |
-| Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P18 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 37.1 ps at TT / 41.5 ps at SS (39.6 at TT, 37.8 at FF) | `signoff run`, T14 |
+| Setup / hold, partition | met | +5.5 ps at SS / +2.6 ps at FF | `signoff run`, P20 |
+| Setup / hold, top | met | +3.3 ps at SS / +1.6 ps at FF (T14: +11.7 / +2.3 ps); the clock pulse of one register misses its minimum width by 118.8 ps at SS (listed) | `signoff run`, T15 |
+| Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P20 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 537.8 ps at TT at one register behind a tree repeater (listed; T14: 37.1 ps) / 29.2 ps at SS (24.5 at TT, 25.7 at FF) | `signoff run`, T15 |
 | `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 555.6 ps (flat listed; 440.2 ps at FF) | `make check-clock` on the sign-off outputs of P19 and T14 |
 | Skew between registers across a boundary | at most 30 ps | 144.0 ps at SS, 115.4 ps at FF (listed) | `make check-clock`, P19 and T14 |
-| Slew, top | 320 ps | 3 pins over, all scan-crossing loads: 430.2 ps at `scan_lockup_3_0/D` (listed) | `signoff run`, T14 |
-| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P18 and T14 |
-| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P18 and T14 |
-| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P18 and T14 |
-| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P18 and T14 |
-| Power, partition / top | reported | 72.0 / 330.3 mW (the top with its four partitions) | `signoff run`, P18 and T14 |
+| Slew, top | 320 ps | 16 pins over (listed): 12 on one clock-tree repeater net (625.9 ps), 3 north scan-crossing loads (379.8 ps at `scan_lockup_3_0/D`), one data pin at 321.6 ps; T14: 3 pins | `signoff run`, T15 |
+| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P20 and T15 |
+| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P20 and T15 |
+| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P20 and T15 |
+| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P20 and T15 |
+| Power, partition / top | reported | 72.0 / 330.3 mW (the top with its four partitions) | `signoff run`, P20 and T15 |
 | Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P18 |
 | SLVT cells, partition / top | at most 28% | 24.1% / 7.3% | `scripts/check_placed.tcl` on P18 and T12 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
@@ -124,61 +126,80 @@ runs/closure_top.rst), on the RTL of commit c15bd0a:
 - P19: `make signoff-subblock` in a clean checkout of commit 71b01a7
   rebuilt the partition from synthesis and signed it off (SIGNOFF PASS, 28
   checks, the figures of P18, views byte-equal but for the GDS's dates).
+- P20 and T15: `make signoff` end to end in a clean checkout of commit
+  2f68538 with `build/` empty (6 h 0 min to the end of the top's
+  sign-off at 14 threads; runs/closure_top.rst, section 9). The stitch
+  now stands each scan crossing on a column clear of the M7 straps and
+  the south crossings above the band's first flop; the port-register
+  search and spine delay buffers are shared (flow/common/port_clock.tcl).
+  P20 is SIGNOFF PASS and passes `signoff run --release`. T15 passes setup,
+  hold and port skew but fails through a tree repeater that
+  `clock_tree_synthesis -repair_clock_nets` put on station 3's gated tree
+  (one net of 15 leaf buffers and a register over 168 um), and its three
+  north scan crossings still read 363.5 to 379.8 ps on straight columns.
 
 Closed:
 - Specification, interface specification and review record (doc/).
 - RTL of both levels, reference model, test cases and self-checking bench;
   all bench runs pass at both levels, with coverage and mutants in CI.
-- The partition `txa_subblock`: SIGNOFF PASS on P18 (setup +5.5 ps at SS,
-  hold +2.6 ps at FF, clock slew 28.2 ps, port-register skew 39.7 ps, IR
-  0.66%, routing, drc and lvs clean), and the project's placement check on
-  its final database (13 passed: utilization 53.5%, SLVT 24.1%).
-- The top's timing and clocks in sign-off (T14): slack, clocks and levels
-  pass (setup +11.7 ps at SS, hold +2.3 ps at FF, port-register skew
-  41.5 ps, clock slew 37.1 ps), with routing, drc, lvs, ir and gatesim.
-- The top's power grid: sign-off's ir passes in T7 and T8 against 2.2%
-  (T5 read 4.47%), with the drop maps of T5 and T6 in runs/pictures.
+- The partition `txa_subblock`: SIGNOFF PASS on P20 from `make signoff`
+  in a clean checkout (setup +5.5 ps at SS, hold +2.6 ps at FF, clock slew
+  28.2 ps, port-register skew 39.7 ps, IR 0.66%, routing, drc and lvs
+  clean), and `signoff run --release` on it (SIGNOFF PASS, 29 checks); the
+  project's placement check on its final database (13 passed: utilization
+  53.5%, SLVT 24.1%).
+- The top's setup, hold and port-register skew in sign-off (T15: +3.3 ps
+  at SS, +1.6 ps at FF, 29.2 ps), with routing, drc, lvs, ir (1.92%),
+  gatesim and power; the placement check on its final database (13
+  passed: SLVT 7.4%, outline 1.85:1).
+- The top's power grid: sign-off's ir passes against 2.2% since T7 (T5
+  read 4.47%), with the drop maps of T5 and T6 in runs/pictures.
 - Scan chains stitched by location, checked by the placement check and by a
   gate-level shift simulation of every chain on the final databases of P8
-  and T8.
-- Four-state reset check in Icarus.
-- Hand-off views (`make handoff`), edge pin orders (`make pin-orders`) and
-  the integration notes (doc/integration.rst); the pin orders are written
-  from T12 and P19, the trial views and most figures of the integration
-  notes from P5 and T5; all are written again from the release run.
+  and T8 (the shift simulation of the P20 and T15 `make signoff` was not
+  read: it had not ended when these figures were written).
+- Four-state reset check in Icarus (FOURSTATE PASS on P20 and T15).
+- `make signoff` end to end from a clean checkout (P20 and T15), and
+  `make handoff` and `make pin-orders` on its final databases (the views in
+  12.8 minutes at 2 threads, runs/excerpts/handoff_sources_p20_t15.txt;
+  the pin orders in doc/pins/ from T15 and P20, unchanged but for the run
+  named in their headers).
 - Both fixed latencies in simulation: tone latency 12 cycles (at most 14)
-  and receive latency 3 cycles, on the RTL and on T11's and T12's final
-  netlists (doc/interface.rst, section 2.6).
+  and receive latency 3 cycles on the RTL; on T15's final netlist the
+  bench's latency case, which checks both bounds, passes in sign-off's four
+  gate-level runs (doc/interface.rst, section 2.6).
 - The project's own checks: placement and settings, clock insertion and
   boundary skew, flat timing, and the clock gate report of a clock-tree
   database (`make flow-subblock-clock-gates`).
 
 Open (each miss stands in signoff/pending with its figure):
-- The top's electrical check on T14: 3 pins over the 320 ps slew limit,
-  all loads of the scan crossings of the partition row (dont_touch nets
-  of 200 to 300 um with no site for a buffer): `scan_lockup_3_0/D`
-  430.2 ps, `u_return.sm_data[479]/SI` 417.7 ps and `scan_lockup_4_0/D`
-  339.0 ps. Wide wires (T14) mended the first in part and made the second
-  worse than T13's 366.8 ps; moving the crossings' band legs onto
-  repairable nets needs a change of the stitch and a new top run.
-- Flat clocks and timing (the project's own checks on P19 and T14): flat
-  insertion 555.6 ps at SS against 450 ps, boundary skew up to 144.0 ps
-  against 30 ps (`make check-clock`), flat timing across the boundary
-  setup -218.5 ps at SS and hold -1.3 ps at FF (`make flat-timing`).
-- The routed ECO's port clock balance adds delay buffers in the ECO's own
-  code, a repeat of the spine script's helper (flow/txa_top/cts_spine.tcl);
-  the two are not yet one helper.
-- The main build's partition results are not present, and the ECO script
-  (flow/common) changed, so the next `make` rebuilds the partition; its
-  new ECO settings default off, so it is expected to reproduce P19 (not
-  run).
+- The top is not signed off. T15's sign-off fails in slack and clocks and
+  is open in electrical: the tree repeater on station 3's gated tree gives
+  12 pins 0.44 to 0.63 ns of slew, and the register on its net 537.8 ps of
+  clock slew and a clock pulse 118.8 ps short of its minimum width; the
+  three north scan crossings read 363.5 to 379.8 ps against 320 ps (the
+  south crossings now pass); one data pin reads 321.6 ps. The tree fix
+  and a wider M7 rule for the crossings need a new top run.
+- Flat clocks and timing on P20 and T15 (`make check-clock`, `make
+  flat-timing`): flat insertion 719.9 ps at SS against 450 ps, boundary
+  skew up to 288.4 ps against 30 ps, both behind the tree repeater (P19
+  and T14: 555.6 and 144.0 ps); flat timing across the boundary reads
+  setup -207.3 ps at SS in `func`, on scan-entry paths that the top's SDC
+  excludes on the partitions' pins and that the flat session does not
+  exclude (a weakness of the flat check), and -134.8 ps on the first
+  functional path, launched behind the repeater; at FF hold +0.4 ps and
+  setup +82.9 ps. The FF `shift` run was not read.
 - Partition utilization at placement is 49.8% of the free core (P9's
-  netlist) against 52% within 2 points; after routing P18 reads 53.5%,
+  netlist) against 52% within 2 points; after routing P20 reads 53.5%,
   within the band (`make check-placed`).
 - The port budgets are still those set from P5 and T5 (`make
-  port-budgets` not run on P19 and T14).
-- `make signoff` has not been run end to end from a clean checkout; its
-  steps were run one at a time. Release 1.0 has not been made.
+  port-budgets` of the P20 and T15 `make signoff` was not read: it had not
+  ended when these figures were written).
+- Release 1.0 has not been made: the top is not signed off, and its best
+  database (T14) is no longer on the machine and is not what commit
+  2f68538 builds. The hand-off views, pin orders and `signoff run
+  --release` of the partition are ready for it; the integration notes'
+  figures are still mostly those of P5 and T5.
 - Known mutant survivors are listed with their reasons in tb/README.
 
 ## Using the repository
