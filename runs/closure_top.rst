@@ -527,8 +527,9 @@ T15, the top. The stitch of commit 2f68538 puts each south crossing above
 the band's first flop and each north crossing and its lockup latch on a
 column at least 1 um clear of any M7 supply strap. The north crossings and
 latches stand at x = 14.5 to 111.5 um (crossing 3 at 55.9 um, as in T14:
-the strip and band's M7 pairs lie at 7.9 + 25k um, not at 6 + 25k um as
-the record of T14 said, so that column was already clear). The spine
+the strip and band's M7 pairs lie at x = 7.9 + 25k um in die
+coordinates, so that column was already clear of them; the record of T14
+gave the pairs as 6 + 25k um, the grid's offset from the core). The spine
 balanced the top's groups to 490.5 ps at SS and the partitions' pins at
 469.6 to 476.3 ps with their latency (u_subblock0 with no delay buffer,
 u_subblock3 with seven). After the tree's repair, setup read +2.1 ps and
@@ -574,12 +575,13 @@ driving 15 leaf buffers and the register
 ``u_trunk.g_station[3].held_data[501]`` spread from x = 162.7 to 313 um in
 the strip. The routed net gives the far leaf buffers 0.44 to 0.63 ns of
 slew at SS, and the register on it 0.54 ns at TT, whose clock pulse then
-misses its minimum width. The split of wide leaves in
-``cts_spine.tcl`` takes leaf nets and registers on tree nets, not a
-repeater's net of leaf buffers, and the routed ECO does not repair clock
-nets. The fix belongs to the tree stage (the split applied to the
-repeater's net, or the tree built without ``-repair_clock_nets``) and
-needs a new top run; it was not made.
+misses its minimum width. ``cts_spine.tcl`` splits wide leaves and
+moves registers off wide tree nets only on nets named ``clknet_*``; the
+repeater's output net is ``net12298``, so neither split saw it, and
+neither spreads a net of leaf buffers. The routed ECO does not repair
+clock nets. The fix belongs to the tree stage (a split that also takes
+the repeaters' nets and their leaf buffers, or the tree built without
+``-repair_clock_nets``) and needs a new top run; it was not made.
 
 The scan crossings. The south crossings' loads are now all under the
 limit: ``u_return.sm_data[479]/SI`` (417.7 ps in T14) is off the list. The
@@ -600,8 +602,9 @@ and ``make check-clock`` passes 12 and fails 4 items: flat insertion
 288.4 ps at SS and 253.0 ps at FF against 30 ps, the worst pair
 ``u_trunk.g_station[3].held_rotation[3]`` into
 ``u_subblock3/u_write_port.start_rotation[3]``, behind the tree repeater.
-``make flat-timing`` at SS reads setup -207.3 ps in ``func`` across the
-boundary and hold +15.4 ps, +507.1 ps of setup in ``shift``; inside the
+``make flat-timing`` at SS in ``func`` reads setup -207.3 ps across the
+boundary, and hold +15.4 ps in all and +29.8 ps across it; in ``shift``
+setup +507.1 ps; inside the
 partition copies the slacks change by at most 0.4 ps from the partition
 alone. At FF in ``func`` the flat
 session reads setup +82.9 ps and hold +0.4 ps across the boundary (P19 and
@@ -619,8 +622,8 @@ of the worst seven). The top's SDC removes these paths in ``func`` with
 partitions' pins, which sign-off times as the ends of the partitions'
 views; in the flat session those are hierarchical pins, where no path
 ends, and the paths are reported, so the exception did not remove them
-there (read from the report; OpenSTA's handling was not traced further). The flat check therefore
-reports paths that the constraints exclude, and its ``func`` setup
+there (read from the report; OpenSTA's handling was not traced
+further). The flat check therefore reports paths that the constraints exclude, and its ``func`` setup
 figure is not the design's. The first functional path among them is
 ``u_trunk.g_station[3].held_rotation[7]`` into
 ``u_subblock3/u_write_port.start_rotation[7]`` (-134.8 ps), launched

@@ -53,19 +53,19 @@ P20's and T15's main figures within 2% of them.
 | Setup / hold, top | met | +3.3 ps at SS / +1.6 ps at FF (T14: +11.7 / +2.3 ps); the clock pulse of one register misses its minimum width by 118.8 ps at SS (listed) | `signoff run`, T15 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P20 |
 | Clock slew and port-register skew, top | 60 ps / 44.6 ps | 537.8 ps at TT at one register behind a tree repeater (listed; T14: 37.1 ps) / 29.2 ps at SS (24.5 at TT, 25.7 at FF) | `signoff run`, T15 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 555.6 ps (flat listed; 440.2 ps at FF) | `make check-clock` on the sign-off outputs of P19 and T14 |
-| Skew between registers across a boundary | at most 30 ps | 144.0 ps at SS, 115.4 ps at FF (listed) | `make check-clock`, P19 and T14 |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 719.9 ps (flat listed; 550.7 ps at FF; P19 and T14: 555.6 ps) | `make check-clock` on the sign-off outputs of P20 and T15 |
+| Skew between registers across a boundary | at most 30 ps | 288.4 ps at SS, 253.0 ps at FF (listed; P19 and T14: 144.0 and 115.4 ps) | `make check-clock`, P20 and T15 |
 | Slew, top | 320 ps | 16 pins over (listed): 12 on one clock-tree repeater net (625.9 ps), 3 north scan-crossing loads (379.8 ps at `scan_lockup_3_0/D`), one data pin at 321.6 ps; T14: 3 pins | `signoff run`, T15 |
 | Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P20 and T15 |
 | Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P20 and T15 |
 | DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P20 and T15 |
 | LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P20 and T15 |
 | Power, partition / top | reported | 72.0 / 330.3 mW (the top with its four partitions) | `signoff run`, P20 and T15 |
-| Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P18 |
-| SLVT cells, partition / top | at most 28% | 24.1% / 7.3% | `scripts/check_placed.tcl` on P18 and T12 |
+| Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P20 |
+| SLVT cells, partition / top | at most 28% | 24.1% / 7.4% | `scripts/check_placed.tcl` on P20 and T15 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
-| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T8 |
-| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the final databases of P8 and T8 |
+| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T15 |
+| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the final databases of P8 and T8 (the run on P20 and T15 had not ended when these figures were written) |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
