@@ -57,7 +57,8 @@ export PDN_TCL              = $(FLOW_DIR)/txa_top/pdn.tcl
 
 # ---------------------------------------------------------------- placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/global_place.tcl
+# The late chains, then the scan crossings moved into the row's gaps
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/txa_top/global_place.tcl
 export IO_PLACER_H                   = M4 M6
 export IO_PLACER_V                   = M5
 export PLACE_DENSITY                 = 0.55
@@ -89,6 +90,18 @@ export CTS_CLUSTER_DIAMETER   = 15
 # read 81.8 ps at TT. cts_spine.tcl splits a leaf wider than this
 # (half-perimeter, um) onto copies of its buffer.
 export CTS_LEAF_SPAN          = 30
+# A clock net below the spine whose estimated slew at a load exceeds
+# CTS_FAR_SLEW ps at SS, with a load more than CTS_FAR_REACH um from its
+# driver, is rebuilt on part buffers, a hub and repeaters (cts_spine.tcl).
+# On T15's placement, net12298 read 433.5 ps there (0.44 to 0.63 ns once
+# routed). At 120 ps the trial also took net12296 (120.9 ps), a net of
+# station clock gates, and its two added levels made every gated tree of
+# stations 0 and 1 later, raising the spine target from 490.5 to 526.2 ps;
+# the next nets read 126.4 ps and below on the estimate and stayed under
+# the clock slew limits once routed on T15.
+export CTS_FAR_SLEW           = 150
+export CTS_FAR_REACH          = 80
+export CTS_FAR_PART           = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/txa_top/cts_spine.tcl
 # Run T7 ended 9.3 ps short of hold at FF (109 endpoints) and with 279 pins

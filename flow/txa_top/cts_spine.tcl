@@ -220,6 +220,130 @@ foreach net [$block getNets] {
 puts "Wide leaves: $split_leaves split with $split_buffers more buffers"
 puts "Registers on wide tree nets: $split_mixed nets split with $mixed_buffers more buffers"
 
+# ---------------------------------------------------------------- far loads
+# On T15, clock_tree_synthesis -repair_clock_nets put one repeater
+# (wire12300, BUFx16f, x = 329.7 um) on station 3's gated tree, below
+# clkbuf_3_3_0 at x = 407.8 um, and it drove 15 leaf buffers and one
+# register from x = 162.7 to 312.7 um on net12298. The placement estimate
+# of the tree stage read up to 415.5 ps of slew at the far leaf buffers at
+# SS, and the routed net 0.44 to 0.63 ns; the register's clock pulse then
+# missed its minimum width. Neither split above sees such a net, since it
+# is not named clknet_*, and splitting it would hang more loads on the
+# same long wire. Any clock net below the spine whose estimated slew at a
+# load exceeds CTS_FAR_SLEW ps at the slow corner, and whose driver lies
+# more than CTS_FAR_REACH um from a load, is rebuilt here: its loads in
+# parts of at most CTS_FAR_PART um of half-perimeter, each on a buffer at
+# the part's centre; those buffers on a hub buffer at their mean point;
+# and repeaters at most CTS_FAR_REACH um apart from the driver to the hub.
+# The added levels delay the loads below such a net, inside their group;
+# the group balance below reads them.
+proc far_point {iterm} {
+  lassign [load_point $iterm] iterm x y
+  return [list $x $y]
+}
+
+proc far_buffer {master name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master clkbuf_$name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc repair_far {net reach_limit part_limit master} {
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend points [load_point $iterm]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![llength $points]} {
+    return 0
+  }
+  lassign [far_point $driver] dx dy
+  set reach 0
+  foreach point $points {
+    set reach [expr {max($reach, abs([lindex $point 1] - $dx) + abs([lindex $point 2] - $dy))}]
+  }
+  if {$reach <= $reach_limit} {
+    return 0
+  }
+  set base [regsub -all {[^A-Za-z0-9_]} far_[$net getName] _]
+  # Loads onto part buffers, whose inputs join on the hub's net
+  set parts [span_parts $points $part_limit]
+  set hub_net [odb::dbNet_create [ord::get_db_block] ${base}_hub]
+  $hub_net setSigType CLOCK
+  set centres {}
+  set index 0
+  foreach part $parts {
+    incr index
+    lassign [part_centre $part] x y
+    lappend centres [list $x $y]
+    set output [far_buffer $master ${base}_part$index $x $y $hub_net]
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  # The hub at the parts' mean point, driven through repeaters from the
+  # driver's net, which keeps no other load
+  set hx [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 0}]] / double([llength $centres])}]
+  set hy [expr {[tcl::mathop::+ {*}[lmap centre $centres {lindex $centre 1}]] / double([llength $centres])}]
+  set distance [expr {abs($hx - $dx) + abs($hy - $dy)}]
+  set repeaters [expr {max(0, int(ceil($distance / double($reach_limit))) - 1)}]
+  set input $net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set input [far_buffer $master ${base}_repeater$step \
+                 [expr {$dx + $share * ($hx - $dx)}] [expr {$dy + $share * ($hy - $dy)}] $input]
+  }
+  set hub [odb::dbInst_create [ord::get_db_block] $master clkbuf_${base}_hub]
+  $hub setLocation [expr {round($hx)}] [expr {round($hy)}]
+  $hub setPlacementStatus PLACED
+  [$hub findITerm A] connect $input
+  [$hub findITerm Y] connect $hub_net
+  puts [format "Far loads: %s, %d loads within %.1f um of its driver, in %d parts behind a hub and %d repeaters" \
+          [$net getName] [llength $points] [ord::dbu_to_microns $reach] [llength $parts] $repeaters]
+  return [expr {[llength $parts] + 1 + $repeaters}]
+}
+
+set far_slew  [expr {[info exists ::env(CTS_FAR_SLEW)] ? $::env(CTS_FAR_SLEW) : 150}]
+set far_reach [ord::microns_to_dbu [expr {[info exists ::env(CTS_FAR_REACH)] ? $::env(CTS_FAR_REACH) : 80}]]
+set far_part  [ord::microns_to_dbu [expr {[info exists ::env(CTS_FAR_PART)] ? $::env(CTS_FAR_PART) : 50}]]
+set far_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match spine_* [$net getName]]} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "NULL"} {
+      error "far loads: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $far_slew} {
+    puts [format "Far loads: %s reads %.1f ps of slew at a load" [$net getName] $worst]
+    lappend far_nets $net
+  }
+}
+set far_buffers 0
+foreach net $far_nets {
+  incr far_buffers [repair_far $net $far_reach $far_part $far_master]
+}
+puts "Far loads: [llength $far_nets] nets over $far_slew ps, $far_buffers buffers added"
+
 # ---------------------------------------------------------------- groups
 # A group is the set of registers behind one spine tap, one clock gate or
 # one partition, with the pin in front of which delay buffers go.
