@@ -125,3 +125,27 @@ check-clock-test:
 	@grep -E '^FAIL .* could not run: .*no file' $(CLOCK_TEST)/missing.log || \
 	 { echo "FAIL check-clock-test: no failure for the missing parasitics, see $(CLOCK_TEST)/missing.log"; exit 1; }
 	@echo "PASS check-clock-test: without parasitics the check fails"
+
+# ---------------------------------------------------------------- bad input
+# An exception of the top's SDC that names partition pins together with
+# another object cannot be taken as -through in the flat session, so the
+# session must stop on it: the scan entry's false path is given the scan_en
+# port as a second end.
+FLAT_TEST := $(FLAT_WORK)/timing_test
+
+flat-timing-test:
+	@mkdir -p $(FLAT_TEST)
+	@sed 's|set_false_path -to \[get_pins u_subblock\*/scan_in\*\]|set_false_path -to [concat [get_pins u_subblock*/scan_in*] [get_ports scan_en]]|' \
+	   $(FLAT_TOP_SDC) > $(FLAT_TEST)/mixed.sdc
+	@! cmp -s $(FLAT_TOP_SDC) $(FLAT_TEST)/mixed.sdc || \
+	 { echo "FAIL flat-timing-test: no scan entry exception to change in $(FLAT_TOP_SDC)"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-timing-test-run FLAT_TOP_SDC=$(FLAT_TEST)/mixed.sdc \
+	     > $(FLAT_TEST)/mixed.log 2>&1; then \
+	   echo "FAIL flat-timing-test: the flat session ran with a mixed exception"; exit 1; fi
+	@grep -q 'an exception names partition pins together with other objects' $(FLAT_TEST)/mixed.log || \
+	 { echo "FAIL flat-timing-test: the session failed for another reason, see $(FLAT_TEST)/mixed.log"; exit 1; }
+	@echo "PASS flat-timing-test: the flat session stops on an exception that mixes partition pins and a port"
+
+.PHONY: flat-timing-test flat-timing-test-run
+flat-timing-test-run:
+	$(call flat_session,SS,func,flat,$(FLAT_TEST)/mixed,flat_timing)

@@ -140,6 +140,70 @@ proc unannotated_drivers {} {
   return [list $loaded $partial]
 }
 
+# ---------------------------------------------------------------- boundary exceptions
+# The top's SDC names the partitions' pins as path ends (set_false_path -to
+# u_subblock*/scan_in*), which sign-off reads against the partitions'
+# timing views, where those pins end and start paths. Flat, they are
+# hierarchical pins, where no path ends or starts, and OpenSTA applies no
+# such exception: on T15 the flat func session reported the scan lockup
+# latches' paths into the partitions' SI pins (-207.3 ps) that the SDC
+# removes. While the top's SDC is read, an exception whose -from or -to
+# names only partition pins takes them as -through, which is the same set
+# of paths flat. A list that mixes partition pins with other objects is an
+# error.
+set ::boundary_exceptions 0
+
+proc boundary_objects {objects} {
+  set partition 0
+  set other 0
+  foreach object $objects {
+    if {![catch {$object is_hierarchical} hierarchical] && $hierarchical
+        && [lindex [split [get_full_name $object] /] 0] in $::instances} {
+      incr partition
+    } else {
+      incr other
+    }
+  }
+  if {$partition && $other} {
+    error "an exception names partition pins together with other objects: [llength $objects] objects"
+  }
+  return [expr {$partition > 0}]
+}
+
+proc boundary_exception {command args} {
+  set rewritten {}
+  set changed 0
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word in {-from -to} && $index + 1 < [llength $args]
+        && [boundary_objects [lindex $args [expr {$index + 1}]]]} {
+      lappend rewritten -through [lindex $args [expr {$index + 1}]]
+      incr index
+      set changed 1
+    } else {
+      lappend rewritten $word
+    }
+  }
+  incr ::boundary_exceptions $changed
+  return [::boundary_original_$command {*}$rewritten]
+}
+
+set ::boundary_commands {set_false_path set_multicycle_path set_max_delay set_min_delay}
+
+proc boundary_exceptions_begin {} {
+  foreach command $::boundary_commands {
+    rename ::$command ::boundary_original_$command
+    proc ::$command {args} "boundary_exception $command {*}\$args"
+  }
+}
+
+proc boundary_exceptions_end {} {
+  foreach command $::boundary_commands {
+    rename ::$command {}
+    rename ::boundary_original_$command ::$command
+  }
+}
+
 # ---------------------------------------------------------------- constraints
 # The level's SDC with propagated clocks and on-chip variation, as in
 # sign-off
@@ -148,7 +212,13 @@ proc read_session_constraints {scope} {
   if {$scope eq "partition"} {
     read_sdc [input_file FLAT_PARTITION_SDC]
   } else {
-    read_sdc [input_file FLAT_TOP_SDC]
+    boundary_exceptions_begin
+    set failed [catch {read_sdc [input_file FLAT_TOP_SDC]} message]
+    boundary_exceptions_end
+    if {$failed} {
+      error $message
+    }
+    puts "exceptions on partition pins taken as -through: $::boundary_exceptions"
   }
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
