@@ -97,11 +97,17 @@ set port_box [$port getBBox]
 set port_x   [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 spine_buffer spine_root $port_x [expr {$core_north - 3.0}] [$port getNet]
 
-# Trunk from the port down to the partitions' north edges and west along
-# them, through the hub over the middle channel
+# Trunk from the port down to the partitions' north edges and along them
+# both ways, through the hub over the middle channel. With clk above the
+# hub (pins.tcl) the root drives the hub directly, so the trunk runs east
+# as well as west: on T16's tree, built with the west arm alone, the hub
+# drove u_subblock3's branch buffer 194 um away, and its input read
+# 346.0 ps of slew at SS on the global route against 320 ps.
 spine_link spine_hub spine_root $middle $trunk_y 1
 set west_end [tcl::mathfunc::min {*}[lmap entry $partitions {lindex $entry 5}]]
+set east_end [tcl::mathfunc::max {*}[lmap entry $partitions {lindex $entry 5}]]
 spine_link spine_trunk_west spine_hub $west_end $trunk_y
+spine_link spine_trunk_east spine_hub $east_end $trunk_y
 
 # Each partition branches from the trunk node nearest its pin
 set ::spine_partition_nodes [dict create]

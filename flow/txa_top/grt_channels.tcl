@@ -13,7 +13,6 @@
 # partitions on M7 (runs/closure_top.rst). The south band's clock drop down
 # the middle channel then runs on M7 as well, as the plan has it.
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
 set row   {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "txa_subblock"} continue
@@ -27,11 +26,19 @@ if {[llength $row] != 4} {
 set row    [lsort -real -index 0 $row]
 set south  [tcl::mathfunc::min {*}[lmap part $row {lindex $part 2}]]
 set north  [tcl::mathfunc::max {*}[lmap part $row {lindex $part 3}]]
-set edges  [list [ord::dbu_to_microns [$core xMin]]]
+# The slivers are closed out to the die's edges: closed to the core's
+# edges only, they left the 2.16 um outside the core open, and on T16's
+# global route the scan crossings that stand in the slivers ran 190 um up
+# it on M2 and M3 (x = 0.6 um in the west, to 482.2 um in the east), with
+# 266.6 to 294.0 ps of slew at SS at their loads on the route's estimate,
+# against 99.9 to 111.6 ps for those on M7 in the channel between the
+# first two partitions.
+set die    [$block getDieArea]
+set edges  [list [ord::dbu_to_microns [$die xMin]]]
 foreach part $row {
   lappend edges [lindex $part 0] [lindex $part 1]
 }
-lappend edges [ord::dbu_to_microns [$core xMax]]
+lappend edges [ord::dbu_to_microns [$die xMax]]
 # Each region reaches 1.2 um (two global-routing cells) into the partitions
 # on both sides: a region that ends on a partition's edge left the column of
 # cells across that edge open, and the trial route then took the crossing
@@ -41,7 +48,8 @@ set closed 0
 foreach {west east} $edges {
   if {$east <= $west} continue
   foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment [list [expr {$west - $margin}] $south [expr {$east + $margin}] $north] \
+    set_global_routing_region_adjustment [list [expr {max([lindex $edges 0], $west - $margin)}] $south \
+                                               [expr {min([lindex $edges end], $east + $margin)}] $north] \
       -layer $layer -adjustment 1.0
   }
   incr closed
