@@ -84,6 +84,31 @@ def settings_text(name):
     return "".join(kept).encode()
 
 
+# GDSII records whose data are the dates of the library and of each cell
+GDS_DATED = (0x01, 0x05)
+
+
+def gds_without_dates(content):
+    """A GDSII stream with the dates of BGNLIB and BGNSTR set to zero.
+
+    ORFS merges a level's GDS again at every finish, since its merge depends
+    on a phony target, and the new stream differs from the old one only in
+    these dates. Read with them, the partition's GDS in views/ made every
+    later top run start again from its floorplan."""
+    data = bytearray(content)
+    at = 0
+    while at + 4 <= len(data):
+        length = int.from_bytes(data[at:at + 2], "big")
+        if length < 4:
+            if length == 0 and not any(data[at:]):
+                break
+            sys.exit(f"flow_stamp: malformed GDSII record at byte {at}")
+        if data[at + 2] in GDS_DATED:
+            data[at + 4:at + length] = bytes(length - 4)
+        at += length
+    return bytes(data)
+
+
 def digest(files, tier):
     summary = hashlib.sha256()
     for name in files:
@@ -93,6 +118,8 @@ def digest(files, tier):
         else:
             with open(name, "rb") as stream:
                 content = stream.read()
+            if name.endswith(".gds"):
+                content = gds_without_dates(content)
         summary.update(hashlib.sha256(content).digest())
     return summary.hexdigest()
 
