@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The late chains first (scan_stitch.tcl, through the shared hook), then
-# each crossing of the partition row moves into a gap of the row: the west
-# and east slivers and the three channels between the partitions.
+# each crossing of the partition row moves into one of the three channels
+# between the partitions.
 #
 # The router does not take the crossings over the partitions on M7. On
 # T15's routed database every crossing ran up a gap: crossings 2 and 3
@@ -47,17 +47,18 @@ if {[llength $crossings]} {
     error "global_place.tcl: expected 4 partitions, found [llength $row]"
   }
   set row [lsort -integer -index 0 [lmap box $row {list [$box xMin] [$box xMax] [$box yMin] [$box yMax]}]]
-  set core [$block getCoreArea]
   set row_south [lindex $row 0 2]
   set row_north [lindex $row 0 3]
-  # The gaps, west to east, as {west east}
+  # The channels between the partitions, west to east, as {west east}.
+  # The slivers at the row's ends take no crossing: on T16's global route
+  # the crossings standing there ran up the die's outermost column of
+  # routing cells on M2 and M3, which the routing regions of
+  # grt_channels.tcl do not close (266.6 to 294.0 ps of slew at their loads
+  # on the route's estimate, against 99.9 to 111.6 ps on M7 in a channel).
   set gaps {}
-  set west [$core xMin]
-  foreach part $row {
-    lappend gaps [list $west [lindex $part 0]]
-    set west [lindex $part 1]
+  foreach west_part [lrange $row 0 end-1] east_part [lrange $row 1 end] {
+    lappend gaps [list [lindex $west_part 1] [lindex $east_part 0]]
   }
-  lappend gaps [list $west [$core xMax]]
 
   # The nearest gap to each crossing's old column
   set members [dict create]
@@ -87,7 +88,7 @@ if {[llength $crossings]} {
     return [expr {max([$core xMin], min([$core xMax] - $width, $column - $width / 2))}]
   }
   set buffer_master BUFx4f_ASAP7_75t_L
-  # 0.6 um clear of the partitions' edges and the core's
+  # 0.6 um clear of the partitions' edges
   set edge 600
   dict for {index list} $members {
     lassign [lindex $gaps $index] west east
