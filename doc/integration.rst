@@ -159,7 +159,7 @@ out and need no such file.
 6.1 Supplies and IR drop
 ------------------------
 
-The top's supply pins are its M9 straps of ``VDD`` and ``VSS``, 1.6 um wide,
+The top's supply pins are its M9 straps of ``VDD`` and ``VSS``, 2.0 um wide,
 which follow the chip's bump grid. The partition's supply pins are its M6
 straps (section 9). Static IR drop must stay within 3% per rail, shared
 between the levels as listed below (specification, section 15.7).
@@ -183,12 +183,11 @@ The drop analysis feeds each net from bumps on a 50 um grid, the two nets
 25 um apart west to east, and models each bump by the M9 strap segment under
 its 16 um pad (specification, section 13.2). ``make power-sources`` writes
 the feed points to signoff/txa_top.power.toml with scripts/power_sources.tcl,
-from the top's floorplan. The file in the repository gives each net five
-bump rows of ten bumps, each bump as five points 3.2 um apart on its strap,
-250 points a net. It was written from a floorplan of the 500.04 um die,
-with ``VDD`` straps at x = 39.66 to 489.66 um and ``VSS`` straps at x =
-14.66 to 464.66 um. It must be written again from the next build's
-floorplan, since the die is then 482.184 um wide.
+from the top's floorplan. The file in the repository was written from a
+floorplan of the 482.184 um die: 9 ``VDD`` straps at x = 39.66 to
+439.66 um and 10 ``VSS`` straps at x = 14.66 to 464.66 um, five bump rows,
+each bump as five points 3.2 um apart on its strap, 225 points for
+``VDD`` and 250 for ``VSS``.
 
 7 Scan and test
 ===============
@@ -297,23 +296,23 @@ mirrored placement would see, with x taken from the mirrored west edge
 ====================
 
 The partition's abstract is written by OpenROAD from its final database
-(section 10). Its outline is 110.448 by 185.76 um at the next build, and
-114.912 by 185.76 um in P5. Its pins and supplies are listed below
-(flow/txa_subblock/pins.tcl, flow/txa_subblock/pdn.tcl).
+(section 10). Its outline is 110.448 by 185.76 um. Its pins and supplies
+are listed below, with their counts in P20 (flow/txa_subblock/pins.tcl,
+flow/txa_subblock/pdn.tcl, doc/pins/).
 
 ================  ======  ===================================================================
 Edge or net       Layer   Content
 ================  ======  ===================================================================
 North             M5      ``clk``, ``rst_n``, ``wr_valid``, ``wr_index``, ``wr_data``, ``ctl_*``,
-                          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+                          ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (706 pins)
 South             M5      ``out_valid``, ``out_first``, ``out_data[127:0]``, ``status_*``
-                          (132 pins in P5)
+                          (132 pins)
 West, east        None    No pins
 ``VDD``, ``VSS``  M6      Straps 0.288 um tall across the whole width, on a 5.4 um pitch
-                          from y = 1.023 um (``VDD``) and 0.639 um (``VSS``), 35 a net in P5
+                          from y = 1.023 um (``VDD``) and 0.639 um (``VSS``), 35 a net
 ================  ======  ===================================================================
 
-P5's north edge held 711 pins, among them ``wr_last[3:0]`` and
+Builds up to P5 had 711 north pins, among them ``wr_last[3:0]`` and
 ``test_mode``, which the partition no longer has (interface specification,
 section 3.1). The pair of each scan chain stands at the centre of its eighth
 of the north edge, 1 um apart. No pin stands on an M5 supply strap or within the layer's

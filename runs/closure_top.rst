@@ -402,7 +402,8 @@ setup at SS        -66.2 ps, 147 endpoints, from       -99.2 ps, 118 endpoints
                    ``commit_segment_taken[0]`` into
                    ``u_alloc.u_map``'s slot classes
 hold at FF         -26.9 ps, 268 endpoints,            -41.6 ps, 103 endpoints
-                   ``map_valid`` to ``u_ingress.ready``
+                   ``map_valid`` to
+                   ``u_ingress.ready``
 slew pins at SS    3; ``scan_lockup_3_0/D`` 612.9 ps,  10; clones 736 ps,
                    ``u_return.sm_data[479]/SI``        ``scan_lockup_3_0/D``
                    366.6 ps                            435.8 ps
@@ -413,8 +414,8 @@ levels             pass (the partition's run says      fail (GDS timestamps)
                    PASS on the same GDS)
 power              330.3 mW with the four partitions   42.1 mW, no partition
 IR, VDD / VSS      1.92% / 1.85%                       1.84%
-routing, lvs, drc, pass                                pass
-gatesim
+routing, lvs,      pass                                pass
+drc, gatesim
 =================  ==================================  ==========================
 
 The verdict is SIGNOFF FAIL only through the pending row of levels, which
@@ -629,3 +630,84 @@ figure is not the design's. The first functional path among them is
 ``u_subblock3/u_write_port.start_rotation[7]`` (-134.8 ps), launched
 behind the tree repeater. The flat session needs the exception as a
 ``-through`` of those pins; the change was not made or run.
+
+Read again after this record: ``make scan-sim-txa_subblock`` on P20's
+final database passes 8 of 8 chains (569 or 570 stages each, 48 s), and
+with the flat sessions' exception change of commit 5821e43 the SS ``func``
+flat run on P20's and T15's sign-off outputs takes the scan entry's
+exception as ``-through`` (1 exception) and reads -134.8 ps across the
+boundary, the functional path named above.
+
+
+10 Run T16: the clock pin over the hub, far tree loads, crossings in the gaps
+=============================================================================
+
+T16 is the top of commit 9e1f029 on P20's views, built by ``make
+flow-top-final FLOW_THREADS=8`` in the clone of section 9 brought to that
+commit (the partition's stages kept by their stamps), from 04:57 to the
+end of its global route at 06:28 UTC, and stopped early in detailed
+routing once its global route had been read. Against T15 it changes
+three things:
+
+- ``clk`` stands within 4 um of the middle channel (flow/txa_top/pins.tcl),
+  above the spine's hub; the pin placer had put it at x = 462.2 um, and the
+  root reached the hub through two repeaters.
+- The tree stage rebuilds each clock net below the spine whose estimated
+  slew at a load exceeds 150 ps at SS with a load more than 80 um from its
+  driver, on part buffers, a hub and repeaters (``CTS_FAR_*``,
+  flow/txa_top/cts_spine.tcl). A trial of the tree stage on T15's
+  placement took T15's ``net12298`` (433.5 ps of estimated slew) onto 3
+  parts, a hub and 1 repeater, after which no register clock pin read over
+  66.2 ps there; at a threshold of 120 ps it also took a net of station
+  clock gates (120.9 ps), whose two added levels raised the spine target
+  by 36 ps, so 150 ps was set.
+- Each scan crossing stands in a gap of the partition row
+  (flow/txa_top/global_place.tcl), both ends at one column, with a landing
+  buffer at the foot of each south crossing, since T15's routes showed
+  every crossing climbing a gap rather than crossing a partition on M7
+  (crossing 3 north: 46 um of M2 and 35 um of M4 to M6 in its dont_touch
+  net, beside crossing 2 on the next M7 track with 17.3 fF of coupling).
+
+Stage figures:
+
+=====================================  ===================  ===================
+Figure                                 T15                  T16
+=====================================  ===================  ===================
+Spine hub arrival at SS                139.1 ps             39.1 ps
+Spine target (latest group) at SS      490.5 ps             414.5 ps
+Partition pins with their latency      469.6 to 476.3 ps    400.6 to 405.2 ps
+Far tree nets rebuilt                  none                 2 (202.5 and
+                                                            201.7 ps), 11
+                                                            buffers
+Tree stage after repair (estimate)     setup +2.1, hold     setup +7.4, hold
+                                       -51.4 ps             +9.9 ps (1,019
+                                                            hold buffers)
+Global route                           30 min, no overflow  67 min, no
+                                                            overflow (hold
+                                                            repair on 4,507
+                                                            endpoints)
+Setup / hold after global route, SS    not recorded         +5.1 / -10.8 ps
+=====================================  ===================  ===================
+
+The global route, read with its own parasitics at SS (a session of its
+own on the stage's database), showed two faults, each fixed in the next
+commit:
+
+- The crossings in the channel between the first two partitions read
+  99.9 to 111.6 ps of slew at their loads, on M7. Those standing in the
+  row's slivers read 266.6 to 294.0 ps: their guides ran 190 um up the
+  die's outermost column of routing cells on M2 and M3 (x = 0 to 0.57 um
+  in the west, up to 482.2 um in the east). Closing the slivers' routing
+  regions out to the die's edges (commit db0cad4) left the same route and
+  the same figures (270.3 to 294.0 ps), since the regions do not close
+  that column, so the crossings now use the three channels only (commit
+  5ac3e75).
+- With the root driving the hub directly, no spine node stood east of the
+  hub, and the hub drove ``u_subblock3``'s branch buffer 194 um away:
+  346.0 ps of slew at its input against 320 ps. The trunk now runs east
+  of the hub as well as west (commit db0cad4).
+
+One register clock pin read over 60 ps at SS on the estimate (the station
+3 gate's CLK, 89.7 ps), and 30 data pins read over 320 ps (worst 406.6 ps
+at ``_34928_/B``, a net of 49 loads on a placement buffer), which the
+routed ECO's ``repair_design`` takes.

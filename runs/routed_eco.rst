@@ -240,8 +240,8 @@ Run                       Route         Setup SS      Hold FF       Time
 ========================  ============  ============  ============  ==========
 before (P10 routed)       0 markers     -15.7 ps      -15.9 ps
 ECO repair, estimated                   +25.9 ps      +3.0 ps
-P14: every net again,     20,834 ... 4,  +2.8 ps       +2.3 ps       2,359 s
-seven threads             1, 1, 0
+P14: every net again,     20,834 ...    +2.8 ps       +2.3 ps       2,359 s
+seven threads             4, 1, 1, 0
 P15: untouched wires      846, 45, 30,  +1.7 ps       +3.0 ps       851 s
 kept, seven threads       0 in four
                           passes

@@ -368,6 +368,16 @@ included, macros and the partitions excluded.
      - pass
      - 7,815 (cell area)
      - closure_top.rst
+   * - T16
+     - txa_top of commit 9e1f029 on P20's views: clk over the spine's hub, far tree loads rebuilt, scan crossings in the row's gaps
+     - global route (stopped in detailed routing once read; two faults found there, fixed for T17)
+     - +5.1 (global route)
+     - 0 (global route)
+     - -10.8 (SS, global route)
+     - 0
+     - not routed
+     - not measured
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
