@@ -430,8 +430,9 @@ the mean at both corners, with the delay buffer's delay read on the
 extraction (28.6 ps late at SS, 15.2 ps early at FF). On T12:
 
 =============================================  =========  =======  ===========  ======
-Group                                          port       buffers  worst before  change
-                                               registers           (flow)
+Group                                          port       buffers  worst        change
+                                               registers           before
+                                                                   (flow)
 =============================================  =========  =======  ===========  ======
 ``spine_tap_north03``                          7          4        49.5 ps      -2
 ``u_ingress.u_spare_gate``                     520        2        46.1 ps      +1
