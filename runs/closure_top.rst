@@ -711,3 +711,52 @@ One register clock pin read over 60 ps at SS on the estimate (the station
 3 gate's CLK, 89.7 ps), and 30 data pins read over 320 ps (worst 406.6 ps
 at ``_34928_/B``, a net of 49 loads on a placement buffer), which the
 routed ECO's ``repair_design`` takes.
+
+
+11 Run T17: the top of commit 5ac3e75
+=====================================
+
+T17 is the top of commit 5ac3e75 on P20's views: T16's changes with the
+trunk running east of the hub as well as west and every scan crossing in
+one of the three channels between the partitions. It was built by ``make
+flow-top-final FLOW_THREADS=8`` in the clone of section 9 brought to that
+commit; the partition's stages were kept by their stamps, and the top ran
+from its floorplan, since its stamp of the partition's views had read the
+GDS's dates (commit b3ef098 reads the GDS without them).
+
+The stitch's crossings moved as below (global placement's log):
+
+============  ==================================  =========================
+Crossings     Channel                             Columns (um)
+============  ==================================  =========================
+0 to 7 north  between ``u_subblock0`` and ``1``   119.97 to 125.27, from
+                                                  14.53 to 111.46
+0 to 7 south  between ``u_subblock2`` and ``3``   356.89 to 362.19, from
+                                                  449.50 to 461.32
+============  ==================================  =========================
+
+Stage figures, against T16:
+
+=====================================  ===================  ===================
+Figure                                 T16                  T17
+=====================================  ===================  ===================
+Spine hub / trunk east arrival, SS     39.1 ps / none       39.1 / 140.9 ps
+Spine target (latest group) at SS      414.5 ps             415.4 ps
+Groups after delay buffers             392.3 to 447.3 ps    392.0 to 446.6 ps
+Partition pins with their latency      400.6 to 405.2 ps    398.2 to 411.5 ps
+Far tree nets rebuilt                  2, 11 buffers        2 (238.4 and
+                                                            197.2 ps), 10
+                                                            buffers
+Tree stage after repair (estimate)     setup +7.4, hold     setup +9.9, hold
+                                       +9.9 ps (1,019       +9.8 ps (2,734
+                                       hold buffers)        hold buffers)
+Global route                           67 min, no overflow  33 min, no overflow
+Setup / hold after global route, SS    +5.1 / -10.8 ps      +5.2 / +10.0 ps
+Crossing loads' slew, global route     99.9 to 294.0 ps     101.7 to 107.1 ps
+Spine branch inputs over 320 ps        1 (346.0 ps)         none
+Data pins over 320 ps, global route    30 (worst 406.6)     11 (worst 370.3)
+=====================================  ===================  ===================
+
+The slews are read with the global route's own parasitics at SS, in a
+session of its own on the stage's database. Detailed routing started at
+07:49 UTC.
