@@ -65,7 +65,7 @@ P20's and T15's main figures within 2% of them.
 | SLVT cells, partition / top | at most 28% | 24.1% / 7.4% | `scripts/check_placed.tcl` on P20 and T15 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
 | Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T15 |
-| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on the final databases of P8 and T8 (the run on P20 and T15 had not ended when these figures were written) |
+| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim`: the partition on P20's final database, the top on T8's |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
@@ -77,66 +77,28 @@ partition's 21 clock gates were replaced by load enables, which took its
 `test_mode` pin (d8520ec), and the bank queue's read-after-write assertion
 waits for the first reset (c15bd0a, after T8's gate-level failure). Each
 change had a fresh review, and its findings are rows of
-doc/design_review.rst.
+doc/design_review.rst. The history of the runs is in runs/runs.rst and
+the run records beside it.
 
-Recent runs (runs/runs.rst, runs/routed_eco.rst,
-runs/closure_top.rst), on the RTL of commit c15bd0a:
-- The routed ECO works. Every earlier trial (P5, P8 to P13) had run on
-  wires that the ECO's own extraction had rewritten in its session
-  (OpenROAD's DRC engine counted 26 markers in a window of a clean routed
-  database before an extraction and 31,567 after it); P13's sign-off
-  failures (6,238 corner-spacing markers, wires missing from the GDS) came
-  from writing the database after that extraction. The ECO now extracts
-  in a process of its own, reads the SDC again on the extraction (the port
-  budgets' reference register then matches sign-off's), keeps the wires of
-  the nets that it does not touch in the partition, and repairs in rounds
-  (runs/routed_eco.rst, section 7). P18, the partition as the flow now
-  builds it, is signed off: SIGNOFF PASS, 28 checks.
-- T10 built the top on P10's views with the partition row's channels
-  closed below M7 and 8-sink clock leaves; a partial sign-off without its
-  ECO (runs/excerpts/signoff_txa_top_t10_partial.txt) read setup -32.4 ps
-  at SS, hold -28.8 ps at FF, 8 slew pins (worst 579.5 ps at
-  `scan_lockup_3_0/D`), clock slew 81.8 ps at TT and port-register skew
-  47.1 ps at SS, routing pass, and every gate-level run passing.
-- T11, the top on P18's views with the gated trees' wide leaves split
-  (runs/closure_top.rst, section 6), finished without its ECO (its route
-  stopped with DRT-1231 and the fallback reroute stalled), read setup
-  -99.2 ps at SS, hold -41.6 ps at FF, 10 slew pins, clock slew 122.6 ps
-  at 3 pins and port-register skew 51.1 ps at 7 registers
-  (runs/excerpts/signoff_txa_top_t11.txt).
-- T12, the top on P18's views with no gate cloning after the global route
-  and the registers on wide tap leaves and on tree nets above the leaves
-  split (runs/closure_top.rst, section 7): its ECO stopped in its setup
-  repair with RSZ-0074 on one net, three ways of going on stopped there
-  too, and the flow finished T12 without the ECO. Judged in full: clock
-  slew passes (36.2 ps), levels passes (both levels now read the views'
-  copy of the partition GDS), setup -66.2 ps at SS, hold -26.9 ps at FF,
-  3 slew pins (`scan_lockup_3_0/D` 612.9 ps), port-register skew 57.6 ps
-  at 118 registers; routing, lvs, drc, ir and gatesim pass.
-- T13 and T14: the top's routed ECO completed for the first time, on
-  T12's routed database (runs/routed_eco.rst, sections 9 and 10;
-  runs/closure_top.rst, section 8). Its setup repair keeps its buffers
-  (the buffer removal had stopped T12's ECO with RSZ-0074), it balances
-  the port registers' clock groups with spine delay buffers on its
-  extraction, and it routes every signal net again (the kept-wire route
-  stopped twice with DRT-1231 and then held 552 violations). T14 adds
-  wide wires on the scan crossings. Judged in full: setup +11.7 ps at SS,
-  hold +2.3 ps at FF, port-register skew 41.5 ps, clock slew 37.1 ps,
-  routing, drc, lvs, ir and gatesim pass; open only in electrical.
-- P19: `make signoff-subblock` in a clean checkout of commit 71b01a7
-  rebuilt the partition from synthesis and signed it off (SIGNOFF PASS, 28
-  checks, the figures of P18, views byte-equal but for the GDS's dates).
-- P20 and T15: `make signoff` end to end in a clean checkout of commit
-  2f68538 with `build/` empty (6 h 0 min to the end of the top's
-  sign-off at 14 threads; runs/closure_top.rst, section 9). The stitch
-  now stands each scan crossing on a column clear of the M7 straps and
-  the south crossings above the band's first flop; the port-register
-  search and spine delay buffers are shared (flow/common/port_clock.tcl).
-  P20 is SIGNOFF PASS and passes `signoff run --release`. T15 passes setup,
-  hold and port skew but fails through a tree repeater that
-  `clock_tree_synthesis -repair_clock_nets` put on station 3's gated tree
-  (one net of 15 leaf buffers and a register over 168 um), and its three
-  north scan crossings still read 363.5 to 379.8 ps on straight columns.
+Latest work on the top (runs/closure_top.rst, sections 10 and 11):
+- T15's misses had two causes, both read from its databases: a repeater
+  that `clock_tree_synthesis -repair_clock_nets` put on station 3's gated
+  tree drove 15 leaf buffers over 168 um (0.44 to 0.63 ns of slew), and
+  the router took every scan crossing up a gap of the partition row rather
+  than over a partition, with long legs inside the crossings' dont_touch
+  nets and two crossings on neighbouring M7 tracks.
+- The tree stage now rebuilds any clock net with far loads (cts_spine.tcl),
+  each scan crossing stands in a channel between partitions with both ends
+  at one column (flow/txa_top/global_place.tcl), `clk` stands over the
+  spine's hub (pins.tcl), and the spine's trunk runs both ways from the
+  hub. On T17's global route the crossings' loads read 101.7 to 107.1 ps of
+  slew at SS (T15 routed: up to 379.8 ps), no spine branch is over the
+  limit, the spine target is 415.4 ps at SS (T15: 490.5 ps), and setup and
+  hold read +5.2 and +10.0 ps.
+- T17 (commit 5ac3e75 on P20's views) was in its routed ECO when these
+  figures were written: its routed database read setup +0.8 ps at SS, hold
+  -29.6 ps at FF and no slew pin on the ECO's extraction. Its sign-off had
+  not been run; the table above still gives T15's top figures.
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -145,61 +107,46 @@ Closed:
 - The partition `txa_subblock`: SIGNOFF PASS on P20 from `make signoff`
   in a clean checkout (setup +5.5 ps at SS, hold +2.6 ps at FF, clock slew
   28.2 ps, port-register skew 39.7 ps, IR 0.66%, routing, drc and lvs
-  clean), and `signoff run --release` on it (SIGNOFF PASS, 29 checks); the
-  project's placement check on its final database (13 passed: utilization
-  53.5%, SLVT 24.1%).
-- The top's setup, hold and port-register skew in sign-off (T15: +3.3 ps
-  at SS, +1.6 ps at FF, 29.2 ps), with routing, drc, lvs, ir (1.92%),
-  gatesim and power; the placement check on its final database (13
-  passed: SLVT 7.4%, outline 1.85:1).
+  clean); the placement check on its final database (13 passed:
+  utilization 53.5%, SLVT 24.1%) and the scan shift simulation of its 8
+  chains.
+- The routed ECO at both levels (runs/routed_eco.rst).
 - The top's power grid: sign-off's ir passes against 2.2% since T7 (T5
   read 4.47%), with the drop maps of T5 and T6 in runs/pictures.
-- Scan chains stitched by location, checked by the placement check and by a
-  gate-level shift simulation of every chain on the final databases of P8
-  and T8 (the shift simulation of the P20 and T15 `make signoff` was not
-  read: it had not ended when these figures were written).
-- Four-state reset check in Icarus (FOURSTATE PASS on P20 and T15).
-- `make signoff` end to end from a clean checkout (P20 and T15), and
-  `make handoff` and `make pin-orders` on its final databases (the views in
-  12.8 minutes at 2 threads, runs/excerpts/handoff_sources_p20_t15.txt;
-  the pin orders in doc/pins/ from T15 and P20, unchanged but for the run
-  named in their headers).
+- Scan chains stitched by location, with every crossing of the partition
+  row in a channel between partitions (T17), checked by the placement
+  check and a gate-level shift simulation of every chain.
+- Four-state reset check in Icarus.
+- `make signoff` end to end from a clean checkout (P20 and T15, commit
+  2f68538), and `make handoff` and `make pin-orders` on final databases.
 - Both fixed latencies in simulation: tone latency 12 cycles (at most 14)
-  and receive latency 3 cycles on the RTL; on T15's final netlist the
-  bench's latency case, which checks both bounds, passes in sign-off's four
-  gate-level runs (doc/interface.rst, section 2.6).
+  and receive latency 3 cycles on the RTL, and the bench's latency case on
+  the final netlists in sign-off's gate-level runs (doc/interface.rst,
+  section 2.6).
 - The project's own checks: placement and settings, clock insertion and
-  boundary skew, flat timing, and the clock gate report of a clock-tree
+  boundary skew, flat timing (whose flat session now takes the top's
+  exceptions on partition pins as `-through`, with `make flat-timing-test`
+  as its bad-input test), and the clock gate report of a clock-tree
   database (`make flow-subblock-clock-gates`).
 
 Open (each miss stands in signoff/pending with its figure):
-- The top is not signed off. T15's sign-off fails in slack and clocks and
-  is open in electrical: the tree repeater on station 3's gated tree gives
-  12 pins 0.44 to 0.63 ns of slew, and the register on its net 537.8 ps of
-  clock slew and a clock pulse 118.8 ps short of its minimum width; the
-  three north scan crossings read 363.5 to 379.8 ps against 320 ps (the
-  south crossings now pass); one data pin reads 321.6 ps. The tree fix
-  and a wider M7 rule for the crossings need a new top run.
-- Flat clocks and timing on P20 and T15 (`make check-clock`, `make
-  flat-timing`): flat insertion 719.9 ps at SS against 450 ps, boundary
-  skew up to 288.4 ps against 30 ps, both behind the tree repeater (P19
-  and T14: 555.6 and 144.0 ps); flat timing across the boundary reads
-  setup -207.3 ps at SS in `func`, on scan-entry paths that the top's SDC
-  excludes on the partitions' pins and that the flat session does not
-  exclude (a weakness of the flat check), and -134.8 ps on the first
-  functional path, launched behind the repeater; at FF hold +0.4 ps and
-  setup +82.9 ps. The FF `shift` run was not read.
-- Partition utilization at placement is 49.8% of the free core (P9's
-  netlist) against 52% within 2 points; after routing P20 reads 53.5%,
-  within the band (`make check-placed`).
-- The port budgets are still those set from P5 and T5 (`make
-  port-budgets` of the P20 and T15 `make signoff` was not read: it had not
-  ended when these figures were written).
-- Release 1.0 has not been made: the top is not signed off, and its best
-  database (T14) is no longer on the machine and is not what commit
-  2f68538 builds. The hand-off views, pin orders and `signoff run
-  --release` of the partition are ready for it; the integration notes'
-  figures are still mostly those of P5 and T5.
+- The top is not signed off. T15, the last top judged by sign-off, fails
+  in slack and clocks and is open in electrical through the tree repeater
+  and the north scan crossings named above; T17, built to remove both
+  causes, had not reached sign-off.
+- Flat clocks on P20 and T15 (`make check-clock`): flat insertion 719.9
+  ps at SS against 450 ps and boundary skew up to 288.4 ps against 30 ps,
+  both behind T15's tree repeater (P19 and T14: 555.6 and 144.0 ps). The
+  partition's own port registers spread from 162.5 to 235.7 ps at SS, so
+  the boundary skew cannot close from the top alone.
+- Flat timing on P20 and T15 (`make flat-timing`, SS `func`): -134.8 ps
+  across the boundary, on a path launched behind T15's tree repeater.
+- The port budgets are still those set from P5 and T5; they are to be set
+  again from flat timing of the closing runs.
+- Release 1.0 has not been made: no top has been signed off. The
+  hand-off views, pin orders and `signoff run --release` of the partition
+  are ready for it; the integration notes still give P5's and T5's
+  figures for the top's clocks, IR drop and flat timing.
 - Known mutant survivors are listed with their reasons in tb/README.
 
 ## Using the repository
@@ -225,7 +172,7 @@ sign-off on its netlist, synthesized against views of the placed partition.
 | `make flow-top-final` | Top to GDS on the partition's views |
 | `make signoff` | Both levels to GDS, `signoff run` of each, then the project's own checks |
 | `make scan-sim`, `make scan-sim-test` | Scan shift simulation of every chain, and its broken-chain test |
-| `make check-clock`, `make flat-timing` | Clock insertion and boundary skew, and flat timing, on sign-off outputs |
+| `make check-clock`, `make flat-timing`, `make flat-timing-test` | Clock insertion and boundary skew, and flat timing, on sign-off outputs; the flat session's bad-input test |
 | `make port-budgets` | The outside's share of the period at each partition pin, flat, at SS (a measurement, with no verdict) |
 | `make flow-subblock-picture`, `make flow-top-picture` | Placement and routing pictures of the final databases |
 | `make power-sources` | Writes signoff/txa_top.power.toml (bump feed points) from the top's floorplan |
