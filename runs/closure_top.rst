@@ -760,3 +760,9 @@ Data pins over 320 ps, global route    30 (worst 406.6)     11 (worst 370.3)
 The slews are read with the global route's own parasitics at SS, in a
 session of its own on the stage's database. Detailed routing started at
 07:49 UTC.
+
+T17 finished to GDS at 11:25 UTC (``make flow-top-final``; routed ECO with
+every net routed again, 0 route violations). On the ECO's extraction:
+setup +0.8 ps at SS and hold -29.6 ps at FF before, setup -16.8 ps
+(TNS -49.0 ps) at SS and hold +3.0 ps at FF after. Sign-off and the
+project's own checks were not run on T17 in this session.
