@@ -764,5 +764,7 @@ session of its own on the stage's database. Detailed routing started at
 T17 finished to GDS at 11:25 UTC (``make flow-top-final``; routed ECO with
 every net routed again, 0 route violations). On the ECO's extraction:
 setup +0.8 ps at SS and hold -29.6 ps at FF before, setup -16.8 ps
-(TNS -49.0 ps) at SS and hold +3.0 ps at FF after. Sign-off and the
-project's own checks were not run on T17 in this session.
+(TNS -49.0 ps) at SS and hold +3.0 ps at FF after
+(excerpts/eco_txa_top_t17.txt; routing picture
+pictures/txa_top_t17_routed.png, from the final report). Sign-off and the
+project's own checks were not run on T17.

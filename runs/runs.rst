@@ -378,6 +378,16 @@ included, macros and the partitions excluded.
      - not routed
      - not measured
      - closure_top.rst
+   * - T17
+     - txa_top of commit 5ac3e75 on P20's views: T16's changes, the spine's trunk east of the hub, scan crossings in the channels only
+     - GDS with its routed ECO; not judged by sign-off (excerpts/eco_txa_top_t17.txt, pictures/txa_top_t17_routed.png)
+     - -16.8 (ECO's extraction)
+     - -49.0 (ECO's extraction)
+     - +3.0 (FF)
+     - 0
+     - 0 route violations
+     - not measured
+     - closure_top.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

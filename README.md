@@ -95,10 +95,12 @@ Latest work on the top (runs/closure_top.rst, sections 10 and 11):
   slew at SS (T15 routed: up to 379.8 ps), no spine branch is over the
   limit, the spine target is 415.4 ps at SS (T15: 490.5 ps), and setup and
   hold read +5.2 and +10.0 ps.
-- T17 (commit 5ac3e75 on P20's views) was in its routed ECO when these
-  figures were written: its routed database read setup +0.8 ps at SS, hold
-  -29.6 ps at FF and no slew pin on the ECO's extraction. Its sign-off had
-  not been run; the table above still gives T15's top figures.
+- T17 (commit 5ac3e75 on P20's views) reached GDS. On its routed ECO's
+  extraction it reads setup -16.8 ps at SS (TNS -49.0 ps) and hold +3.0 ps
+  at FF, with no route violation (runs/excerpts/eco_txa_top_t17.txt,
+  runs/pictures/txa_top_t17_routed.png). It has not been judged by
+  sign-off, nor by the project's own checks, so the table above still
+  gives T15's top figures.
 
 Closed:
 - Specification, interface specification and review record (doc/).
@@ -113,9 +115,10 @@ Closed:
 - The routed ECO at both levels (runs/routed_eco.rst).
 - The top's power grid: sign-off's ir passes against 2.2% since T7 (T5
   read 4.47%), with the drop maps of T5 and T6 in runs/pictures.
-- Scan chains stitched by location, with every crossing of the partition
-  row in a channel between partitions (T17), checked by the placement
-  check and a gate-level shift simulation of every chain.
+- Scan chains stitched by location, checked by the placement check and a
+  gate-level shift simulation of every chain (the partition on P20, the
+  top on T8; neither check was run on T17, whose crossings stand in the
+  channels between partitions).
 - Four-state reset check in Icarus.
 - `make signoff` end to end from a clean checkout (P20 and T15, commit
   2f68538), and `make handoff` and `make pin-orders` on final databases.
@@ -132,8 +135,9 @@ Closed:
 Open (each miss stands in signoff/pending with its figure):
 - The top is not signed off. T15, the last top judged by sign-off, fails
   in slack and clocks and is open in electrical through the tree repeater
-  and the north scan crossings named above; T17, built to remove both
-  causes, had not reached sign-off.
+  and the north scan crossings named above. T17, built to remove both
+  causes, has not been judged by sign-off, and its routed ECO ended with
+  setup -16.8 ps at SS on its own extraction.
 - Flat clocks on P20 and T15 (`make check-clock`): flat insertion 719.9
   ps at SS against 450 ps and boundary skew up to 288.4 ps against 30 ps,
   both behind T15's tree repeater (P19 and T14: 555.6 and 144.0 ps). The
