@@ -600,8 +600,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # (2.0 million violations and a crash on nets that were not touched), and
   # so did its incremental pass stepped by hand on P5; all three ran on wires
   # that the ECO's own extraction had rewritten (section 7 of
-  # runs/routed_eco.rst).
-  if {[eco_env ECO_REROUTE_ALL 1]} {
+  # runs/routed_eco.rst). ECO_REROUTE_ALL_ROUNDS limits it to the first
+  # rounds, so that a later round keeps the wires of the round before: on
+  # T17 the reroute of every net took the repaired setup at SS from +6.0 to
+  # -16.8 ps, and a round that routes every net again moves every net's
+  # parasitics once more.
+  set reroute_all [expr {[eco_env ECO_REROUTE_ALL 1] && $round <= [eco_env ECO_REROUTE_ALL_ROUNDS $rounds]}]
+  if {$reroute_all} {
     eco_unroute_all $block
   } else {
     puts "ECO: the wires of the untouched nets are kept"
@@ -621,7 +626,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The error's message is the bare code; the pin stands in the route's log.
   set retry 0
   set route_log $::env(LOG_DIR)/6_eco_route_round$round.log
-  while {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1] &&
+  while {$failed && [string match *DRT-1231* $message] && !$reroute_all &&
          $retry < [eco_env ECO_ACCESS_RETRIES 2]} {
     incr retry
     set channel [open $route_log]
@@ -651,7 +656,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set failed [catch {detailed_route {*}$route_args} message]
     utl::teeFileEnd
   }
-  if {$failed && [string match *DRT-1231* $message] && ![eco_env ECO_REROUTE_ALL 1]} {
+  if {$failed && [string match *DRT-1231* $message] && !$reroute_all} {
     puts "ECO: $message; every signal net is routed again"
     eco_unroute_all $block
     utl::teeFileBegin $::env(LOG_DIR)/6_eco_route_round${round}_all.log

@@ -158,9 +158,14 @@ export ROUTED_ECO            = 1
 # after the second retry its route held 552 violations from its third
 # iteration to its 64th, most of them between the CTS roots' clock nets
 # and the supply straps. Every signal net is routed again, in a session
-# whose router has not stopped before. One round, for the run time.
-export ECO_REROUTE_ALL       = 1
-export ECO_ROUNDS            = 1
+# whose router has not stopped before. On T17 that reroute took the
+# repaired setup at SS from +6.0 to -16.8 ps (sign-off: -19.5 ps, five
+# endpoints behind txv_valid), so a second round repairs on that route's
+# extraction and routes only the nets that it touched, with every other
+# wire kept (flow/common/eco.tcl).
+export ECO_REROUTE_ALL        = 1
+export ECO_REROUTE_ALL_ROUNDS = 1
+export ECO_ROUNDS             = 2
 # Setup is repaired to 25 ps in the ECO, since the routes of the touched
 # nets took the partition's repaired setup at SS from +25.9 to +1.7 ps (P16)
 export ECO_SETUP_MARGIN      = 25
