@@ -235,8 +235,8 @@ puts "Registers on wide tree nets: $split_mixed nets split with $mixed_buffers m
 # parts of at most CTS_FAR_PART um of half-perimeter, each on a buffer at
 # the part's centre; those buffers on a hub buffer at their mean point;
 # and repeaters at most CTS_FAR_REACH um apart from the driver to the hub.
-# The added levels delay the loads below such a net, inside their group;
-# the group balance below reads them.
+# The added levels delay the loads below such a net inside their gated
+# tree; the far balance below hangs the new chain higher up that tree.
 proc far_point {iterm} {
   lassign [load_point $iterm] iterm x y
   return [list $x $y]
@@ -312,6 +312,10 @@ proc repair_far {net reach_limit part_limit master} {
   [$hub findITerm Y] connect $hub_net
   puts [format "Far loads: %s, %d loads within %.1f um of its driver, in %d parts behind a hub and %d repeaters" \
           [$net getName] [llength $points] [ord::dbu_to_microns $reach] [llength $parts] $repeaters]
+  # The first cell of the new chain, whose input the balance below may hang
+  # higher up the tree
+  set first [expr {$repeaters > 0 ? [[ord::get_db_block] findInst clkbuf_${base}_repeater1] : $hub}]
+  lappend ::far_chains [list $net [$first findITerm A] $hub_net]
   return [expr {[llength $parts] + 1 + $repeaters}]
 }
 
@@ -339,6 +343,7 @@ foreach net [$block getNets] {
   }
 }
 set far_buffers 0
+set ::far_chains {}
 foreach net $far_nets {
   incr far_buffers [repair_far $net $far_reach $far_part $far_master]
 }
@@ -379,6 +384,90 @@ proc gates_below {net} {
   }
   return $found
 }
+
+# ---------------------------------------------------------------- far balance
+# A rebuilt far net's chain (repeaters, hub, part buffers) adds levels below
+# the net's driver, deep in its gated tree. On T17 the 81 registers behind
+# the two rebuilt nets of station 3's tree were clocked 505 to 553 ps at SS
+# once routed, and the gate's other 582 registers 364 to 400 ps: flat
+# insertion 552.5 ps, boundary skew -114.2 ps, and the scan shift paths
+# between both parts took most of the tree stage's 2,734 hold buffers. The
+# chain's input is hung on the net, from the rebuilt one up through the
+# clock buffers to the gate or tap, whose registers' mean arrival the far
+# registers meet best; buffers left without a load are removed.
+proc far_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc mean_arrival {pins} {
+  if {![llength $pins]} {
+    return 0.0
+  }
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+foreach chain $::far_chains {
+  lassign $chain net input hub_net
+  set candidates [list $net]
+  set above $net
+  while 1 {
+    set driver [far_driver $above]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set upper [[$inst findITerm A] getNet]
+    if {$upper eq "NULL" || [string match spine_* [$upper getName]]} break
+    lappend candidates $upper
+    set above $upper
+  }
+  set root [lindex $candidates end]
+  set far_pins [registers_below [get_nets [$hub_net getName]]]
+  set best ""
+  set best_gap 0
+  foreach candidate $candidates {
+    $input disconnect
+    $input connect $candidate
+    estimate_parasitics -placement
+    set far_names [dict create]
+    foreach pin $far_pins {
+      dict set far_names [get_full_name $pin] 1
+    }
+    set others {}
+    foreach pin [registers_below [get_nets [$root getName]]] {
+      if {![dict exists $far_names [get_full_name $pin]]} {
+        lappend others $pin
+      }
+    }
+    set gap [expr {[mean_arrival $far_pins] - [mean_arrival $others]}]
+    puts [format "Far balance: %s on %s: far registers %.1f ps, the tree's others %.1f ps, gap %+.1f ps" \
+            [$hub_net getName] [$candidate getName] [mean_arrival $far_pins] [mean_arrival $others] $gap]
+    if {$best eq "" || abs($gap) < abs($best_gap)} {
+      set best $candidate
+      set best_gap $gap
+    }
+  }
+  $input disconnect
+  $input connect $best
+  # Buffers between the rebuilt net and the chosen one that now drive nothing
+  set removed 0
+  foreach candidate $candidates {
+    if {$candidate eq $best} break
+    set loads [expr {[llength [$candidate getITerms]] - 1}]
+    set driver [far_driver $candidate]
+    if {$loads > 0 || $driver eq ""} break
+    set inst [$driver getInst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $candidate
+    incr removed
+  }
+  puts [format "Far balance: %s hangs on %s, gap %+.1f ps, %d buffers removed" \
+          [$hub_net getName] [$best getName] $best_gap $removed]
+}
+estimate_parasitics -placement
 
 set groups {}
 foreach tap $::spine_taps {
