@@ -96,6 +96,7 @@ signoff-own: signoff-top
 	  > $(SIGNOFF_LOGS)/check_placed_txa_top.log 2>&1
 	-$(MAKE) --no-print-directory fourstate > $(SIGNOFF_LOGS)/fourstate.log 2>&1
 	-$(MAKE) --no-print-directory check-clock > $(SIGNOFF_LOGS)/check_clock.log 2>&1
+	-$(MAKE) --no-print-directory clock-leaves > $(SIGNOFF_LOGS)/clock_leaves.log 2>&1
 	-$(MAKE) --no-print-directory flat-timing > $(SIGNOFF_LOGS)/flat_timing.log 2>&1
 	-$(MAKE) --no-print-directory port-budgets > $(SIGNOFF_LOGS)/port_budgets.log 2>&1
 	-$(MAKE) --no-print-directory scan-sim SCAN_SUBBLOCK_DB=$(CURDIR)/$(SUBBLOCK_RESULTS)/6_final.odb \

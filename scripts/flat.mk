@@ -82,6 +82,15 @@ port-budgets:
 	  { tail -3 $(FLAT_WORK)/budgets/SS-func.log; echo "port-budgets: the session failed, see $(FLAT_WORK)/budgets/SS-func.log"; exit 1; }
 	@grep '^port-budget ' $(FLAT_WORK)/budgets/SS-func.log || { echo "port-budgets: no result in $(FLAT_WORK)/budgets/SS-func.log"; exit 1; }
 
+# ---------------------------------------------------------------- clock leaves
+# The top's registers by the buffer that clocks them, at SS (a report)
+.PHONY: clock-leaves
+clock-leaves:
+	@mkdir -p $(FLAT_WORK)/leaves
+	@$(call flat_session,SS,$(CLOCK_MODE),flat,$(FLAT_WORK)/leaves,clock_leaves) > $(FLAT_WORK)/leaves/SS.log 2>&1 || \
+	  { tail -3 $(FLAT_WORK)/leaves/SS.log; echo "clock-leaves: the session failed, see $(FLAT_WORK)/leaves/SS.log"; exit 1; }
+	@grep '^clock-leaves: ' $(FLAT_WORK)/leaves/SS.log || { echo "clock-leaves: no summary in $(FLAT_WORK)/leaves/SS.log"; exit 1; }
+
 # ---------------------------------------------------------------- clock tree
 # A session without its closing line failed, whatever its exit status.
 clock_verdict = grep -E '^(PASS|FAIL) |^[0-9]+ passed, ' $(1); \

@@ -177,6 +177,7 @@ sign-off on its netlist, synthesized against views of the placed partition.
 | `make signoff` | Both levels to GDS, `signoff run` of each, then the project's own checks |
 | `make scan-sim`, `make scan-sim-test` | Scan shift simulation of every chain, and its broken-chain test |
 | `make check-clock`, `make flat-timing`, `make flat-timing-test` | Clock insertion and boundary skew, and flat timing, on sign-off outputs; the flat session's bad-input test |
+| `make clock-leaves` | The top's registers grouped by the buffer that clocks them, with their clock arrivals at SS, flat, on sign-off outputs (a report) |
 | `make port-budgets` | The outside's share of the period at each partition pin, flat, at SS (a measurement, with no verdict) |
 | `make flow-subblock-picture`, `make flow-top-picture` | Placement and routing pictures of the final databases |
 | `make power-sources` | Writes signoff/txa_top.power.toml (bump feed points) from the top's floorplan |
