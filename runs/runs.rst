@@ -380,12 +380,32 @@ included, macros and the partitions excluded.
      - closure_top.rst
    * - T17
      - txa_top of commit 5ac3e75 on P20's views: T16's changes, the spine's trunk east of the hub, scan crossings in the channels only
-     - GDS with its routed ECO; not judged by sign-off (excerpts/eco_txa_top_t17.txt, pictures/txa_top_t17_routed.png)
-     - -16.8 (ECO's extraction)
-     - -49.0 (ECO's extraction)
+     - GDS with its routed ECO; SIGNOFF FAIL in slack, levels and record (excerpts/eco_txa_top_t17.txt, excerpts/signoff_txa_top_t17.txt, pictures/txa_top_t17_routed.png)
+     - -19.5 (sign-off)
+     - -60.2 (sign-off)
      - +3.0 (FF)
      - 0
      - 0 route violations
+     - 7,702 (sign-off)
+     - closure_top.rst
+   * - T18
+     - txa_top: T17's fill database after the routed ECO's second round, which keeps the untouched wires (commit 097ffcc, run by hand)
+     - GDS; SIGNOFF PASS with --release (excerpts/release_txa_top_t18.txt) (excerpts/eco_txa_top_t18.txt, pictures/txa_top_t18_routed.png)
+     - +25.7 (sign-off)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 route violations
+     - 7,703 (sign-off)
+     - closure_top.rst
+   * - T19
+     - txa_top: T17's placement through the tree stage with the far balance (commit 9d56a7f)
+     - global route (not routed)
+     - +5.6 (global route)
+     - 0 (global route)
+     - +10.0 (SS, global route)
+     - 0
+     - not routed
      - not measured
      - closure_top.rst
 

@@ -12,60 +12,56 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T15 (make signoff of commit 2f68538)](runs/pictures/txa_top_t15_routed.png)
+![Top level routed, run T18 (T17 of commit 5ac3e75 with the routed ECO's second round of commit 097ffcc)](runs/pictures/txa_top_t18_routed.png)
 
 ## Targets and results
 
-The table below gives each target against the latest measured figure, with
-the run that produced it. Its figures come from runs P20 and T15 unless a
-row names another run: one `make signoff` (14 threads) in a clean checkout
-of commit 2f68538 with `build/` empty, which built both levels from
-synthesis to GDS with their routed ECOs, ran `signoff run` at both and then
-the project's own checks (runs/closure_top.rst, section 9).
-**`txa_subblock` is signed off**: P20 is SIGNOFF PASS with 28 checks, the
-figures of P18 and P19 (runs/excerpts/signoff_txa_subblock_p20.txt), and
-`signoff run --release` on it, from a checkout of the same commit beside
-the locked limits, is SIGNOFF PASS with 29 checks
-(runs/excerpts/release_txa_subblock_p20.txt). **`txa_top` is not signed
-off**: T15 is SIGNOFF FAIL in slack and clocks and open in electrical
-(runs/excerpts/signoff_txa_top_t15.txt), all through one clock-tree
-repeater net behind station 3's clock gate and the three north scan
-crossings; its setup (+3.3 ps at SS), hold (+1.6 ps at FF) and
-port-register skew (29.2 ps) pass. The best top so far is T14 (commit
-6b29343's routed ECO on T12, open in electrical alone with 3 slew pins),
-whose database is no longer on this machine and which no commit rebuilds
-as it was. Every miss stands in signoff/pending. runs/signoff.csv holds
-P18's and T14's figures from `--record`; sign-off's record check finds
-P20's and T15's main figures within 2% of them.
+**Both levels are signed off.** `txa_subblock` run P20 and `txa_top` run
+T18 are SIGNOFF PASS with `signoff run --release`, each from a checkout
+beside the locked limits: the partition with 29 checks
+(runs/excerpts/release_txa_subblock_p20.txt, and again on the GDS that the
+top merges, runs/excerpts/signoff_txa_subblock_p20_gds_again.txt), the top
+with 30 checks, levels and the lock among them
+(runs/excerpts/release_txa_top_t18.txt). P20 was built by one `make
+signoff` in a clean checkout of commit 2f68538. T18 is not the product of
+one `make` from a clean checkout: it is T17, the top of commit 5ac3e75
+built on P20's views, whose routed ECO ran one round, followed by the
+ECO's second round of commit 097ffcc run by hand on T17's fill database
+(runs/closure_top.rst, sections 11 to 13). The project's own clock and
+flat-timing targets are not met (below). Release 1.0 has not been made.
+
+The table gives each target against the latest measured figure: P20's
+and T18's unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill, EHT data symbols | at least 3.6 tones/cycle | 3.991 | `signoff run`, bench `test=workload` |
 | Tone latency, no start held | at most 14 cycles | 12 | `signoff run`, bench `test=latency` |
 | Receive latency | exactly 3 cycles | 3 | `signoff run`, bench |
-| Bench runs | all pass | all pass at both levels | `signoff run`, P20 and T15 |
+| Bench runs | all pass | all pass at both levels | `signoff run`, P20 and T18 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run`, exclusions with reasons in the configurations |
 | Mutants caught, all / control, top | 85% / 70% | 93.3% / 90% | `signoff run`; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run`, P20 |
 | Partition cells, synthesis | about 22,000 (limit 44,000) | 24,470 | `signoff run`, P20 |
-| Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 37,120 (by unit in the specification, section 15.8) | `signoff run`, T8 |
+| Top cells of its own, synthesis | about 17,000 (limit 34,000, synthesis 1.5 times) | 37,120 (by unit in the specification, section 15.8) | `signoff run`, T18 |
 | Setup / hold, partition | met | +5.5 ps at SS / +2.6 ps at FF | `signoff run`, P20 |
-| Setup / hold, top | met | +3.3 ps at SS / +1.6 ps at FF (T14: +11.7 / +2.3 ps); the clock pulse of one register misses its minimum width by 118.8 ps at SS (listed) | `signoff run`, T15 |
+| Setup / hold, top | met | +25.7 ps at SS / +3.1 ps at FF | `signoff run`, T18 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 28.2 ps at TT / 39.7 ps at SS | `signoff run`, P20 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 537.8 ps at TT at one register behind a tree repeater (listed; T14: 37.1 ps) / 29.2 ps at SS (24.5 at TT, 25.7 at FF) | `signoff run`, T15 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 719.9 ps (flat listed; 550.7 ps at FF; P19 and T14: 555.6 ps) | `make check-clock` on the sign-off outputs of P20 and T15 |
-| Skew between registers across a boundary | at most 30 ps | 288.4 ps at SS, 253.0 ps at FF (listed; P19 and T14: 144.0 and 115.4 ps) | `make check-clock`, P20 and T15 |
-| Slew, top | 320 ps | 16 pins over (listed): 12 on one clock-tree repeater net (625.9 ps), 3 north scan-crossing loads (379.8 ps at `scan_lockup_3_0/D`), one data pin at 321.6 ps; T14: 3 pins | `signoff run`, T15 |
-| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P20 and T15 |
-| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P20 and T15 |
-| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P20 and T15 |
-| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P20 and T15 |
-| Power, partition / top | reported | 72.0 / 330.3 mW (the top with its four partitions) | `signoff run`, P20 and T15 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 36.1 ps / 31.3 ps | `signoff run`, T18 |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 553.0 ps (flat listed; 376.5 ps at FF) | `make check-clock` on the sign-off outputs of P20 and T18 |
+| Skew between registers across a boundary | at most 30 ps | 114.6 ps at SS, 142.6 ps at FF (listed) | `make check-clock`, P20 and T18 |
+| Flat timing, SS and FF, `func` and `shift` | met | setup -15.1 ps at SS in `func`, one path across the boundary; hold -4.5 ps at FF across the boundary (TNS -52.2 ps); met inside each level (listed) | `make flat-timing`, P20 and T18 |
+| Slew, top | 320 ps | no pin over | `signoff run`, T18 |
+| Static IR drop, partition / top | 0.8% / 2.2% | 0.66% / 1.92% | `signoff run`, P20 and T18 |
+| Detailed-route violations, partition / top | none | 0 / 0 | `signoff run`, routing, P20 and T18 |
+| DRC, partition / top | clean | clean on 46 of 228 sampled windows / clean on 265 of 1,323 sampled windows | `signoff run`, drc, P20 and T18 |
+| LVS, equivalence, gate-level simulation | pass | pass at both levels | `signoff run`, P20 and T18 |
+| Power, partition / top | reported | 72.0 / 330.2 mW (the top with its four partitions) | `signoff run`, P20 and T18 |
 | Partition utilization, routed | 52% within 2 points | 53.5% | `scripts/check_placed.tcl` on P20 |
-| SLVT cells, partition / top | at most 28% | 24.1% / 7.4% | `scripts/check_placed.tcl` on P20 and T15 |
+| SLVT cells, partition / top | at most 28% | 24.1% / 7.4% | `scripts/check_placed.tcl` on P20 and T18 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | `signoff run`, goals |
-| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T15 |
-| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim`: the partition on P20's final database, the top on T8's |
+| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T18 |
+| Scan shift, every chain | all pass | partition 8 of 8, top 9 of 9 | `make scan-sim` on P20's and T18's final databases |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
@@ -80,77 +76,74 @@ change had a fresh review, and its findings are rows of
 doc/design_review.rst. The history of the runs is in runs/runs.rst and
 the run records beside it.
 
-Latest work on the top (runs/closure_top.rst, sections 10 and 11):
-- T15's misses had two causes, both read from its databases: a repeater
-  that `clock_tree_synthesis -repair_clock_nets` put on station 3's gated
-  tree drove 15 leaf buffers over 168 um (0.44 to 0.63 ns of slew), and
-  the router took every scan crossing up a gap of the partition row rather
-  than over a partition, with long legs inside the crossings' dont_touch
-  nets and two crossings on neighbouring M7 tracks.
-- The tree stage now rebuilds any clock net with far loads (cts_spine.tcl),
-  each scan crossing stands in a channel between partitions with both ends
-  at one column (flow/txa_top/global_place.tcl), `clk` stands over the
-  spine's hub (pins.tcl), and the spine's trunk runs both ways from the
-  hub. On T17's global route the crossings' loads read 101.7 to 107.1 ps of
-  slew at SS (T15 routed: up to 379.8 ps), no spine branch is over the
-  limit, the spine target is 415.4 ps at SS (T15: 490.5 ps), and setup and
-  hold read +5.2 and +10.0 ps.
-- T17 (commit 5ac3e75 on P20's views) reached GDS. On its routed ECO's
-  extraction it reads setup -16.8 ps at SS (TNS -49.0 ps) and hold +3.0 ps
-  at FF, with no route violation (runs/excerpts/eco_txa_top_t17.txt,
-  runs/pictures/txa_top_t17_routed.png). It has not been judged by
-  sign-off, nor by the project's own checks, so the table above still
-  gives T15's top figures.
+Latest work on the top (runs/closure_top.rst, sections 11 to 14):
+- T17 (commit 5ac3e75) removed T15's two causes of failure, the tree
+  repeater on station 3's gated tree and the scan crossings up the gaps
+  of the partition row. Its sign-off failed only in setup (-19.5 ps at
+  SS behind `txv_valid`) and in levels, since the flow had written the
+  partition's GDS again (same layout, new dates) after P20's own
+  sign-off; that sign-off was run again on the present GDS and passes.
+- The routed ECO now keeps every untouched wire in its rounds after the
+  first (commit 097ffcc). On T17 the first round's reroute of every net
+  had taken the repaired setup from +6.0 to -16.8 ps; the second round
+  (T18) routed only the 177 nets it touched and read +25.7 ps, which
+  sign-off confirmed.
+- `make clock-leaves` showed why flat insertion and boundary skew miss:
+  81 of station 3's 680 registers hang below the two nets that the tree
+  stage's far-load pass rebuilt and are clocked about 150 ps after the
+  rest. The tree stage now hangs each rebuilt chain where its registers
+  meet the rest of their gated tree (commit 9d56a7f). Judged at global
+  route on T17's placement (T19): station 3's latest register 490.9 ps
+  against 592.2 ps on global-route parasitics, the tree stage's hold
+  buffers 932 against 2,734, setup and hold unchanged. T19 was not routed,
+  and no routed top has this change yet.
 
 Closed:
 - Specification, interface specification and review record (doc/).
 - RTL of both levels, reference model, test cases and self-checking bench;
   all bench runs pass at both levels, with coverage and mutants in CI.
-- The partition `txa_subblock`: SIGNOFF PASS on P20 from `make signoff`
-  in a clean checkout (setup +5.5 ps at SS, hold +2.6 ps at FF, clock slew
-  28.2 ps, port-register skew 39.7 ps, IR 0.66%, routing, drc and lvs
-  clean); the placement check on its final database (13 passed:
-  utilization 53.5%, SLVT 24.1%) and the scan shift simulation of its 8
-  chains.
-- The routed ECO at both levels (runs/routed_eco.rst).
+- Sign-off of both levels: P20 and T18 are SIGNOFF PASS with `--release`.
+- The routed ECO at both levels (runs/routed_eco.rst), with the top's
+  second round that keeps the untouched wires.
 - The top's power grid: sign-off's ir passes against 2.2% since T7 (T5
   read 4.47%), with the drop maps of T5 and T6 in runs/pictures.
 - Scan chains stitched by location, checked by the placement check and a
-  gate-level shift simulation of every chain (the partition on P20, the
-  top on T8; neither check was run on T17, whose crossings stand in the
-  channels between partitions).
+  gate-level shift simulation of every chain, on P20 and T18.
 - Four-state reset check in Icarus.
 - `make signoff` end to end from a clean checkout (P20 and T15, commit
-  2f68538), and `make handoff` and `make pin-orders` on final databases.
+  2f68538), and `make handoff` and `make pin-orders` on final databases;
+  the pin orders in doc/pins are T17's (T18 keeps its pins).
 - Both fixed latencies in simulation: tone latency 12 cycles (at most 14)
   and receive latency 3 cycles on the RTL, and the bench's latency case on
   the final netlists in sign-off's gate-level runs (doc/interface.rst,
   section 2.6).
 - The project's own checks: placement and settings, clock insertion and
-  boundary skew, flat timing (whose flat session now takes the top's
-  exceptions on partition pins as `-through`, with `make flat-timing-test`
-  as its bad-input test), and the clock gate report of a clock-tree
-  database (`make flow-subblock-clock-gates`).
+  boundary skew, flat timing with its bad-input test, the clock gate
+  report of a clock-tree database, and the clock-leaves report.
 
-Open (each miss stands in signoff/pending with its figure):
-- The top is not signed off. T15, the last top judged by sign-off, fails
-  in slack and clocks and is open in electrical through the tree repeater
-  and the north scan crossings named above. T17, built to remove both
-  causes, has not been judged by sign-off, and its routed ECO ended with
-  setup -16.8 ps at SS on its own extraction.
-- Flat clocks on P20 and T15 (`make check-clock`): flat insertion 719.9
-  ps at SS against 450 ps and boundary skew up to 288.4 ps against 30 ps,
-  both behind T15's tree repeater (P19 and T14: 555.6 and 144.0 ps). The
-  partition's own port registers spread from 162.5 to 235.7 ps at SS, so
-  the boundary skew cannot close from the top alone.
-- Flat timing on P20 and T15 (`make flat-timing`, SS `func`): -134.8 ps
-  across the boundary, on a path launched behind T15's tree repeater.
-- The port budgets are still those set from P5 and T5; they are to be set
-  again from flat timing of the closing runs.
-- Release 1.0 has not been made: no top has been signed off. The
-  hand-off views, pin orders and `signoff run --release` of the partition
-  are ready for it; the integration notes still give P5's and T5's
-  figures for the top's clocks, IR drop and flat timing.
+Open (each miss stands in signoff/pending with its figure and cause):
+- Flat insertion (553.0 ps at SS against 450 ps) and boundary skew (114.6
+  ps at SS, 142.6 ps at FF, against 30 ps) on P20 and T18, behind station
+  3's split tree. The fix (commit 9d56a7f) is judged at global route only,
+  where the top's latest register still reads 497.2 ps and the copies'
+  latest 480.3 ps (T17); the partition's own port registers spread from
+  162.5 to 235.7 ps at SS, so the boundary skew cannot close from the top
+  alone.
+- Flat timing on P20 and T18 (`make flat-timing`): setup -15.1 ps at SS
+  in `func` on one path across the boundary, launched from station 3's
+  late branch (`held_rotation[0]` into `u_subblock3`), and hold -4.5 ps at
+  FF across the boundary (TNS -52.2 ps, stations 1 and 3 into the write
+  ports), where the top's sign-off on the partition's views reads +3.1 ps.
+  Inside each copy the flat slacks equal the partition's own within
+  0.3 ps, and `shift` passes at SS.
+- The port budgets are still those set from P5 and T5: `make
+  port-budgets` on T18 reads the clock split again (write port 84.9%, lane
+  149.3% of the period), not logic, so they were not set again.
+- Release 1.0: `make signoff` from a clean checkout of a release commit
+  has not been run since commit 2f68538, and T18 is not a product of one.
+  The integration notes still give P5's and T5's figures for the top's
+  clocks and flat timing, and the hand-off views were last built from P20
+  and T15.
 - Known mutant survivors are listed with their reasons in tb/README.
 
 ## Using the repository
