@@ -55,16 +55,9 @@ try {
   suppress_msg 1212 1010
 
   # -------------------------------------------------------------- session
-  read_session_liberty $work
-  set instances [link_session_design $scope]
-  read_session_parasitics $scope $instances
-  set loaded [lindex [unannotated_drivers] 0]
-  if {$loaded} {
-    error "$loaded drivers with loads have no parasitics"
-  }
+  set instances [open_session $work $scope]
 
-  # -------------------------------------------------------------- constraints
-  read_session_constraints $scope
+  # -------------------------------------------------------------- timing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 

@@ -13,14 +13,7 @@ suppress_msg 1212 1010
 
 set work [setting FLAT_WORK]
 file mkdir $work
-read_session_liberty $work
-set instances [link_session_design flat]
-read_session_parasitics flat $instances
-set loaded [lindex [unannotated_drivers] 0]
-if {$loaded} {
-  error "$loaded drivers with loads have no parasitics"
-}
-read_session_constraints flat
+set instances [open_session $work flat]
 report_worst_slack -max -digits 1
 
 set groups [dict create]

@@ -45,14 +45,7 @@ proc group_of {port} {
 suppress_msg 1212 1010
 
 # ---------------------------------------------------------------- session
-read_session_liberty $work
-set instances [link_session_design flat]
-read_session_parasitics flat $instances
-set loaded [lindex [unannotated_drivers] 0]
-if {$loaded} {
-  error "$loaded drivers with loads have no parasitics"
-}
-read_session_constraints flat
+set instances [open_session $work flat]
 set period [get_property [get_clocks clk] period]
 # Arrivals are searched once timing has been updated
 report_worst_slack -max -digits 1

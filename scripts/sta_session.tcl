@@ -230,6 +230,22 @@ proc read_session_constraints {scope} {
 
 # ---------------------------------------------------------------- pins
 # top, or the partition copy that holds the pin
+# Liberty, the scope's linked design, its parasitics, with every driver that
+# has loads annotated, and its constraints; returns the partition instances,
+# which the constraints' boundary exceptions read as ::instances
+proc open_session {work scope} {
+  read_session_liberty $work
+  set instances [link_session_design $scope]
+  set ::instances $instances
+  read_session_parasitics $scope $instances
+  set loaded [lindex [unannotated_drivers] 0]
+  if {$loaded} {
+    error "$loaded drivers with loads have no parasitics"
+  }
+  read_session_constraints $scope
+  return $instances
+}
+
 proc scope_of {name} {
   set head [lindex [split $name /] 0]
   if {$head in $::instances && [string first / $name] > 0} {
