@@ -13,13 +13,15 @@ the channel estimator crosses it from west to east through three register
 stages. Its function and ports are given in the Hamster-TXA specification
 and the Hamster-TXA interface specification.
 
-The block is 482.184 by 260.28 um at the next build, and the partition
-110.448 by 185.76 um (specification, sections 12.1 and 12.2). The last full
-runs, P5 (partition) and T5 (top), are 114.912 by 185.76 um and 500.04 by
-260.28 um. Figures in these notes come from P5 and T5 unless a
-section says otherwise, and every layout figure and view of those runs will
-change with the next build. The partition is signed off (P18, and P19, the
-same partition rebuilt from a clean checkout); the top is not.
+The block is 482.184 by 260.28 um, and the partition 110.448 by 185.76 um
+(specification, sections 12.1 and 12.2). Figures in these notes come from
+runs P20 (partition) and T18 (top) unless a section says otherwise. Both
+are signed off: each is SIGNOFF PASS with ``signoff run --release`` (run
+record "Top level on the new partition", sections 9, 12 and 13). P20 was built by ``make
+signoff`` in a clean checkout; T18 is run T17's routed database with a
+second round of the routed ECO run on it by hand, so no single ``make``
+has produced it yet. The release build will write every figure and view
+again.
 
 2 Clocks
 ========
@@ -43,11 +45,16 @@ between the ring domain and the main domain, through two-flop synchronizers
 The top's ``clk`` tree starts at its pin and feeds its own registers, and
 the four partitions' clock pins hang on a spine of their own (specification,
 section 13.1). The flat ``clk`` insertion delay at SS is limited to 450 ps,
-and the partition's own to 250 ps. On the sign-off outputs of P5 and T5,
-``make check-clock`` measured the top's registers at 444 to 905 ps and the
-partitions' at 654 to 1,626 ps at SS, so the clock targets are not met
-(run record "First pass to GDS: runs P4, T4, P5 and T5", section "Runs P5
-and T5").
+and the partition's own to 250 ps. On the sign-off outputs of P20 and
+T18, ``make check-clock`` measured the partition's own insertion at 245.1
+ps, the top's registers at 364.1 to 553.0 ps and the four copies' at
+381.1 to 480.3 ps at SS (376.5 ps flat at FF). The flat target is not
+met: 81 registers of station 3 are clocked about 150 ps after the rest of
+their gated tree. The skew between registers that talk across a partition
+boundary reads 114.6 ps at SS and 142.6 ps at FF against a target of 30
+ps (run record "Top level on the new partition", sections 12 and 13). Sign-off's own clock
+checks pass at both levels: port-register skew 39.7 ps (partition) and
+31.3 ps (top) against 44.6 ps, clock slew within 60 ps.
 
 3 Resets
 ========
@@ -167,14 +174,13 @@ between the levels as listed below (specification, section 15.7).
 =========  =====  ==================================  ===================
 Level      Share  Path                                Measured
 =========  =====  ==================================  ===================
-Top        2.2%   Bumps to partition pins and to the  4.47% (T5)
+Top        2.2%   Bumps to partition pins and to the  1.92% (T18)
                   top's own cells
-Partition  0.8%   Partition pins to its cells         0.56% (P5)
+Partition  0.8%   Partition pins to its cells         0.66% (P20)
 Total      3.0%   Per rail
 =========  =====  ==================================  ===================
 
-The top does not meet its share. Trial T6, with the M6-to-M9 via stacks of
-the next build, measured 4.97%.
+Both levels meet their share in sign-off's static analysis.
 
 6.2 Bump plan
 -------------
@@ -194,15 +200,15 @@ each bump as five points 3.2 um apart on its strap, 225 points for
 
 Every flop except the synchronizer stages is a scan flop, stitched into
 chains by placed location (flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl).
-The chains are listed below, with their lengths in P5 and T5 from the chain
-files that the stitch writes beside each database (``scan_chain_N.txt``).
+The chains are listed below, with their lengths in P20 and T18 as ``make
+scan-sim`` reads them from the final netlists.
 
 =========  =====  ========  ==============================================  =========================
 Level      Chain  Clock     Path                                            Flops
 =========  =====  ========  ==============================================  =========================
 Partition  0-7    clk       ``scan_in[i]`` through the partition's flops    569 or 570
                             to ``scan_out[i]``
-Top        0-7    clk       ``scan_in[i]``, the top's own flops, then       1,212 to 1,214 of the
+Top        0-7    clk       ``scan_in[i]``, the top's own flops, then       1,208 to 1,210 of the
                             chain i of ``u_subblock0`` to ``u_subblock3``   top's own, then the
                             in turn, to ``scan_out[i]``                     partitions' chains
 Top        8      ring_clk  ``scan_in[8]``, the ring domain's flops, to     161
@@ -224,7 +230,7 @@ a level boundary, and adds no stage. The constraints define no capture
 mode, and shift timing is checked by static timing in ``shift``. ``make scan-sim`` shifts a
 pattern through every chain of the gate-level netlist and checks each
 chain's length and polarity (tests/scan). On the final databases it passed
-8 of 8 chains in P5 and 9 of 9 in T5. In the RTL the chains are open, so
+8 of 8 chains in P20 and 9 of 9 in T18. In the RTL the chains are open, so
 pattern generation and simulation must use the stitched netlists of the
 hand-off.
 
@@ -269,11 +275,11 @@ The order of the pins along each edge is written from the final database by
 scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
-it was written from. The present files are from runs T15 and P20, the
-final databases of ``make signoff`` in a clean checkout of commit 2f68538
-(P20 is signed off, T15 is not); their pin orders equal those of T12 and
-P19, since the pin scripts fix every pin. They will be written again from
-the release run.
+it was written from. The present files are from runs T17 and P20; T18
+keeps T17's pins, and both levels are signed off. From T16 on, ``clk``
+stands within 4 um of the top's middle channel, over the clock spine's
+hub (x = 245.004 um in T17); the other pins keep the places that the pin
+scripts fix. The files will be written again from the release run.
 
 ==================================  ====================  ========================================
 File                                Team                  Content
@@ -342,8 +348,11 @@ input and 4 fF on every output. The first budgets gave the outside 60% of
 the period at every port. Flat timing of runs P5 and T5 at SS (``make
 port-budgets``) then read 62.0% on the write port, which that group now
 takes, and 192.7% on the lane, a figure of the clock skew that no budget can
-hold, so the lane keeps 60%. The budgets will be set again from flat timing
-of the closing runs.
+hold, so the lane keeps 60%. On the sign-off outputs of P20 and T18 it
+reads 84.9% on the write port and 149.3% on the lane, both at
+``u_subblock3`` and both figures of station 3's late clock branch (section
+2) rather than of logic, so the budgets were not set again from them. They
+stay open until flat timing of a top whose station trees are balanced.
 
 10 Hand-off views
 =================
@@ -390,11 +399,12 @@ each port budget is written against the register that ``at_mean_arrival``
 chose with the slow and fast corners loaded. The tone-grid and top SRAMs
 have no layout in the kit, so the GDS holds them as empty cells.
 
-The views were last built from the final databases of P20 and T15 (``make
-handoff HANDOFF_FLOW=`` in the clean checkout of commit 2f68538 after its
-``make signoff``), in 12.8 minutes at 2 threads; the checksums of that
-build are in the run record's excerpt handoff_sources_p20_t15.txt. The
-notes below on P5's pins describe an earlier build of the views from the
+The views were last built from the final databases of P20 and T18 (``make
+handoff HANDOFF_FLOW=`` in a checkout of commit eea3036 over those
+databases), in 12.3 minutes at 2 threads; the checksums of that build are
+in the run records' excerpt handoff_sources_p20_t18.txt. An earlier build
+from P20 and T15 took 12.8 minutes. The notes below on P5's pins describe
+an earlier build of the views from the
 final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and
 ``test_mode`` pins, which the partition no longer has, unconstrained. The
 top's GDS already held the partition's cell with its layout, and the
