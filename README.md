@@ -141,9 +141,8 @@ Open (each miss stands in signoff/pending with its figure and cause):
   149.3% of the period), not logic, so they were not set again.
 - Release 1.0: `make signoff` from a clean checkout of a release commit
   has not been run since commit 2f68538, and T18 is not a product of one.
-  The integration notes still give P5's and T5's figures for the top's
-  clocks and flat timing, and the hand-off views were last built from P20
-  and T15.
+  The hand-off views and the integration notes are from P20 and T18
+  (doc/integration.rst); the release run will write them again.
 - Known mutant survivors are listed with their reasons in tb/README.
 
 ## Using the repository
