@@ -19,16 +19,16 @@ txa_top,bench_cycles,57869
 txa_top,bench_fill_tones_per_cycle,3.991
 txa_top,bench_rx_latency_cycles,3
 txa_top,bench_tone_latency_cycles,12
-txa_top,cell_area_um2,7824.59
+txa_top,cell_area_um2,7702.64
 txa_top,core_area_um2,122309
 txa_top,die_area_um2,125503
 txa_top,excepted_endpoints,380
 txa_top,exceptions,13
-txa_top,hold_slack_ns,0.002338
+txa_top,hold_slack_ns,0.003107
 txa_top,max_delays_ns,0.8928
 txa_top,period_ns,0.8928
-txa_top,power_mw,330.333
-txa_top,setup_slack_ns,0.011685
+txa_top,power_mw,330.174
+txa_top,setup_slack_ns,0.025665
 txa_top,synth_cells,37120
 txa_top,timed_endpoints,47050
-txa_top,wire_length_um,690974
+txa_top,wire_length_um,691679

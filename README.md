@@ -27,7 +27,8 @@ signoff` in a clean checkout of commit 2f68538. T18 is not the product of
 one `make` from a clean checkout: it is T17, the top of commit 5ac3e75
 built on P20's views, whose routed ECO ran one round, followed by the
 ECO's second round of commit 097ffcc run by hand on T17's fill database
-(runs/closure_top.rst, sections 11 to 13). The project's own clock and
+(runs/closure_top.rst, sections 11 to 13). runs/signoff.csv holds P18's
+and T18's figures from `signoff run --record`. The project's own clock and
 flat-timing targets are not met (below). Release 1.0 has not been made.
 
 The table gives each target against the latest measured figure: P20's
