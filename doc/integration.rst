@@ -424,11 +424,17 @@ top. Its prerequisite is ``make flat-timing``, which reads the sign-off
 outputs of both levels (specification, section 13.3), and
 ``HANDOFF_FLAT_TIMING=`` takes its logs as they stand.
 
-The present excerpts are from the sign-off outputs of P5 and T5, with the
-flat-timing logs of those outputs. The four sessions of worst paths took 19
-minutes on one thread, and their slacks agree with the flat-timing logs. At
-SS in ``func`` the worst setup path across a boundary runs from a
-partition's late-start flag into the top's STATUS register (-240.8 ps), and
-the worst hold path from a station into a partition's write port
-(-293.8 ps). The worst paths of all lie inside the partitions (-602.7 ps
-setup and -802.4 ps hold).
+The present excerpts are from the sign-off outputs of P20 and T18, with
+the flat-timing logs of those outputs; the four sessions of worst paths
+took 47 minutes on a shared machine, and their slacks agree with the
+flat-timing logs (run records' excerpt flat_timing_p20_t18.txt). At SS in
+``func`` the one failing setup path crosses the boundary, from station
+3's ``held_rotation[0]`` into ``u_subblock3``'s write port (-15.1 ps),
+launched from the late branch of station 3's clock tree (section 2). At
+FF the worst hold paths cross from stations 1 and 3 into the write ports
+(-4.5 ps, TNS -52.2 ps), where the top's sign-off on the partition's
+timing views reads +3.1 ps: the views hide about 8 ps of hold at the
+boundary. Inside the partitions and inside the top every path passes
+flat (setup +5.5 ps and hold +2.6 ps in the partitions, hold +3.1 ps in
+the top at FF). An earlier build of these excerpts, from P5 and T5,
+read -602.7 ps of setup and -802.4 ps of hold inside the partitions.
