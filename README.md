@@ -19,8 +19,9 @@ and read datapath.
 **Both levels are signed off.** `txa_subblock` run P20 and `txa_top` run
 T18 are SIGNOFF PASS with `signoff run --release`, each from a checkout
 beside the locked limits: the partition with 29 checks
-(runs/excerpts/release_txa_subblock_p20.txt, and again on the GDS that the
-top merges, runs/excerpts/signoff_txa_subblock_p20_gds_again.txt), the top
+(runs/excerpts/release_txa_subblock_p20.txt; a plain `signoff run` passed
+again on the GDS that the top merges, which the flow had written anew with
+new dates, runs/excerpts/signoff_txa_subblock_p20_gds_again.txt), the top
 with 30 checks, levels and the lock among them
 (runs/excerpts/release_txa_top_t18.txt). P20 was built by one `make
 signoff` in a clean checkout of commit 2f68538. T18 is not the product of
