@@ -424,24 +424,26 @@ foreach chain $::far_chains {
     lappend candidates $upper
     set above $upper
   }
+  # The registers behind the chain and the tree's others stay the same
+  # wherever the chain hangs, since every candidate lies below the root
   set root [lindex $candidates end]
   set far_pins [registers_below [get_nets [$hub_net getName]]]
+  set far_names [dict create]
+  foreach pin $far_pins {
+    dict set far_names [get_full_name $pin] 1
+  }
+  set others {}
+  foreach pin [registers_below [get_nets [$root getName]]] {
+    if {![dict exists $far_names [get_full_name $pin]]} {
+      lappend others $pin
+    }
+  }
   set best ""
   set best_gap 0
   foreach candidate $candidates {
     $input disconnect
     $input connect $candidate
     estimate_parasitics -placement
-    set far_names [dict create]
-    foreach pin $far_pins {
-      dict set far_names [get_full_name $pin] 1
-    }
-    set others {}
-    foreach pin [registers_below [get_nets [$root getName]]] {
-      if {![dict exists $far_names [get_full_name $pin]]} {
-        lappend others $pin
-      }
-    }
     set gap [expr {[mean_arrival $far_pins] - [mean_arrival $others]}]
     puts [format "Far balance: %s on %s: far registers %.1f ps, the tree's others %.1f ps, gap %+.1f ps" \
             [$hub_net getName] [$candidate getName] [mean_arrival $far_pins] [mean_arrival $others] $gap]
