@@ -228,8 +228,6 @@ proc read_session_constraints {scope} {
   set_operating_conditions -analysis_type on_chip_variation
 }
 
-# ---------------------------------------------------------------- pins
-# top, or the partition copy that holds the pin
 # Liberty, the scope's linked design, its parasitics, with every driver that
 # has loads annotated, and its constraints; returns the partition instances,
 # which the constraints' boundary exceptions read as ::instances
@@ -246,6 +244,8 @@ proc open_session {work scope} {
   return $instances
 }
 
+# ---------------------------------------------------------------- pins
+# top, or the partition copy that holds the pin
 proc scope_of {name} {
   set head [lindex [split $name /] 0]
   if {$head in $::instances && [string first / $name] > 0} {
