@@ -50,7 +50,8 @@
       "+test=reset_ring",
       "+test=malformed",
       "+test=mapper_errors",
-      "+test=ring"
+      "+test=ring",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

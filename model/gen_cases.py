@@ -10,9 +10,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from txa_case import (  # noqa: E402
-    Case, FLAG_FILL, FLAG_IDLE_NOISE, FLAG_LATENCY, GATE_BEATS, GATE_RELEASES,
-    GATE_RESETS, GATE_RING, GATE_RING_RELEASES, GATE_VECTORS, HEADER, NO_GATE,
-    OP_COLLIDE, legacy_word, signal_words, training_words)
+    Case, FLAG_FILL, FLAG_FILL_FLOOR, FLAG_IDLE_NOISE, FLAG_LATENCY, GATE_BEATS,
+    GATE_RELEASES, GATE_RESETS, GATE_RING, GATE_RING_RELEASES, GATE_VECTORS, HEADER,
+    NO_GATE, OP_COLLIDE, legacy_word, signal_words, training_words)
 from txa_model import (  # noqa: E402
     BW_20, BW_40, BW_80, BW_160, BW_320, REG_DROP_COUNT, REG_ID, REG_LSEQ_LO,
     REG_REJECT_COUNT, REG_ROT, REG_SHORT_COUNT, REG_STATUS, ROT_RESET,
@@ -544,9 +544,33 @@ def case_ring():
     return case
 
 
+# 26-tone RUs of a segment that put 7 of their 24 data tones into bank 1 or 3
+HEAVY_BANK1 = (0, 3, 4, 6, 7, 10, 11, 14, 17, 20, 21, 23, 24, 27, 28, 31, 34, 35)
+HEAVY_BANK3 = (1, 2, 5, 8, 9, 12, 13, 15, 16, 19, 22, 25, 26, 29, 30, 32, 33, 36)
+
+
+def case_fill():
+    case = Case("fill", "Fill floor on the worst legal allocations, two 320 MHz PPDUs "
+                "with the mapper always offering. Each segment carries the 18 26-tone "
+                "RUs that put 7 of their 24 data tones into one bank, bank 1 in "
+                "ascending order in the first PPDU and bank 3 with each segment's RUs "
+                "in descending order in the second. The fill of each PPDU must be at "
+                "least 3.6 tones per cycle.",
+                seed=22, flags=FLAG_FILL_FLOOR)
+    case.boot()
+    start = case.gate_ring()
+    ascending = [(RU_26, 37 * s + n) for s in range(4) for n in HEAVY_BANK1]
+    descending = [(RU_26, 37 * s + n) for s in range(4) for n in reversed(HEAVY_BANK3)]
+    case.ppdu(Vector(5, BW_320, ascending, n_sig=0, n_data=6), txv_gate=start)
+    case.ppdu(Vector(6, BW_320, descending, n_sig=0, n_data=6))
+    assert case.registers.status == 0
+    case.check_registers()
+    return case
+
+
 CASES = [case_workload, case_latency, case_preeht, case_puncture, case_ofdma,
          case_back_to_back, case_reset_main, case_reset_ring, case_malformed,
-         case_mapper_errors, case_ring]
+         case_mapper_errors, case_ring, case_fill]
 
 
 def main():

@@ -42,7 +42,8 @@ EXPECT_EITHER = 16      # error, or served with the expected data
 # Mapper beat flags
 BEAT_FIRST = 1          # first beat of an EHT data symbol
 BEAT_LAST = 2           # beat that ends an EHT data symbol
-BEAT_FILL = 4           # EHT data beat of the PPDU being tagged
+BEAT_FILL = 4           # counted in the fill figure
+BEAT_DATA = 8           # EHT data beat of the PPDU being tagged
 
 # Transmit vector beat flags
 TXV_HEADER = 1
@@ -52,6 +53,7 @@ TXV_LAST = 2
 FLAG_FILL = 1
 FLAG_LATENCY = 2
 FLAG_IDLE_NOISE = 4     # inputs change while their valid is low
+FLAG_FILL_FLOOR = 8     # fill of each PPDU held to the floor
 
 KIND_EHT = 0
 KIND_SIGNAL = 1
@@ -371,9 +373,12 @@ class Case:
             points = [self.random_point() for _ in range(count)]
             symbol = len(self.symbols)
             first_beat = len(self.map)
+            # The first data beat can be taken during the pre-EHT symbols and
+            # wait there in the port register, so the first data symbol of a
+            # PPDU is left out of the fill figure.
             widths = self.eht_beats(points, vector.ppdu_id, next_gate, symbol,
                                     variant.get("lanes", lanes), variant.get("stale"), noise,
-                                    variant.get("widths"))
+                                    variant.get("widths"), fill=n > 0)
             info["beats"].append((first_beat, len(self.map)))
             next_gate = NO_GATE
             grid = dict(zip(tones, points))
@@ -388,7 +393,8 @@ class Case:
         self.last_end = (self.epoch, len(self.map))
         return info
 
-    def eht_beats(self, points, ppdu_id, gate, symbol, lanes, stale, noise, widths=None):
+    def eht_beats(self, points, ppdu_id, gate, symbol, lanes, stale, noise, widths=None,
+                  fill=True):
         groups = []
         n = 0
         while n < len(points):
@@ -414,7 +420,7 @@ class Case:
                           gate, noise=True)
                 gate = NO_GATE
                 self.registers.count_drop(width)
-            flags = BEAT_FILL
+            flags = BEAT_DATA | (BEAT_FILL if fill else 0)
             if n == 0:
                 flags |= BEAT_FIRST
             if n == len(groups) - 1:

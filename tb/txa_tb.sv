@@ -140,6 +140,10 @@ module txa_tb;
   int             source_errors;
   longint         fill_points;
   longint         fill_cycles;
+  int             ppdu_count;
+  int             ppdu_ids [MAX_PPDUS];
+  longint         ppdu_points [MAX_PPDUS];
+  longint         ppdu_cycles [MAX_PPDUS];
   logic           last_event;
   int             last_symbol;
   longint         last_cycle;
@@ -193,6 +197,10 @@ module txa_tb;
     .errors         (source_errors),
     .fill_points    (fill_points),
     .fill_cycles    (fill_cycles),
+    .ppdu_count     (ppdu_count),
+    .ppdu_ids       (ppdu_ids),
+    .ppdu_points    (ppdu_points),
+    .ppdu_cycles    (ppdu_cycles),
     .last_event     (last_event),
     .last_symbol    (last_symbol),
     .last_cycle     (last_cycle),
@@ -348,6 +356,30 @@ module txa_tb;
     for (int s = 0; s < MAX_SYMBOLS; s++)
       accepted_at[s] = -1;
 
+  // ---------------------------------------------------------------- fill floor
+  task automatic check_fill_floor();
+    int measured;
+    measured = 0;
+    for (int p = 0; p < ppdu_count; p++) begin
+      real fill;
+      if (ppdu_cycles[p] == 0)
+        continue;
+      fill = real'(ppdu_points[p]) / real'(ppdu_cycles[p]);
+      measured = measured + 1;
+      $display("txa_tb: fill of PPDU %0d %0d points in %0d cycles, %0.3f tones per cycle",
+               ppdu_ids[p], ppdu_points[p], ppdu_cycles[p], fill);
+      if (fill < FILL_FLOOR) begin
+        $display("txa_tb: fill of PPDU %0d below its floor of %0.1f tones per cycle",
+                 ppdu_ids[p], FILL_FLOOR);
+        errors = errors + 1;
+      end
+    end
+    if (measured == 0) begin
+      $display("txa_tb: no PPDU fill to hold to the floor");
+      errors = errors + 1;
+    end
+  endtask
+
   // ---------------------------------------------------------------- end of run
   initial begin
     longint limit;
@@ -380,6 +412,9 @@ module txa_tb;
 
     // Later tones, responses or flits would still be caught here
     repeat (2000) @(posedge clk);
+
+    if ((control[CONTROL_FLAGS] & FLAG_FILL_FLOOR) != 0)
+      check_fill_floor();
 
     total = errors + source_errors + lane_errors + ring_errors + rx_errors;
     $display("txa_tb: %0d tones, %0d beats, %0d ring responses checked in %0d cycles",

@@ -12,6 +12,7 @@ package txa_tb_pkg;
   localparam int MAX_SYMBOLS = 4096;
   localparam int MAX_TONES   = 131072;
   localparam int MAX_REPORTS = 20;
+  localparam int MAX_PPDUS   = 256;
 
   // ---------------------------------------------------------------- gates
   localparam int GATE_NONE          = 0;
@@ -41,6 +42,7 @@ package txa_tb_pkg;
   localparam int BEAT_FIRST = 1;
   localparam int BEAT_LAST  = 2;
   localparam int BEAT_FILL  = 4;
+  localparam int BEAT_DATA  = 8;
 
   localparam int TXV_HEADER = 1;
   localparam int TXV_LAST   = 2;
@@ -66,6 +68,9 @@ package txa_tb_pkg;
   localparam int FLAG_FILL       = 1;
   localparam int FLAG_LATENCY    = 2;
   localparam int FLAG_IDLE_NOISE = 4;
+  localparam int FLAG_FILL_FLOOR = 8;
+
+  localparam real FILL_FLOOR = 3.6;
 
   // ---------------------------------------------------------------- functions
 

@@ -29,6 +29,10 @@ module txa_tb_source
   output int               errors,
   output longint           fill_points,
   output longint           fill_cycles,
+  output int               ppdu_count,
+  output int               ppdu_ids [MAX_PPDUS],
+  output longint           ppdu_points [MAX_PPDUS],
+  output longint           ppdu_cycles [MAX_PPDUS],
   output logic             last_event,
   output int               last_symbol,
   output longint           last_cycle,
@@ -83,6 +87,12 @@ module txa_tb_source
     flush_epoch    = '0;
     fill_points    = 0;
     fill_cycles    = 0;
+    ppdu_count     = 0;
+    for (int p = 0; p < MAX_PPDUS; p++) begin
+      ppdu_ids[p]    = 0;
+      ppdu_points[p] = 0;
+      ppdu_cycles[p] = 0;
+    end
     last_event     = 1'b0;
     last_symbol    = 0;
     last_cycle     = 0;
@@ -156,6 +166,9 @@ module txa_tb_source
   end
 
   // ---------------------------------------------------------------- mapper port
+  // Fill is summed over the symbols whose beats carry BEAT_FILL, for the
+  // run and for each PPDU. A PPDU's entry opens with its first data symbol,
+  // which is never counted.
   always @(posedge clk) begin
     logic [599:0] item;
     logic [7:0]   flags;
@@ -175,11 +188,15 @@ module txa_tb_source
       beats_accepted <= beats_accepted + 1;
       if (item[543:540] != epoch) begin
         flushed_points = flushed_points + points;
-      end else if (flags[2]) begin
+      end else if (flags[3]) begin
         if (flags[0]) begin
           window_start  = cycle;
           window_points = 0;
           window_beats  = 0;
+          if (!flags[2] && ppdu_count < MAX_PPDUS) begin
+            ppdu_ids[ppdu_count] = int'(item[522:519]);
+            ppdu_count = ppdu_count + 1;
+          end
         end
         window_points = window_points + longint'(points);
         window_beats  = window_beats + 1;
@@ -187,8 +204,14 @@ module txa_tb_source
           if (fill_detail)
             $display("txa_tb: symbol %0d, %0d points in %0d cycles", item[539:528],
                      window_points, cycle - window_start + 1);
-          fill_points <= fill_points + window_points;
-          fill_cycles <= fill_cycles + (cycle - window_start + 1);
+          if (flags[2]) begin
+            fill_points <= fill_points + window_points;
+            fill_cycles <= fill_cycles + (cycle - window_start + 1);
+            if (ppdu_count > 0) begin
+              ppdu_points[ppdu_count - 1] = ppdu_points[ppdu_count - 1] + window_points;
+              ppdu_cycles[ppdu_count - 1] = ppdu_cycles[ppdu_count - 1] + (cycle - window_start + 1);
+            end
+          end
           last_event  <= 1'b1;
           last_symbol <= int'(item[539:528]);
           last_cycle  <= cycle;
