@@ -198,10 +198,10 @@ cases that fail. The findings are listed below.
        26,487 cells and by 607 um2, and the outline is at its cap.
        Utilization leaves 52% within 2 points.
      - high
-     - Not fixed. A depth of 4 would restore the area, but the reference
-       model then no longer times the back-to-back case from its beats, so
-       the depth stays at 5 and the utilization miss is listed with its
-       figure (56.3% in run P7 after global routing).
+     - Not fixed. A smaller depth would restore the area, but fill on the
+       worst allocation then falls below 3.6 (specification, section 15.3),
+       so the utilization miss is listed with its figure (56.3% in run P7
+       after global routing).
      - ``scripts/check_placed.tcl`` on every placed and routed run
    * - E2
      - An entry or the RU map loading in a cycle where the gated clock would

@@ -106,8 +106,9 @@ Subject              Rule
 ===================  ==========================================================
 Point order          EHT data points in ascending tone order within each run of
                      the allocation, runs in allocation order, with LDPC tone
-                     mapping and segment deparsing done upstream. Valid lanes
-                     packed from lane 0
+                     mapping and segment deparsing done upstream. The runs of
+                     one RU follow in ascending tone order. Valid lanes packed
+                     from lane 0
 Signal fields        One point a beat in lane 0, in ascending legacy tone order
                      of the field's data tones. Every field ends with a beat
                      that carries the last flag, also a field without data tones

@@ -54,7 +54,8 @@ rx_out_data         out   256    east      ``rx_in_data`` three cycles later
 ``sm_first[n]`` is 0 whenever ``sm_valid[n]`` is 0. The data of an idle lane
 is zero, except before the first main-domain reset and in the four cycles
 from the one in which ``sm_valid`` falls at the start of a main-domain reset,
-while the tones in flight leave the pipeline.
+while the tones in flight leave the pipeline. The lanes of subblocks that are
+not live at the PPDU's bandwidth (specification, section 2.1) stay idle.
 
 2.2 TX vector
 -------------
@@ -127,8 +128,10 @@ Signal-field point in lanes 1 to 3                 Dropped and counted
 Signal-field beat with no signal field left        Accepted, dropped and counted
 EHT data beat while pre-EHT symbols are written    Waits in the port register
 Beat after a beat with the last flag               ``map_ready`` low from the next
-                                                   cycle until the next symbol
-                                                   start, or until a dropped beat
+                                                   cycle until the next start of
+                                                   any symbol, which may be an
+                                                   earlier symbol of the same
+                                                   PPDU, or until a dropped beat
                                                    with the last flag leaves the
                                                    port register
 Beat that would overflow a bank queue              ``map_ready`` held low
@@ -159,21 +162,24 @@ Bits     Field     Meaning
 63       write     1: write, 0: read
 =======  ========  ============================================================
 
-The node serves one request at a time. The slot of a request taken off
-leaves empty, and its response goes out later, in the first cycle in which
-the input slot is empty. A request that arrives while another is served is
-not taken off. Its own slot carries its error response instead, one cycle
-later like a passing flit. A response has ``response`` set, keeps the request's write
-bit, node, tag and address, and carries data 0 for a write or an error. An
-access to an address that holds no register completes with an error
-response.
+The node serves one request at a time, from the cycle in which it is taken
+off to the cycle in which its response leaves. The slot of a request taken
+off leaves empty, and its response goes out later, in the first cycle in
+which the input slot is empty. A request in the next slot is taken. A request
+that arrives while another is served is not taken off. Its own slot carries
+its error response instead, one cycle later like a passing flit. A response
+has ``response`` set, keeps the request's write bit, node, tag and address,
+and carries data 0 for a write or an error. An access to an address that
+holds no register completes with an error response.
 
 A main-domain reset that the node sees, through its synchronized copy of the
 main domain's reset, ends the access in flight with an error response, even
-if its write was already done. An access that arrives during such a reset
-gets an error response too. A reset that lasts more than two ``ring_clk``
-cycles is always seen. An access caught by a reset too short to be seen is
-served again after it, so its write takes effect again.
+if its write was already done. An access whose response already waits for an
+empty slot has ended, and a reset leaves that response as it is. An access
+that arrives during such a reset gets an error response too. A reset that
+lasts more than two ``ring_clk`` cycles is always seen. An access caught by a
+reset too short to be seen is served again after it, so its write takes
+effect again.
 
 While the ring domain is in reset, the node passes no flit, ``ring_out_valid``
 is 0 and the access in flight is lost. The first flit taken after a ring
@@ -220,13 +226,14 @@ Writing 1 clears bits 0 to 2, and an event in the cycle of the write sets
 its bit again. Bits 3 to 6 show the partitions' own sticky flags, which
 only a main-domain reset clears.
 
-A legacy-sequence word is written by writing its low half to LSEQ_LO and
-then its high half to the word's high address. The high write stores both
-halves. A write to a low-half address of either window stores into LSEQ_LO
-and nothing else. A read of either half reads the SRAM. LSEQ_LO is cleared by
-a main-domain reset, so a word whose two writes straddle such a reset,
-including a high-half write served again after a short reset (section 2.4),
-is stored with a zero low half and must be written again.
+A legacy-sequence word is written by writing its low half to LSEQ_LO and then
+its high half to the word's high address. The high write stores both halves.
+A write to a low-half address of either window stores into LSEQ_LO and
+nothing else. It completes at once, also while the generator is busy. A read
+of either half reads the SRAM. LSEQ_LO is cleared by a main-domain reset, so
+a word whose two writes straddle such a reset, including a high-half write
+served again after a short reset (section 2.4), is stored with a zero low
+half and must be written again.
 
 A ring access to a legacy-sequence SRAM waits while the generator is busy,
 from just after a PPDU's descriptor is taken to the end of its last signal

@@ -211,8 +211,9 @@ turns each into runs. A run is a range of consecutive tones of one RU with no
 null inside, so a run never crosses DC. A 996-tone RU gives two runs, a 2x996
 four, a 4x996 eight and the centre 26-tone RU two. At 20 and 40 MHz the
 whole-bandwidth RU also gives two runs, split at DC. Every other RU gives one
-run. Runs are stored in the tone-run SRAM in entry order, one run per word,
-and the tagger walks them in that order in every EHT data symbol.
+run. The runs of one RU follow in ascending tone order. Runs are stored in
+the tone-run SRAM in entry order, one run per word, and the tagger walks them
+in that order in every EHT data symbol.
 
 The allocation unit also builds the RU map of each subblock: for each of its
 37 slots, the size code of the RU that covers it, or unassigned. At 20 and 40
@@ -305,7 +306,7 @@ whose tones lie in its subblock, with that partition's ``ctl_`` fields.
 6.1 Queue rule
 --------------
 
-Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (5). An
+Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (7). An
 entry holds the point, the word address and the buffer. In every cycle ``n``
 the following happens, in order, whether or not a beat stands in the
 partition's input register:
@@ -742,20 +743,62 @@ Top        M1 to M7    M1 and M2 rails with M5 and M6 straps outside the partiti
 13.1 Clock tree
 ---------------
 
-There is one clock tree per level. The top's ``clk`` tree starts at the
-``clk`` pin on the north edge and feeds the strip, the stations and the
-south band. The four partition clock pins hang on a spine of their own: a
-buffer at the ``clk`` pin, one above the middle of the row and one beside
-each partition's clock pin, with long wires buffered again. The spine is
-not balanced against the top's registers by the tree builder, because a
-partition's insertion delay is its lead. Each branch can take a number of
-delay buffers (``CTS_PARTITION_DELAY`` in the top's flow settings), chosen
-from the partition's timing view so that stations, partition flops and
-return registers share one arrival. The SRAM clock pins hang on the nearest
-leaf of the register tree after the tree is built, because the tree builder
-would otherwise give them a tree of their own that clocks them well ahead
-of the flops. ``ring_clk`` clocks only the ring domain, the ring node and its
-reset synchronizer, in the north strip.
+There is one clock tree per level. The partition's tree is grown by the tree
+builder from its ``clk`` pin, with clusters of at most 20 registers within
+25 um and its levels balanced.
+
+The top's ``clk`` tree is a spine of placed buffers with trees below its
+taps. The spine runs from a buffer below the ``clk`` pin to a hub over the
+middle channel, 6 um above the partitions' north edges, and from the hub west
+and east along the row, with a repeater wherever a link is longer than
+100 um. Eight taps in the north strip and four in the south band hang on it.
+The band's taps are fed by one wire down the middle channel from a BUFx24 at
+its north mouth, because the channels hold no rows. One more tap stands at
+the centre of the clock gates, fed from the root or the hub, whichever
+reaches it in fewer stages. Each register joins the nearest tap of its own
+band, and the tree builder grows trees below the taps and the clock gates
+only, so that the spine is not buffered again. Each partition clock pin is
+driven by a branch buffer of its own, fed from the trunk node nearest the
+pin.
+
+Once the top's trees are built, the flow repairs them as follows, with the
+limits set in the top's flow settings.
+
+* A leaf, or a tree net above the leaves that drives registers, whose
+  registers spread over more than ``CTS_LEAF_SPAN`` (30 um of half-perimeter)
+  is split into parts of at most that span, each on a copy of the driving
+  buffer at the part's centre.
+* A clock net below the spine with a load more than ``CTS_FAR_REACH`` (80 um)
+  from its driver and an estimated slew above ``CTS_FAR_SLEW`` (150 ps) at SS
+  is rebuilt as a chain. Its loads are put in parts of at most
+  ``CTS_FAR_PART`` (50 um), each on a buffer at the part's centre, these
+  buffers on a hub at their mean point, and the hub is fed through repeaters
+  at most 80 um apart.
+* The input of each such chain is then hung on whichever net, from the
+  rebuilt one up through the clock buffers to its gate or tap, brings the
+  chain's registers nearest the mean arrival of the tree's other registers.
+  Buffers left without a load are removed.
+
+The flow then balances the groups of registers. A group is the registers
+behind one tap, one clock gate or one partition. Every group is brought to
+the latest group of the top's own registers at SS, on placement estimates, by
+delay buffers (BUFx12, LVT) in front of its tap, gate or partition pin. A
+partition's arrival is the arrival at its pin plus its insertion delay, which
+is the mean late arrival at its port registers as written beside its slow
+timing view (without that file, the midpoint of the view's clock-tree arcs).
+A partition that is late without delay buffers keeps its branch buffer alone.
+The routed ECO then adds or removes delay buffers in front of each group
+whose port registers lie more than 30 ps from the mean register arrival,
+where that brings them nearer the mean at both corners.
+
+The SRAM clock pins of both levels are taken off the tree before it is built,
+because the tree builder would otherwise give them a tree of their own that
+clocks them well ahead of the flops. Once the tree is built, each SRAM clock
+pin is driven by a BUFx16f of its own beside it, fed from the net that feeds
+the nearest leaf buffer below the SRAM's clock net. Hung on the leaf itself,
+the SRAM's 25 fF clock pin would make that leaf the latest of the tree.
+``ring_clk`` clocks only the ring domain, the ring node and its reset
+synchronizer, in the north strip.
 
 The clock targets are listed below. They are measured by the project's
 scripts.
@@ -782,20 +825,28 @@ pin, and the last receive stage keeps 510.8 ps against 355 ps.
 13.2 Power grid
 ---------------
 
-The partition's grid has M1 and M2 rails along the cell rows, and M5 straps
-0.120 um wide and M6 straps 0.288 um wide, both on a 5.4 um pitch. Its M6
-straps are its supply pins. Each tone-grid SRAM carries its own supply
+The partition's grid has M1 and M2 rails along the cell rows, M5 straps
+0.120 um wide on a 2.7 um pitch and M6 straps 0.288 um wide on a 5.4 um
+pitch. The M5 pitch is half the top's, to keep the cells near the SRAM halos
+within the partition's share of the IR drop (section 15.7). The M6 straps are
+the partition's supply pins. Each tone-grid SRAM carries its own supply
 stripes on M4, which meet the M5 straps that cross it.
 
-The top has the same rails and M5 and M6 straps in the strip and the band.
-Its M9 straps, 1.6 um wide, follow the bumps, with each net on a 50 um pitch
-and the two nets 25 um apart, and they are the top's supply pins. M8 straps
-of the same pitch lie over the partition row only, because over the strip
-and the band they would stand in the way of the stacks from M6 to M9. The
-partitions' M6 straps are reached from the M9 straps by stacked vias through
-M7 and M8. These stacks and the M8 to M9 vias use wider cut pitches than the
-tool's default arrays, which break the deck's V6 and V8 spacing. A 6 um side
-halo keeps the core grid out of the channels.
+The top has the same rails and M6 straps in the strip and the band, and M5
+straps 0.120 um wide on a 5.4 um pitch. Its M9 straps, 2.0 um wide, follow
+the bumps, with each net on a 50 um pitch and the two nets 25 um apart, and
+they are the top's supply pins. M8 straps 2.0 um wide, in pairs of both nets
+1.0 um apart on a 6 um pitch, lie over the north strip, the south band and
+the partition row, and carry the current sideways to the M9 straps. M7 pairs
+0.544 um wide join the M6 straps to the M8 straps. They stand every 25 um
+over the strip and the band, two down the middle of each partition and one
+down the middle of each of the top's SRAMs. The partitions' M6 straps are
+reached from the M9 straps through the M7 pairs and the M8 straps, and by
+stacked vias from M6 to M9. The M8 straps cover the partitions' pins, so a
+stack remains only where a pin is clear of the other net's M8. Every via
+above M6 uses a cut pitch of 0.114 um, and the stacks from M6 to M9 at most
+four columns, because the tool's default arrays break the deck's V6 and V8
+spacing. A 6 um side halo keeps the core grid out of the channels.
 
 Static IR drop is analysed with all 35 SRAMs active and with power entering
 from bumps of each net on the 50 um grid, each bump modelled by the M9 strap
@@ -821,7 +872,14 @@ Each run times the partition alone and then the flat design. It reports the
 worst setup and hold slack and the TNS of each path group, the 20 worst
 setup and hold paths that cross a partition boundary, and the slack of the
 register-to-register paths inside each copy, alone and flat, endpoint by
-endpoint. Its last line begins with ``flat-timing CORNER MODE flat``.
+endpoint. A run passes when the flat design's worst setup and hold slacks
+are both zero or more. A run whose session fails or whose flat summary line
+(``flat-timing CORNER MODE flat``) is missing or unreadable fails as well.
+Each run ends with a ``PASS`` or ``FAIL`` line, and the target ends with
+``flat-timing: N passed, M failed``. The partition alone is judged by its own
+sign-off, so its summary line carries no verdict. ``make
+flat-timing-verdict-test`` feeds the verdict made-up logs and passes only
+when each bad one fails and each good one passes.
 
 ``make check-clock`` measures the clock arrival at every register and SRAM
 clock pin, midway between its early and late arrival, for the partition
@@ -923,23 +981,79 @@ flat timing need it, would still meet the limit.
 15.3 Fill
 ---------
 
-A beat carries four points, so fill can be at most 4.0 tones per cycle, and
-it must be at least 3.6. The mapper sends data tones only. The tagger walks
-five tones a cycle and skips the pilots among them, and since pilots lie at
-least 12 tones apart a group holds one at most. The walk therefore yields at
-least four data tones a cycle on every RU size (exactly four on 26-tone RUs),
-and a pilot costs no beat. Fill is lost in two ways:
+A beat carries four points, so fill is at most 4.0 tones per cycle, and it
+must be at least 3.6 on every legal allocation. The tagger walks five tones a
+cycle and skips the pilots among them, and pilots lie at least 12 tones
+apart, so the walk yields at least four data tones a cycle and does not limit
+fill. Fill is bounded by the bank queues.
 
-* the last beat of a symbol may be part full;
-* a beat is held while it would overflow a bank queue.
+A beat's four points take four consecutive data tones. A queue writes one
+entry a cycle (section 6.1), so a bank that receives more than a quarter of a
+segment's points holds beats back. The partitions drain in parallel. While
+the walk is in one segment, only that partition's queues fill, and its
+heaviest bank bounds the walk. A segment whose heaviest bank holds M data
+tones takes at least M - ``REORDER_DEPTH`` cycles, because the walk can leave
+at most ``REORDER_DEPTH`` entries behind it. The cycles of segments walked
+one after the other add.
 
-A pilot skip or a gap between runs can put two points of one beat into one
-bank, and that queue drains only in a cycle in which its bank gets no point.
-On an 80 MHz 996-tone RU, whose pilots are all even, banks 1 and 3 end each
-symbol with four tones queued (Hamster-TXA design review record, item R1).
-That is below the depth of 6, so no beat is held. On in-order traffic fill
-is estimated at about 3.9 tones per cycle, which leaves about 0.3 of margin.
-The workload run measures it (section 16.2).
+Any 26 consecutive tones give 7 tones to two adjacent banks and 6 to the
+other two. The two pilots of a 26-tone RU lie 14 tones apart and fall into
+two banks of one parity, so every 26-tone RU keeps 7 of its 24 data tones in
+one bank. The centre RU, split at DC, keeps 8 in bank 0. The heaviest bank of
+each RU size is listed below, as computed by model/fill_bound.py.
+
+====  ==========  ======================  =====================
+Size  Data tones  Heaviest bank           Data tones / heaviest
+====  ==========  ======================  =====================
+26    24          7 (8 in the centre RU)  3.43 (3.00)
+52    48          13                      3.69
+106   102         27                      3.78
+242   234         61                      3.84
+484   468         121                     3.87
+996   980         249                     3.94
+====  ==========  ======================  =====================
+
+Every larger size keeps its heaviest bank below 1/3.6 of its data tones, so
+only 26-tone RUs can pull fill below 3.6, and adding an RU of any other size
+to an allocation raises it. A segment of k 26-tone RUs that are heavy in one
+bank takes at least 7k - ``REORDER_DEPTH`` cycles for 24k points, a fill that
+falls as k grows. The worst segment therefore holds every 26-tone RU whose
+heaviest bank is the same bank. Bank 1 is the heaviest bank of 18 RUs
+(indices 0, 3, 4, 6, 7, 10, 11, 14, 17, 20, 21, 23, 24, 27, 28, 31, 34 and
+35) and bank 3 of the other 18 outside the centre. Either set holds 432 data
+tones, 126 of them in its bank. Bank 0 is the heaviest bank of the centre RU
+alone, whose 8 tones hold no beat, and bank 2 of none.
+
+The entry order inside a segment, ascending or descending, gives the same
+count, and an order that leaves a segment and returns only lets its queues
+drain in between. Gaps between runs and pilot skips move single beats but not
+the count of a bank. At 20 and 40 MHz the whole-bandwidth RU gives 3.966 (its
+last beat part full) and 4.000.
+
+The worst allocation at 320 MHz takes these RUs in all four segments. The
+send cycles of one of its symbols are listed below by depth, from the same
+script, with the testbench's figure (section 16.2) on the bank 1 set in
+ascending order and on the bank 3 set in descending order (run record "Fill
+floor"). The testbench counts the beats taken at the mapper port, which lead
+their send by a cycle or two, so its figure can differ from the send count
+by a cycle a symbol either way.
+
+=====  ===========  =================  ================  ================
+Depth  Send cycles  Fill, tones/cycle  Testbench, bank 1  Testbench, bank 3
+=====  ===========  =================  ================  ================
+4      488          3.541              -                 -
+5      484          3.570              3.578             3.570
+6      480          3.600              3.608             3.600
+7      476          3.630              3.638             3.630
+8      472          3.661              -                 -
+=====  ===========  =================  ================  ================
+
+Depth 6 meets the floor on the worst allocation with no cycle to spare, so a
+port that takes its last beat one cycle later than the testbench's would
+fall below it. ``REORDER_DEPTH`` is therefore one step deeper, which leaves
+four cycles a symbol (0.030 tones per cycle) on the worst allocation. At 160 and 80 MHz
+each segment takes the same cycles. In-order 4x996 traffic holds no beat, and
+the workload run reads about 3.99 (section 16.2).
 
 15.4 Utilization and outline
 ----------------------------
@@ -1002,13 +1116,13 @@ four centre RUs giving two runs each, so 4 x 38 = 152 runs.
 ----------------
 
 A queue entry holds a 128-bit point, an 8-bit word address and the buffer
-bit, 137 bits in all. At ``REORDER_DEPTH`` = 5 the four queues of a
-partition hold 4 x 5 x 137 = 2,740 flops besides their head, tail and
-occupancy flags, and each step of depth adds 548 flops. The depth may lie
-between 4 and 8. It was set once, from the cell count of the first synthesis,
-to the depth that comes nearest the partition estimate of 22,000 cells while
-fill stays above its floor (section 16.2). The first synthesis at each depth
-and the workload's fill at it are given below (run record "Reorder depth").
+bit, 137 bits in all. The four queues of a partition hold 4 x
+``REORDER_DEPTH`` x 137 = 3,836 flops besides their head, tail and occupancy
+flags, and each step of depth adds 548 flops (4 queues x 137 bits) to a
+partition. The depth may lie between 4 and 8, and is set from the fill floor on
+the worst allocation of section 15.3. The first synthesis at
+depths 4, 5, 6 and 8 and the workload's fill at each are listed below (run
+record "Reorder depth").
 
 =====  ================  ==================  =============
 Depth  Partition cells   Fill, tones/cycle   Tone latency
@@ -1018,9 +1132,6 @@ Depth  Partition cells   Fill, tones/cycle   Tone latency
 6      23,867            3.994               12
 8      29,100            3.996               12
 =====  ================  ==================  =============
-
-Depth 5 comes nearest 22,000 cells and keeps fill far above 3.6. The largest
-end-of-symbol backlog of section 15.3, four tones, leaves one entry spare.
 
 An entry loads through a load enable on its 137 flops, and the RU map
 register of the write port likewise. Both were clock gates until run P5,
@@ -1117,6 +1228,7 @@ The runs and what each covers are listed below.
 Run             Coverage
 ==============  ===============================================================
 workload        Sustained mixed traffic at every bandwidth, the mapper always offering, ``ring_clk`` at 10 ns. Fill figure and the activity for power
+fill            The worst allocations of section 15.3 at 320 MHz (the 26-tone RUs heavy in bank 1 in ascending order, and those heavy in bank 3 with each segment's in descending order), the mapper always offering. The fill of each PPDU is held to at least 3.6
 latency         Tone latency on real traffic with no start held: 996-tone RU at 80 and 320 MHz, 4x996, a full 26-tone allocation (sections 6.3, 9.1)
 preeht          Pre-EHT fields at every bandwidth with 0 to 15 signal fields, all three signal-field maps, punctured subchannels, every rotation code and full-scale values that saturate when negated (sections 7.2, 8)
 puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MHz with subchannel 0 punctured, and puncture bits outside the bandwidth (sections 4.2, 7.2)
@@ -1144,9 +1256,15 @@ rx_latency_cycles        every run   Exactly 3
 =======================  ==========  =============
 
 ``fill_tones_per_cycle`` is the EHT data points accepted divided by the
-cycles from the first to the last beat of each EHT data symbol, both
-included, summed over the run. ``tone_latency_cycles`` is the largest count
-of edges from the one that accepts a symbol's last beat to the one that
-launches its first tone on ``sm_`` (section 9.1). ``rx_latency_cycles`` is
-the count of ``clk`` edges from ``rx_in_`` to ``rx_out_``. Every run also
-prints ``FIGURE cycles``, its length, which has no limit.
+cycles from the first to the last beat of each symbol, both included, summed
+over every EHT data symbol of the run except the first of each PPDU. That
+symbol is left out because its first beat can be taken early and wait in the
+port register through the pre-EHT symbols (interface specification, section
+2.3). The run ``fill`` counts the fill of each PPDU in the same way and fails
+by itself when one reads below 3.6.
+
+``tone_latency_cycles`` is the largest count of edges from the one that
+accepts a symbol's last beat to the one that launches its first tone on
+``sm_`` (section 9.1). ``rx_latency_cycles`` is the count of ``clk`` edges
+from ``rx_in_`` to ``rx_out_``. Every run also prints ``FIGURE cycles``, its
+length, which has no limit.
