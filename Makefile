@@ -41,12 +41,12 @@ include scripts/handoff.mk
 
 # ---------------------------------------------------------------- continuous integration
 # Function at both levels, the partition through placement with its early
-# sign-off and the project's placement checks, and the top's early sign-off
-# on its synthesized netlist.
+# sign-off and the project's placement checks, the top's early sign-off on
+# its synthesized netlist, and the flat-timing verdict on made-up logs.
 SUBBLOCK_RESULTS := build/flow/txa_subblock/results/asap7/txa_subblock/base
 TOP_RESULTS      := build/flow/txa_top/results/asap7/txa_top/base
 
-check: check-function check-fourstate check-subblock-place check-top-early
+check: check-function check-fourstate check-subblock-place check-top-early flat-timing-verdict-test
 
 check-function:
 	$(SIGNOFF) run signoff/txa_top.toml --only lock,design,bench,coverage,mutants -j $(SO_JOBS) --out build/signoff/ci_top
@@ -116,7 +116,10 @@ signoff-summary:
 	  echo "scan shift $$level: $${line:-no verdict}"; \
 	  case "$$line" in "SCAN PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	grep -h '^flat-timing .* flat ' $(SIGNOFF_LOGS)/flat_timing.log || { echo "flat timing: no result"; status=1; }; \
+	grep -hE '^(PASS|FAIL) flat-timing ' $(SIGNOFF_LOGS)/flat_timing.log 2>/dev/null; \
+	line=$$(grep -hE '^flat-timing: [0-9]+ passed, [0-9]+ failed$$' $(SIGNOFF_LOGS)/flat_timing.log 2>/dev/null | tail -1); \
+	echo "$${line:-flat-timing: no closing line}"; \
+	case "$$line" in "flat-timing: $(words $(FLAT_RUNS)) passed, 0 failed") ;; *) status=1 ;; esac; \
 	grep -h '^port-budget ' $(SIGNOFF_LOGS)/port_budgets.log || { echo "port budgets: no result"; status=1; }; \
 	line=$$(grep -h '^FOURSTATE ' $(SIGNOFF_LOGS)/fourstate.log 2>/dev/null | tail -1); \
 	echo "fourstate: $${line:-no closing line}"; \

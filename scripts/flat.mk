@@ -56,22 +56,88 @@ flat_session = FLAT_CORNER=$(1) TIMING_MODE=$(2) FLAT_SCOPE=$(3) FLAT_WORK=$(4) 
 
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)-$(mode)))
 
-.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) check-clock check-clock-test port-budgets
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS)) flat-timing-verdict-test check-clock check-clock-test port-budgets
+
+# ---------------------------------------------------------------- flat timing verdict
+# Arguments: corner, mode, log. A run passes when its flat summary gives
+# setup and hold WNS of zero or more; no summary, two that differ or a
+# figure that is not a number fail, and a missing log reads as an empty one.
+# A slack printed as -0.0 is below zero, so the sign is read, not the value.
+# The partition's own line gets no verdict: the flat figures take in every
+# path inside the copies, and the partition alone is judged by its sign-off.
+flat_verdict = cat $(3) 2>/dev/null | awk -v corner=$(1) -v mode=$(2) ' \
+  $$1 == "flat-timing" && $$2 == corner && $$3 == mode && $$4 == "flat" { \
+    if (line != "" && $$0 != line) differ = 1; \
+    line = $$0; \
+    for (i = 5; i <= NF; i++) if (split($$i, pair, "=") == 2) value[pair[1]] = pair[2] } \
+  END { \
+    label = "flat-timing " corner " " mode; \
+    if (line == "") problem = "no flat summary in $(3)"; \
+    else if (differ) problem = "flat summaries that differ in $(3)"; \
+    split("setup_wns hold_wns", names, " "); \
+    for (k = 1; k <= 2 && problem == ""; k++) \
+      if (value[names[k]] !~ /^-?[0-9]+(\.[0-9]+)?$$/) problem = names[k] " missing or unreadable in $(3)"; \
+    if (problem != "") { print "FAIL " label ": " problem; exit 1 } \
+    met = value["setup_wns"] !~ /^-/ && value["hold_wns"] !~ /^-/; \
+    printf "%s %s: setup WNS %s ps, hold WNS %s ps\n", met ? "PASS" : "FAIL", label, value["setup_wns"], value["hold_wns"]; \
+    exit !met }'
 
 # ---------------------------------------------------------------- flat timing
 # The partition alone goes first, because the flat session compares the
-# paths inside each copy with its slacks.
-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
-	@grep -h '^flat-timing ' $(foreach run,$(FLAT_RUNS),$(FLAT_WORK)/timing/$(run)/partition.log $(FLAT_WORK)/timing/$(run)/flat.log)
+# paths inside each copy with its slacks. Every run is made, whatever the
+# verdict of the one before.
+flat-timing:
+	@passed=0; failed=0; \
+	 for run in $(FLAT_RUNS); do \
+	   if $(MAKE) --no-print-directory flat-timing-$$run; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	 done; \
+	 echo "flat-timing: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0 -a $$passed -gt 0
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT_WORK)/timing/$*
 	@for scope in partition flat; do \
 	  log=$(FLAT_WORK)/timing/$*/$$scope.log; \
 	  $(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$$scope,$(FLAT_WORK)/timing/$*,flat_timing) \
-	    > $$log 2>&1 || { tail -3 $$log; echo "flat-timing $*: the $$scope session failed, see $$log"; exit 1; }; \
-	  grep '^flat-timing ' $$log || { echo "flat-timing $*: no summary in $$log"; exit 1; }; \
+	    > $$log 2>&1 || { tail -3 $$log; echo "FAIL flat-timing $(subst -, ,$*): the $$scope session failed, see $$log"; exit 1; }; \
+	  grep '^flat-timing ' $$log || { echo "FAIL flat-timing $(subst -, ,$*): no summary in $$log"; exit 1; }; \
 	done
+	@$(call flat_verdict,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_WORK)/timing/$*/flat.log)
+
+# ---------------------------------------------------------------- verdict test
+# Made-up logs, judged as a run's flat.log is: each bad one must fail and
+# each good one pass, with one verdict line.
+FLAT_VERDICT_TEST := $(FLAT_WORK)/verdict_test
+
+# Arguments: corner, mode, setup WNS, hold WNS
+flat_summary = flat-timing $(1) $(2) flat setup_wns=$(3) setup_tns=0.0 hold_wns=$(4) hold_tns=0.0 \
+               cross_setup=none cross_hold=none inside_setup_change=0.0 inside_hold_change=0.0
+
+# Arguments: case, verdict expected, corner, mode, lines of the log
+flat_verdict_case = printf '%s\n' $(5) > $(FLAT_VERDICT_TEST)/$(1).log; \
+  line=$$($(call flat_verdict,$(3),$(4),$(FLAT_VERDICT_TEST)/$(1).log)); status=$$?; \
+  case "$(2) $$status $$line" in \
+    "PASS 0 PASS "*|"FAIL 1 FAIL "*) echo "PASS $(1): $$line"; passed=$$((passed + 1)) ;; \
+    *) echo "FAIL $(1): $(2) expected, exit $$status: $$line"; failed=$$((failed + 1)) ;; \
+  esac;
+
+flat-timing-verdict-test:
+	@mkdir -p $(FLAT_VERDICT_TEST)
+	@passed=0; failed=0; \
+	 $(call flat_verdict_case,negative-setup,FAIL,SS,func,'$(call flat_summary,SS,func,-15.1,12.2)') \
+	 $(call flat_verdict_case,negative-hold,FAIL,FF,func,'$(call flat_summary,FF,func,179.1,-4.5)') \
+	 $(call flat_verdict_case,rounded-to-zero,FAIL,SS,shift,'$(call flat_summary,SS,shift,-0.0,12.2)') \
+	 $(call flat_verdict_case,other-run-only,FAIL,FF,shift,'$(call flat_summary,FF,func,179.1,2.6)') \
+	 $(call flat_verdict_case,partition-only,FAIL,FF,shift,'flat-timing FF shift partition setup_wns=3606.9 setup_tns=0.0 hold_wns=2.6 hold_tns=0.0') \
+	 $(call flat_verdict_case,empty,FAIL,SS,func,) \
+	 $(call flat_verdict_case,cut-short,FAIL,SS,func,'flat-timing SS func flat setup_wns=5.5 setup_tns=0.0 hold_w') \
+	 $(call flat_verdict_case,not-a-number,FAIL,SS,func,'$(call flat_summary,SS,func,nan,12.2)') \
+	 $(call flat_verdict_case,differing,FAIL,SS,func,'$(call flat_summary,SS,func,5.5,12.2)' '$(call flat_summary,SS,func,-15.1,12.2)') \
+	 $(call flat_verdict_case,met,PASS,SS,func,'Path group            setup WNS' '$(call flat_summary,SS,func,5.5,12.2)') \
+	 $(call flat_verdict_case,met-twice,PASS,FF,func,'$(call flat_summary,FF,func,179.1,2.6)' '$(call flat_summary,FF,func,179.1,2.6)') \
+	 $(call flat_verdict_case,met-at-zero,PASS,FF,shift,'$(call flat_summary,FF,shift,0.0,0.0)') \
+	 echo "flat-timing-verdict-test: $$passed passed, $$failed failed"; \
+	 test $$failed -eq 0
 
 # ---------------------------------------------------------------- port budgets
 # The outside's share of the period at each partition pin, flat, at SS in
