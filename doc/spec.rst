@@ -1055,6 +1055,16 @@ four cycles a symbol (0.030 tones per cycle) on the worst allocation. At 160 and
 each segment takes the same cycles. In-order 4x996 traffic holds no beat, and
 the workload run reads about 3.99 (section 16.2).
 
+The floor holds for a mapper that offers every beat, under which every start
+waits for the read before it and finds its queues drained. After the mapper
+idles long enough for the read to end, a symbol starts beside its last beat
+with its tail still queued. Those tones are written only in cycles in which
+the read does not take their bank, so the next symbol, if it follows at
+once, is held longer. On the 80 MHz bank 1 set a symbol that follows one
+started with seven tones queued in bank 1 takes 125 cycles against 118
+(3.456 tones per cycle, run record "Fill floor"), and the next symbols take
+118 again.
+
 15.4 Utilization and outline
 ----------------------------
 
@@ -1228,12 +1238,12 @@ The runs and what each covers are listed below.
 Run             Coverage
 ==============  ===============================================================
 workload        Sustained mixed traffic at every bandwidth, the mapper always offering, ``ring_clk`` at 10 ns. Fill figure and the activity for power
-fill            The worst allocations of section 15.3 at 320 MHz (the 26-tone RUs heavy in bank 1 in ascending order, and those heavy in bank 3 with each segment's in descending order), the mapper always offering. The fill of each PPDU is held to at least 3.6
+fill            The worst allocations of section 15.3, the mapper always offering: at 320 MHz the 26-tone RUs heavy in bank 1 in ascending order and those heavy in bank 3 with each segment's in descending order, bank 1 at 80 MHz and bank 3 at 160 MHz. The fill of each PPDU is held to at least 3.6
 latency         Tone latency on real traffic with no start held: 996-tone RU at 80 and 320 MHz, 4x996, a full 26-tone allocation (sections 6.3, 9.1)
 preeht          Pre-EHT fields at every bandwidth with 0 to 15 signal fields, all three signal-field maps, punctured subchannels, every rotation code and full-scale values that saturate when negated (sections 7.2, 8)
 puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MHz with subchannel 0 punctured, and puncture bits outside the bandwidth (sections 4.2, 7.2)
 ofdma           Small RUs and MRUs out of frequency order, unassigned RUs, two users on one RU, every rotation code, random stalls, part-filled beats, inputs that change while their valid is low (sections 4, 5)
-back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back 80 MHz symbols on one 996-tone RU after idle (sections 4.3, 6)
+back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back 80 MHz symbols after idle on one 996-tone RU and on the 26-tone RUs heavy in bank 1 (sections 4.3, 6)
 reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset, the receive bus running through it, a short reset against an access in flight (section 10)
 reset_ring      Ring-domain resets with an access in flight, one of them a legacy SRAM read waiting for the generator, the main domain running on, an access in the first cycle after each reset (sections 10, 11.5)
 malformed       TX vectors rejected for each reason, each with stale beats and followed by a good PPDU (section 4.2)

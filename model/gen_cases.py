@@ -265,12 +265,18 @@ def case_ofdma():
     return case
 
 
+# 26-tone RUs of a segment that put 7 of their 24 data tones into bank 1 or 3
+HEAVY_BANK1 = (0, 3, 4, 6, 7, 10, 11, 14, 17, 20, 21, 23, 24, 27, 28, 31, 34, 35)
+HEAVY_BANK3 = (1, 2, 5, 8, 9, 12, 13, 15, 16, 19, 22, 25, 26, 29, 30, 32, 33, 36)
+
+
 def case_back_to_back():
     case = Case("back_to_back", "Back-to-back PPDUs with each TX vector offered at the "
                 "earliest cycle (4x996, then 26-tone OFDMA with unassigned RUs), "
                 "back-to-back 320 MHz symbols with the mapper never stalling, and a "
                 "996-tone RU in each subblock whose symbol after idle starts with tones "
-                "queued and is followed at once by the next. Symbols whose start is held "
+                "queued and is followed at once by the next, the same with the 26-tone "
+                "RUs that fill bank 1 at 80 MHz. Symbols whose start is held "
                 "by the first-32-tones rule, or by the read before until just after their "
                 "last beat, have their first tone checked to the cycle.",
                 seed=16)
@@ -291,6 +297,12 @@ def case_back_to_back():
               txv_gate=case.gate_output(), data={0: idle, 2: idle, 4: idle})
     for bw, index in ((BW_160, 1), (BW_320, 2), (BW_320, 3)):
         case.ppdu(Vector(ids(), bw, [(RU_996, index)], n_sig=0, n_data=2), data={0: idle})
+
+    # Symbols 2 and 4 follow idle and start beside their last beat with bank
+    # 1 full, so the read blocks those tones while the next symbol floods the
+    # same queue
+    case.ppdu(Vector(ids(), BW_80, [(RU_26, n) for n in HEAVY_BANK1], n_sig=0, n_data=6),
+              data={2: {"idle": 0}, 4: {"idle": 0}})
 
     # Start held by the first-32-tones rule: small RUs in descending order
     descending = [(RU_26, n) for n in reversed(range(9))]
@@ -544,18 +556,13 @@ def case_ring():
     return case
 
 
-# 26-tone RUs of a segment that put 7 of their 24 data tones into bank 1 or 3
-HEAVY_BANK1 = (0, 3, 4, 6, 7, 10, 11, 14, 17, 20, 21, 23, 24, 27, 28, 31, 34, 35)
-HEAVY_BANK3 = (1, 2, 5, 8, 9, 12, 13, 15, 16, 19, 22, 25, 26, 29, 30, 32, 33, 36)
-
-
 def case_fill():
-    case = Case("fill", "Fill floor on the worst legal allocations, two 320 MHz PPDUs "
-                "with the mapper always offering. Each segment carries the 18 26-tone "
-                "RUs that put 7 of their 24 data tones into one bank, bank 1 in "
-                "ascending order in the first PPDU and bank 3 with each segment's RUs "
-                "in descending order in the second. The fill of each PPDU must be at "
-                "least 3.6 tones per cycle.",
+    case = Case("fill", "Fill floor on the worst legal allocations with the mapper always "
+                "offering. Each segment carries the 18 26-tone RUs that put 7 of their "
+                "24 data tones into one bank: bank 1 in ascending order at 320 MHz, bank 3 "
+                "with each segment's RUs in descending order at 320 MHz, bank 1 at 80 MHz "
+                "and bank 3 descending at 160 MHz. The fill of each PPDU must be at least "
+                "3.6 tones per cycle.",
                 seed=22, flags=FLAG_FILL_FLOOR)
     case.boot()
     start = case.gate_ring()
@@ -563,6 +570,10 @@ def case_fill():
     descending = [(RU_26, 37 * s + n) for s in range(4) for n in reversed(HEAVY_BANK3)]
     case.ppdu(Vector(5, BW_320, ascending, n_sig=0, n_data=6), txv_gate=start)
     case.ppdu(Vector(6, BW_320, descending, n_sig=0, n_data=6))
+
+    case.ppdu(Vector(7, BW_80, [(RU_26, n) for n in HEAVY_BANK1], n_sig=0, n_data=6))
+    case.ppdu(Vector(8, BW_160, [(RU_26, 37 * s + n) for s in range(2) for n in reversed(HEAVY_BANK3)],
+                     n_sig=0, n_data=6))
     assert case.registers.status == 0
     case.check_registers()
     return case
