@@ -24,7 +24,8 @@ module txa_sb_bank_queue
   output logic                                  overflow
 );
 
-  localparam int DEPTH = REORDER_DEPTH;
+  localparam int DEPTH  = REORDER_DEPTH;
+  localparam int WRITES = 2;
 
   // ---------------------------------------------------------------- state
   // Head and tail are one-hot, and occupied marks the entries that hold a write.
@@ -40,12 +41,14 @@ module txa_sb_bank_queue
   logic                               bypass;
   logic [DEPTH-1:0]                   target;
   logic [DEPTH-1:0]                   load;
-  logic [DEPTH-1:0][LANES-1:0]        load_lane;
+  logic [DEPTH-1:0][WRITES-1:0]       load_write;
   logic [DEPTH-1:0]                   head_next;
   logic [DEPTH-1:0]                   tail_next;
   logic [DEPTH-1:0]                   occupied_next;
-  logic [DEPTH+LANES-1:0]             oldest_select;
+  logic [DEPTH:0]                     oldest_select;
   logic [LANES-1:0][7:0]              lane_address;
+  logic [WRITES-1:0][7:0]             beat_address;
+  logic [WRITES-1:0][TONE_BITS-1:0]   beat_data;
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
@@ -59,10 +62,27 @@ module txa_sb_bank_queue
     assign lane_address[lane] = lane_index[lane][INDEX_BITS-1:2];
   end
 
+  // ---------------------------------------------------------------- writes of the beat
+  // A beat's points are consecutive data tones with at most one pilot skip
+  // and one run boundary among them, and a generator word writes each bank
+  // once, so at most two writes of a beat fall into one bank. The entries
+  // therefore load from the first two writes only, which keeps each lane's
+  // fan-out to two selectors a bank.
+  always_comb begin
+    for (int k = 0; k < WRITES; k++) begin
+      beat_address[k] = '0;
+      beat_data[k]    = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        beat_address[k] = beat_address[k] | ({8{position_lane[k][lane]}} & lane_address[lane]);
+        beat_data[k]    = beat_data[k]    | ({TONE_BITS{position_lane[k][lane]}} & lane_data[lane]);
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- oldest write
   // With the queue empty the oldest write is the beat's first write to this
   // bank, which then goes straight to the SRAM pins.
-  assign oldest_select = empty ? {position_lane[0], {DEPTH{1'b0}}} : {{LANES{1'b0}}, head};
+  assign oldest_select = empty ? {position_valid[0], {DEPTH{1'b0}}} : {1'b0, head};
 
   always_comb begin
     write_buffer  = 1'b0;
@@ -73,11 +93,9 @@ module txa_sb_bank_queue
       write_address = write_address | ({8{oldest_select[e]}} & entry_address[e]);
       write_data    = write_data    | ({TONE_BITS{oldest_select[e]}} & entry_data[e]);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_buffer  = write_buffer  | (oldest_select[DEPTH+lane] & beat_buffer);
-      write_address = write_address | ({8{oldest_select[DEPTH+lane]}} & lane_address[lane]);
-      write_data    = write_data    | ({TONE_BITS{oldest_select[DEPTH+lane]}} & lane_data[lane]);
-    end
+    write_buffer  = write_buffer  | (oldest_select[DEPTH] & beat_buffer);
+    write_address = write_address | ({8{oldest_select[DEPTH]}} & beat_address[0]);
+    write_data    = write_data    | ({TONE_BITS{oldest_select[DEPTH]}} & beat_data[0]);
   end
 
   // The read of this bank and buffer in this cycle wins over the write.
@@ -90,11 +108,10 @@ module txa_sb_bank_queue
   // head leaves in this cycle. Otherwise it is lost.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      load_lane[e] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        load_lane[e] = load_lane[e] | ({LANES{tail[(e - k + DEPTH) % DEPTH]}} & position_lane[k]);
+      for (int k = 0; k < WRITES; k++) begin
+        load_write[e][k] = tail[(e - k + DEPTH) % DEPTH] && position_valid[k];
       end
-      target[e] = |load_lane[e];
+      target[e] = |load_write[e];
       load[e]   = target[e] && (head[e] ? empty ^ write_valid : !occupied[e]);
     end
   end
@@ -106,7 +123,7 @@ module txa_sb_bank_queue
     head_next     = write_valid ? advance(head, 1) : head;
     occupied_next = (occupied & ~({DEPTH{write_valid}} & head)) | load;
     tail_next     = tail;
-    for (int count = 1; count <= LANES; count++) begin
+    for (int count = 1; count <= WRITES; count++) begin
       if (position_valid[count-1]) begin
         tail_next = advance(tail, count);
       end
@@ -139,9 +156,9 @@ module txa_sb_bank_queue
     always_comb begin
       load_address = '0;
       load_data    = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        load_address = load_address | ({8{load_lane[e][lane]}} & lane_address[lane]);
-        load_data    = load_data    | ({TONE_BITS{load_lane[e][lane]}} & lane_data[lane]);
+      for (int k = 0; k < WRITES; k++) begin
+        load_address = load_address | ({8{load_write[e][k]}} & beat_address[k]);
+        load_data    = load_data    | ({TONE_BITS{load_write[e][k]}} & beat_data[k]);
       end
     end
 
@@ -177,6 +194,10 @@ module txa_sb_bank_queue
 
   read_after_write : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read_hit && holds_write(read_buffer, read_address)));
+
+  // The entries take the first two writes of a beat only
+  two_writes : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    position_valid[LANES-1:WRITES] == '0);
 
   function automatic logic holds_write(input logic buffer, input logic [7:0] address);
     logic [LANES-1:0] written;
