@@ -72,8 +72,14 @@ flow_routing_picture = klayout -zz -r $(CURDIR)/flow/common/picture_shrink.py \
 flow-subblock-stamp:
 	$(call flow_restore,txa_subblock)
 
+# ABC maps the partition with LVT and RVT only. With SLVT offered it took
+# SLVT for 36% of the cells at depth 7 (28.0% after placement, against the
+# 28% limit), while placed setup had +12 ps to spare; repair then swaps to
+# SLVT only where a path needs it.
+SUBBLOCK_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_SL
+
 flow-subblock-synth: flow-subblock-stamp
-	$(call flow_orfs,txa_subblock) synth
+	$(call flow_orfs,txa_subblock) synth DONT_USE_CELLS="$(SUBBLOCK_SYNTH_DONT_USE)"
 	$(call flow_record,txa_subblock,synth)
 
 flow-subblock-floorplan: flow-subblock-synth
