@@ -1243,7 +1243,7 @@ latency         Tone latency on real traffic with no start held: 996-tone RU at 
 preeht          Pre-EHT fields at every bandwidth with 0 to 15 signal fields, all three signal-field maps, punctured subchannels, every rotation code and full-scale values that saturate when negated (sections 7.2, 8)
 puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MHz with subchannel 0 punctured, and puncture bits outside the bandwidth (sections 4.2, 7.2)
 ofdma           Small RUs and MRUs out of frequency order, unassigned RUs, two users on one RU, every rotation code, random stalls, part-filled beats, inputs that change while their valid is low (sections 4, 5)
-back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back 80 MHz symbols after idle on one 996-tone RU and on the 26-tone RUs heavy in bank 1 (sections 4.3, 6)
+back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back symbols after idle on one 996-tone RU and on the 26-tone RUs heavy in bank 1 or 3 of each subblock (sections 4.3, 6)
 reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset, the receive bus running through it, a short reset against an access in flight (section 10)
 reset_ring      Ring-domain resets with an access in flight, one of them a legacy SRAM read waiting for the generator, the main domain running on, an access in the first cycle after each reset (sections 10, 11.5)
 malformed       TX vectors rejected for each reason, each with stale beats and followed by a good PPDU (section 4.2)

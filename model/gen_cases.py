@@ -276,7 +276,7 @@ def case_back_to_back():
                 "back-to-back 320 MHz symbols with the mapper never stalling, and a "
                 "996-tone RU in each subblock whose symbol after idle starts with tones "
                 "queued and is followed at once by the next, the same with the 26-tone "
-                "RUs that fill bank 1 at 80 MHz. Symbols whose start is held "
+                "RUs that fill bank 1 or bank 3 in each subblock. Symbols whose start is held "
                 "by the first-32-tones rule, or by the read before until just after their "
                 "last beat, have their first tone checked to the cycle.",
                 seed=16)
@@ -298,11 +298,17 @@ def case_back_to_back():
     for bw, index in ((BW_160, 1), (BW_320, 2), (BW_320, 3)):
         case.ppdu(Vector(ids(), bw, [(RU_996, index)], n_sig=0, n_data=2), data={0: idle})
 
-    # Symbols 2 and 4 follow idle and start beside their last beat with bank
-    # 1 full, so the read blocks those tones while the next symbol floods the
-    # same queue
+    # A symbol after idle starts beside its last beat with bank 1 or 3 full,
+    # so the read blocks those tones while the next symbol floods the same
+    # queue, in every subblock
     case.ppdu(Vector(ids(), BW_80, [(RU_26, n) for n in HEAVY_BANK1], n_sig=0, n_data=6),
               data={2: {"idle": 0}, 4: {"idle": 0}})
+    for segment in range(4):
+        for heavy in (HEAVY_BANK1, HEAVY_BANK3):
+            if segment == 0 and heavy is HEAVY_BANK1:
+                continue
+            case.ppdu(Vector(ids(), BW_320, [(RU_26, 37 * segment + n) for n in heavy], n_sig=0,
+                             n_data=3), data={1: {"idle": 0}})
 
     # Start held by the first-32-tones rule: small RUs in descending order
     descending = [(RU_26, n) for n in reversed(range(9))]

@@ -100,7 +100,11 @@ with a queue nearly full. The 80 MHz bank 1 set with idle before symbols 2
 and 4 does, because each of those symbols starts beside its last beat with
 seven tones in bank 1, and the next symbol floods the same queue at once.
 The mutant then overflows the queue (4 lane errors, BENCH FAIL), and the
-RTL passes. That PPDU joined the back_to_back run.
+RTL passes. That PPDU joined the back_to_back run. The signoff mutant
+changes the count of one queue only, so that run also starts such a symbol
+in every subblock with the bank 1 set and with the bank 3 set (320 MHz,
+three data symbols, idle before the second), and the mutant then fails it
+(2 lane errors).
 
 The same PPDU read 3.576 tones per cycle over its counted symbols, below the
 floor. Its symbols after a queued start took 125 cycles against 118 (the
