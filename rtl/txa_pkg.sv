@@ -5,7 +5,7 @@
 package txa_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int REORDER_DEPTH   = 7;
+  localparam int REORDER_DEPTH   = 6;
   localparam int LANES           = 4;
   localparam int TONE_BITS       = 128;
   localparam int INDEX_BITS      = 10;
