@@ -68,15 +68,24 @@ module txa_sb_bank_queue
   // once, so at most two writes of a beat fall into one bank. The entries
   // therefore load from the first two writes only, which keeps each lane's
   // fan-out to two selectors a bank.
-  always_comb begin
-    for (int k = 0; k < WRITES; k++) begin
-      beat_address[k] = '0;
-      beat_data[k]    = '0;
+  for (genvar k = 0; k < WRITES; k++) begin : g_write
+    logic [LANES-1:0]     write_lane;
+    logic [7:0]           address;
+    logic [TONE_BITS-1:0] data;
+
+    assign write_lane = position_lane[k];
+
+    always_comb begin
+      address = '0;
+      data    = '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        beat_address[k] = beat_address[k] | ({8{position_lane[k][lane]}} & lane_address[lane]);
-        beat_data[k]    = beat_data[k]    | ({TONE_BITS{position_lane[k][lane]}} & lane_data[lane]);
+        address = address | ({8{write_lane[lane]}} & lane_address[lane]);
+        data    = data    | ({TONE_BITS{write_lane[lane]}} & lane_data[lane]);
       end
     end
+
+    assign beat_address[k] = address;
+    assign beat_data[k]    = data;
   end
 
   // ---------------------------------------------------------------- oldest write
@@ -108,9 +117,7 @@ module txa_sb_bank_queue
   // head leaves in this cycle. Otherwise it is lost.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      for (int k = 0; k < WRITES; k++) begin
-        load_write[e][k] = tail[(e - k + DEPTH) % DEPTH] && position_valid[k];
-      end
+      load_write[e] = {tail[(e - 1 + DEPTH) % DEPTH] && position_valid[1], tail[e] && position_valid[0]};
       target[e] = |load_write[e];
       load[e]   = target[e] && (head[e] ? empty ^ write_valid : !occupied[e]);
     end
