@@ -448,7 +448,7 @@ def signal_map(field):
 
 # ---------------------------------------------------------------- start rule
 
-REORDER_DEPTH = 5
+REORDER_DEPTH = 6
 EARLY_TONES = 32
 UNHELD_LATENCY = 12
 

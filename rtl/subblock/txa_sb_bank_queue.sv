@@ -123,7 +123,9 @@ module txa_sb_bank_queue
     end
   end
 
-  assign overflow = |(target & ~load & ~({DEPTH{bypass}} & head));
+  // A third write of a beat to this bank has no entry to load, so it counts
+  // as lost, like any write beyond the depth
+  assign overflow = |(target & ~load & ~({DEPTH{bypass}} & head)) || |position_valid[LANES-1:WRITES];
 
   // ---------------------------------------------------------------- pointers
   always_comb begin
