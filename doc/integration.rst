@@ -15,13 +15,13 @@ and the Hamster-TXA interface specification.
 
 The block is 482.184 by 260.28 um, and the partition 110.448 by 185.76 um
 (specification, sections 12.1 and 12.2). Figures in these notes come from
-runs P20 (partition) and T18 (top) unless a section says otherwise. Both
-are signed off: each is SIGNOFF PASS with ``signoff run --release`` (run
-record "Top level on the new partition", sections 9, 12 and 13). P20 was built by ``make
-signoff`` in a clean checkout; T18 is run T17's routed database with a
-second round of the routed ECO run on it by hand, so no single ``make``
-has produced it yet. The release build will write every figure and view
-again.
+runs P20 (partition) and T18 (top) unless a section says otherwise. They
+are layouts of the design with bank queues five deep, and both are SIGNOFF
+PASS with ``signoff run --release`` (run record "Top level on the new
+partition", sections 9, 12 and 13). The present RTL has six-deep queues
+(specification, section 15.3), so its partition holds more cells and its
+timing views and figures will differ. No layout of the present RTL is signed
+off, and the views and figures below are not yet written from one.
 
 2 Clocks
 ========

@@ -335,7 +335,9 @@ Case                                                Outcome
 ==================================================  ============================
 Queued write and read on the same bank and buffer   Read first, the write waits
 Queued write and read on one bank, other buffers    Both in the same cycle
-Two lanes of one beat to one bank                   Queued in lane order
+Two lanes of one beat to one bank                   Queued in lane order. A
+                                                    beat never holds three
+                                                    points of one bank
 Second write to one tone in a symbol                Cannot occur: the run walk
                                                     gives each tone once, and
                                                     equal RU entries add no run

@@ -306,13 +306,15 @@ whose tones lie in its subblock, with that partition's ``ctl_`` fields.
 6.1 Queue rule
 --------------
 
-Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (7). An
+Each bank of a partition has a queue of ``REORDER_DEPTH`` entries (6). An
 entry holds the point, the word address and the buffer. In every cycle ``n``
 the following happens, in order, whether or not a beat stands in the
 partition's input register:
 
 1. The valid lanes of the beat in the input register whose bank is ``j`` are
-   appended to queue ``j`` in lane order.
+   appended to queue ``j`` in lane order. A beat puts at most two points
+   into one bank (section 15.3), and a queue takes at most two appends a
+   cycle. A third is lost and sets the overflow flag.
 2. Queue ``j`` then writes its oldest entry to its SRAM, unless the read
    sequencer reads bank ``j`` of the same buffer in cycle ``n`` (defined in
    section 7.1). At most one entry leaves each queue per cycle.
@@ -1038,20 +1040,22 @@ floor"). The testbench counts the beats taken at the mapper port, which lead
 their send by a cycle or two, so its figure can differ from the send count
 by a cycle a symbol either way.
 
-=====  ===========  =================  ================  ================
+=====  ===========  =================  =================  =================
 Depth  Send cycles  Fill, tones/cycle  Testbench, bank 1  Testbench, bank 3
-=====  ===========  =================  ================  ================
-4      488          3.541              -                 -
-5      484          3.570              3.578             3.570
-6      480          3.600              3.608             3.600
-7      476          3.630              3.638             3.630
-8      472          3.661              -                 -
-=====  ===========  =================  ================  ================
+=====  ===========  =================  =================  =================
+4      488          3.541              -                  -
+5      484          3.570              3.578              3.570
+6      480          3.600              3.608              3.600
+7      476          3.630              3.638              3.630
+8      472          3.661              -                  -
+=====  ===========  =================  =================  =================
 
-Depth 6 meets the floor on the worst allocation with no cycle to spare, so a
-port that takes its last beat one cycle later than the testbench's would
-fall below it. ``REORDER_DEPTH`` is therefore one step deeper, which leaves
-four cycles a symbol (0.030 tones per cycle) on the worst allocation. At 160 and 80 MHz
+``REORDER_DEPTH`` is the least depth that meets the floor on every legal
+allocation. On the worst one the testbench reads 3.600 tones per cycle
+(8,640 points in 2,400 cycles), with no cycle to spare. One step deeper
+leaves four cycles a symbol, but at depth 7 the partition does not fit its
+outline (run P21: 59.6% of the free core at placement and setup -266.8 ps
+at SS after routing, run record "Fill floor"). At 160 and 80 MHz
 each segment takes the same cycles. In-order 4x996 traffic holds no beat, and
 the workload run reads about 3.99 (section 16.2).
 
@@ -1061,9 +1065,8 @@ idles long enough for the read to end, a symbol starts beside its last beat
 with its tail still queued. Those tones are written only in cycles in which
 the read does not take their bank, so the next symbol, if it follows at
 once, is held longer. On the 80 MHz bank 1 set a symbol that follows one
-started with seven tones queued in bank 1 takes 125 cycles against 118
-(3.456 tones per cycle, run record "Fill floor"), and the next symbols take
-118 again.
+started with bank 1 full takes 125 cycles against 119 (3.456 tones per
+cycle, run record "Fill floor"), and the next symbols take 119 again.
 
 15.4 Utilization and outline
 ----------------------------
@@ -1127,7 +1130,7 @@ four centre RUs giving two runs each, so 4 x 38 = 152 runs.
 
 A queue entry holds a 128-bit point, an 8-bit word address and the buffer
 bit, 137 bits in all. The four queues of a partition hold 4 x
-``REORDER_DEPTH`` x 137 = 3,836 flops besides their head, tail and occupancy
+``REORDER_DEPTH`` x 137 = 3,288 flops besides their head, tail and occupancy
 flags, and each step of depth adds 548 flops (4 queues x 137 bits) to a
 partition. The depth may lie between 4 and 8, and is set from the fill floor on
 the worst allocation of section 15.3. The first synthesis at

@@ -37,7 +37,7 @@ bank 1 set at 80 MHz and PPDU 8 on the bank 3 set at 160 MHz, added with the
 case of section 5. Each PPDU's fill,
 first data symbol left out, must be at least 3.6. The run was built on a
 copy of the RTL whose only change was the depth, under the bench's own
-Verilator build. The runs at depths 5 and 6 held PPDUs 5 and 6 only. The
+Verilator build. The run at depth 5 held PPDUs 5 and 6 only. The
 lines they printed are listed below.
 
 .. code-block:: text
@@ -49,9 +49,11 @@ lines they printed are listed below.
    txa_tb: fill of PPDU 6 below its floor of 3.6 tones per cycle
    BENCH FAIL
 
-   depth 6
+   depth 6, with PPDUs 7 and 8
    txa_tb: fill of PPDU 5 8640 points in 2395 cycles, 3.608 tones per cycle
    txa_tb: fill of PPDU 6 8640 points in 2400 cycles, 3.600 tones per cycle
+   txa_tb: fill of PPDU 7 2160 points in 595 cycles, 3.630 tones per cycle
+   txa_tb: fill of PPDU 8 4320 points in 1200 cycles, 3.600 tones per cycle
    BENCH PASS
 
    depth 7, with PPDUs 7 and 8
@@ -68,63 +70,91 @@ symbols), against 476 to 484 for the others, which is why it is left out.
 4 Fix
 =====
 
-Depth 6 meets the floor on PPDU 6 with no cycle to spare, so the depth is 7,
-which leaves four cycles a symbol on the worst allocation. The workload's
-fill is 3.994 at depth 7. The first synthesis of the partition at depth 7
-(commit ddfdcc0) is compared below with run P20's at depth 5 and a
-synthesis at depth 6 (commit 5e0ea50).
+Depth 6 meets the floor on PPDU 6 with no cycle to spare. Depth 7 was tried
+first, for four cycles a symbol of margin, and did not fit the partition's
+outline, so the depth is 6. The first synthesis of the partition at each
+step is compared below with run P20's at depth 5. The cell counts include
+the eight SRAMs, and the cell area is standard cells only.
 
-=====  ===============  =============  =====  ====================
-Depth  Cells            Cell area um2  Flops  Source
-=====  ===============  =============  =====  ====================
-5      24,470           not recorded   -      run P20, sign-off
-6      29,068           4,149.5        5,118  Yosys, commit 5e0ea50
-7      31,250           4,561.7        5,678  Yosys, commit ddfdcc0
-=====  ===============  =============  =====  ====================
+=====  ===========  =======  =============  =====  ==========================
+Depth  Entry loads  Cells    Cell area um2  Flops  Source
+=====  ===========  =======  =============  =====  ==========================
+5      four lanes   24,470   not recorded   -      run P20, sign-off
+6      four lanes   29,068   4,149.5        5,118  Yosys, commit 5e0ea50
+7      four lanes   31,250   4,561.7        5,678  Yosys, commit ddfdcc0
+7      two writes   30,407   4,198.9        5,678  run P21, commit 3e5d075
+6      two writes   27,834   3,829.9        5,118  run P22, commit 67448ac
+=====  ===========  =======  =============  =====  ==========================
 
-The cell counts include the eight SRAMs, and the cell area is standard cells
-only. Each step of depth adds 560 flops and about 410 um2, since an entry loads
-from any of the four lanes through a load enable. At depth 7 the cells
-take 56.4% of the partition's free core of 8,085 um2 before the clock tree
-and its repairs, against the target of 52% within 2 points at routing. The
-outline is at its cap (specification, section 15.4), so the utilization miss
-stands with its figure in signoff/pending.
+Each step of depth adds 560 flops. With entries that load from any of the
+four lanes, each lane bit drove every entry of the partition (28 at depth
+7), and depth 7 placed at 63.0% of the free core of 8,085 um2 with 3,465
+fan-out buffers. Its global route did not converge: about 5,000 gcells
+overflowed across the logic band between the SRAM rows after 60 extra
+iterations, and the run was stopped. A beat puts at most two points into
+one bank, so the entries now load from the first two writes of a beat
+(commit 3e5d075, with the assertion ``two_writes``), which saved 363 um2 at
+depth 7.
+
+Run P21 (depth 7, two-write loads) placed at 59.6% and routed with no
+violation, but its paths from the write port in the north band to the
+lower banks missed setup by 266.8 ps at SS after routing, and the routed ECO
+skipped them as beyond its bounds (excerpts/flow_txa_subblock_p21.txt). Its
+worst path runs from the north band down the east channel and across to
+bank 2 (pictures/txa_subblock_p21_worst_path.png). Depth 6 with two-write
+loads placed at 54.4% and met setup within 0.6 ps at global route in a
+scratch run at three threads, so run P22 is built at depth 6.
+
+At depth 6 the four PPDUs of the fill run read 3.608, 3.600, 3.630 and
+3.600 tones per cycle, and the workload 3.993. The partition's synthesis
+also no longer offers SLVT to ABC, which had taken it for 36% of the cells
+at depth 7 (28.0% after placement against the 28% limit).
 
 5 Symbol after a start with tones queued
 ========================================
 
-The top's mutant run at depth 7 left a new survivor: the shadow's ``older``
-count held at reset, so that the shadow no longer models reads that block
-queued tones of a started symbol. None of the runs then started a symbol
-with a queue nearly full. The 80 MHz bank 1 set with idle before symbols 2
-and 4 does, because each of those symbols starts beside its last beat with
-seven tones in bank 1, and the next symbol floods the same queue at once.
-The mutant then overflows the queue (4 lane errors, BENCH FAIL), and the
-RTL passes. That PPDU joined the back_to_back run. The signoff mutant
-changes the count of one queue only, so that run also starts such a symbol
-in every subblock with the bank 1 set and with the bank 3 set (320 MHz,
-three data symbols, idle before the second), and the mutant then fails it
-(2 lane errors).
+The top's mutant run at depth 7 left a new survivor: one shadow queue's
+``older`` count held at reset, so that the shadow no longer models reads
+that block queued tones of a started symbol. None of the runs then started
+a symbol with a queue nearly full. The 80 MHz bank 1 set with idle before
+symbols 2 and 4 does, because each of those symbols starts beside its last
+beat with bank 1 full, and the next symbol floods the same queue at once.
+With every ``older`` count held, a hand-made copy of the RTL then overflows
+the queue (4 lane errors, BENCH FAIL), and the RTL passes. That PPDU joined
+the back_to_back run. The signoff mutant holds one queue's count only, so
+that run also starts such a symbol in every subblock with the bank 1 set
+and with the bank 3 set (320 MHz, three data symbols, idle before the
+second). The signoff mutant then fails it (2 lane errors), and the next
+mutant run no longer lists it.
 
-The same PPDU read 3.576 tones per cycle over its counted symbols, below the
-floor. Its symbols after a queued start took 125 cycles against 118 (the
-lines below, from a run with the bench's ``+detail``), because the queued
-tones are written only when the read does not take their bank.
+Over its counted symbols that PPDU reads below the floor, because the
+queued tones are written only when the read does not take their bank. The
+lines below are from the bench's ``+detail`` at depth 6.
 
 .. code-block:: text
 
-   txa_tb: symbol 20, 432 points in 118 cycles
-   txa_tb: symbol 21, 432 points in 125 cycles
-   txa_tb: symbol 22, 432 points in 118 cycles
-   txa_tb: symbol 23, 432 points in 125 cycles
+   txa_tb: symbol 46, 432 points in 119 cycles
+   txa_tb: symbol 47, 432 points in 119 cycles
+   txa_tb: symbol 48, 432 points in 125 cycles
+   txa_tb: symbol 49, 432 points in 119 cycles
+   txa_tb: symbol 50, 432 points in 125 cycles
 
 The floor is held for a mapper that offers every beat (specification,
 section 15.3), under which no start finds tones queued, and this case is
 listed there as a limit of the design. It is not held to the floor in any
 run.
 
-6 Not checked
+6 Checks of the checks
+======================
+
+The fill run fails at depth 5 (section 3). The assertion ``two_writes``
+fails on a copy of the RTL whose crossbar sends every lane to bank 0 as
+well: ``Assertion failed in txa_tb.dut.u_subblock0.g_bank[0].u_queue.two_writes``
+at 8,281 ns of the latency run.
+
+7 Not checked
 =============
 
-The layout run at depth 6 was stopped at global
-route once depth 7 was chosen, and none of its figures are used.
+The 160 and 80 MHz forms of the fill run were run at depths 6 and 7 only.
+The global route of depth 6 at three threads is a scratch run, and its
+figures stand only as the reason for P22.

@@ -408,6 +408,16 @@ included, macros and the partitions excluded.
      - not routed
      - not measured
      - closure_top.rst
+   * - P21
+     - txa_subblock at REORDER_DEPTH 7 with two-write entry loads, make signoff (12 threads) in a clean checkout of commit 3e5d075
+     - routed, fill stage (routed ECO skipped as out of bounds); stopped there (excerpts/flow_txa_subblock_p21.txt, pictures/txa_subblock_p21_worst_path.png)
+     - -266.8 (routed, ECO's extraction)
+     - -15,078.5
+     - -40.0 (FF)
+     - 0
+     - 0 route violations
+     - 4,819 at placement (59.6% of the free core)
+     - fill_floor.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
