@@ -261,3 +261,59 @@ cases that fail. The findings are listed below.
      - low
      - No limit binds power; the drop is measured on the next full runs.
      - Sign-off's power and ir at both levels
+
+4 Review of the queue depth and two-write loads
+===============================================
+
+``REORDER_DEPTH`` went from 5 to 6 for the fill floor on the worst
+allocation (specification, section 15.3), and the queue entries load from
+the first two writes of a beat. The change was read by a reviewer who had
+not made it. The reviewer worked the two-write bound through every ordered
+pair of RUs at 80 MHz, the whole-band RUs at 20 and 40 MHz, the 2x996 and
+4x996 RUs and pairs across segments at 160 MHz, checked the shadow's room
+against the queue by hand, and ran 188 further PPDUs of heavy 26-tone sets
+in fixed and random orders through the bench. No legal input put three
+points of one beat into one bank, and no PPDU read below 3.600 tones per
+cycle. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Cover
+   * - Q1
+     - A beat with three writes to one bank (local indices 0, 4 and 8,
+       driven straight into the crossbar and queue) lost its third write
+       with no overflow flag, since only the simulation assertion saw it.
+       Section 6.1 still said that every valid lane is appended.
+     - medium
+     - A third write sets the overflow flag. Section 6.1 and the interface
+       specification state the bound of two.
+     - Assertion ``two_writes`` in every bench run; the queue-level case
+       with assertions off sets the sticky flag (run record "Fill floor")
+   * - Q2
+     - The specification still gave depth 7 while the RTL held 6.
+     - low
+     - Sections 6.1, 15.3 and 15.6 give depth 6.
+     - Reading
+   * - Q3
+     - Two survivor notes in tb/README named old line numbers, and one named
+       a signal that no longer exists.
+     - low
+     - The notes follow the present RTL.
+     - The next mutant run
+   * - Q4
+     - The reference model's start rule still checked a depth of 5, so a
+       case that legally queues six tones would have been refused.
+     - low
+     - The model uses 6. The generated cases are unchanged.
+     - ``make cases``
+   * - Q5
+     - The run record gave the workload's fill at depth 6 as 3.994.
+     - low
+     - It reads 3.993.
+     - ``test=workload``
