@@ -144,7 +144,32 @@ section 15.3), under which no start finds tones queued, and this case is
 listed there as a limit of the design. It is not held to the floor in any
 run.
 
-6 Checks of the checks
+6 Layout at depth 6
+===================
+
+Run P22 is the partition at depth 6 with two-write loads, built by ``make
+signoff`` at 12 threads in a clean checkout of commit 6047e63. It placed at
+54.8% of the free core as CI builds it (8 threads), routed with no
+violation, and its routed ECO took setup from -9.4 to +1.5 ps at SS and hold
+from -3.5 to +3.1 ps at FF on its extraction (excerpts/flow_txa_subblock_p22.txt).
+Sign-off read setup +1.5 ps and hold +3.7 ps, and failed in two checks
+(excerpts/signoff_txa_subblock_p22.txt):
+
+* electrical: 8 pins over the slew limit of 320 ps at FF, up to 325.6 ps.
+  Every one is a load of one net, which an LVT BUFx10 drives to 66 loads.
+  The ECO's slew repair left them, and in a scratch test on the ECO's
+  extraction the driver's SLVT twin took one pin under the limit and left
+  seven, so that change was not kept. The miss is listed.
+* record: runs/signoff.csv still held P20's figures. The run with
+  ``--record`` wrote P22's.
+
+The routed partition takes 58.1% of the free core (4,699 of 8,085 um2)
+against 52% within 2 points, and SLVT 1.7% of its cells. Scan shift passes
+on all 8 chains. The top on P22's views (T20) reached global route with
+setup +5.3 ps and hold -7.7 ps at one endpoint, no overflow, and was
+stopped in detailed routing.
+
+7 Checks of the checks
 ======================
 
 The fill run fails at depth 5 (section 3). The assertion ``two_writes``
@@ -152,7 +177,7 @@ fails on a copy of the RTL whose crossbar sends every lane to bank 0 as
 well: ``Assertion failed in txa_tb.dut.u_subblock0.g_bank[0].u_queue.two_writes``
 at 8,281 ns of the latency run.
 
-7 Not checked
+8 Not checked
 =============
 
 The 160 and 80 MHz forms of the fill run were run at depths 6 and 7 only.

@@ -418,6 +418,26 @@ included, macros and the partitions excluded.
      - 0 route violations
      - 4,819 at placement (59.6% of the free core)
      - fill_floor.rst
+   * - P22
+     - txa_subblock at REORDER_DEPTH 6 with two-write entry loads, make signoff (12 threads) in a clean checkout of commit 6047e63 beside the locked limits
+     - GDS with its routed ECO, full sign-off: SIGNOFF FAIL in electrical (8 pins over the slew limit at FF by up to 5.6 ps) and record (runs/signoff.csv then held P20's figures) (excerpts/signoff_txa_subblock_p22.txt, excerpts/flow_txa_subblock_p22.txt, pictures/txa_subblock_p22_final.png)
+     - +1.5 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 route violations
+     - 4,619 (sign-off cell area; 58.1% of the free core)
+     - fill_floor.rst
+   * - T20
+     - txa_top of commit 6047e63 on P22's views, by the same make signoff
+     - global route; stopped in detailed routing at the end of the session
+     - +5.3 (global route)
+     - 0 (global route)
+     - -7.7 (FF, global route, one endpoint)
+     - 0
+     - not routed
+     - not measured
+     - fill_floor.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
