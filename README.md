@@ -28,7 +28,9 @@ nothing of the present one. The partition of the present RTL is run P22
 the locked limits): it routes clean and meets setup (+1.5 ps) and hold
 (+3.7 ps), but sign-off FAILs in electrical, on 8 pins over the slew limit
 at FF by up to 5.6 ps (listed), and in record, since runs/signoff.csv held
-P20's figures until its `--record` run. No top of the present RTL is
+P20's figures. A `--record` run on the same outputs then wrote P22's
+figures to runs/signoff.csv (the top's rows there are still T18's) and
+failed in electrical alone. No top of the present RTL is
 routed: T20, on P22's views, reached global route (setup +5.3 ps, hold
 -7.7 ps at one endpoint, no overflow) and was stopped in detailed routing.
 
