@@ -490,7 +490,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   # Slew and capacitance first, as in the stages before: P9 ended with two
   # pins over the slew limit at SS once routed (place5962/A at 350.2 ps).
-  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  # The 10% slew margin is for the fast corner, which the repair does not
+  # judge: P22's ECO left 8 loads of one net at 317 ps at SS, under the
+  # limit, and 321 to 326 ps at FF, over it.
+  repair_design -slew_margin 10 -cap_margin 0 -verbose
   if {$setup_slack < 0} {
     eco_repair_setup $setup_margin $tns_percent
   }
