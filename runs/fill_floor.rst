@@ -149,7 +149,8 @@ run.
 
 Run P22 is the partition at depth 6 with two-write loads, built by ``make
 signoff`` at 12 threads in a clean checkout of commit 6047e63. It placed at
-54.8% of the free core as CI builds it (8 threads), routed with no
+53.7% of the free core as CI builds it (8 threads; 54.8% at commit
+67e99c0, before the overflow term), routed with no
 violation, and its routed ECO took setup from -9.4 to +1.5 ps at SS and hold
 from -3.5 to +3.1 ps at FF on its extraction (excerpts/flow_txa_subblock_p22.txt).
 Sign-off read setup +1.5 ps and hold +3.7 ps, and failed in two checks

@@ -48,7 +48,7 @@ run or commit that gave it. Rows marked "depth 5" are of P20 and T18.
 | Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Partition cells, synthesis | about 22,000 (limit 44,000) | 27,913 | `signoff run`, P22 |
-| Partition utilization, placed / routed | 52% within 2 points (routed) | 54.8% placed as CI builds it / 58.1% routed (both listed) | `scripts/check_placed.tcl`, P22 |
+| Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 58.1% routed (listed) | `scripts/check_placed.tcl`, P22 |
 | SLVT cells, partition / top | at most 28% | 1.7% routed (P22) / 7.4% (T18, depth 5) | `scripts/check_placed.tcl` |
 | Setup / hold, partition | met | +1.5 ps at SS / +3.7 ps at FF | `signoff run`, P22 |
 | Slew, partition | 320 ps | 8 pins over at FF, up to 325.6 ps (listed) | `signoff run`, P22 |
@@ -106,7 +106,7 @@ Latest work:
 - Partition synthesis no longer offers SLVT to ABC, which had taken it for
   36% of the cells; the repairs still swap to SLVT where a path needs it.
 - Partition P22 at depth 6 (runs/fill_floor.rst, section 6): placed at
-  54.8% of the free core as CI builds it, routed clean, and its routed ECO
+  53.7% of the free core as CI builds it, routed clean, and its routed ECO
   took setup from -9.4 to +1.5 ps and hold from -3.5 to +3.1 ps. Sign-off
   fails only on 8 loads of one LVT BUFx10 that sit 1.5 to 5.6 ps over the
   slew limit at FF, and on the record of P20's figures.
@@ -131,9 +131,9 @@ Closed:
 Open (each miss stands in signoff/pending with its figure and cause):
 - Partition sign-off: P22 FAILs in electrical (8 pins over 320 ps at FF,
   up to 325.6 ps, all on one net), listed.
-- Partition utilization: 54.8% placed and 58.1% routed against 52% within
-  2 points, since the outline is at its cap and the depth-6 queues take 560
-  more flops than depth 5 (listed with its attempts).
+- Partition utilization: 58.1% routed against 52% within 2 points (53.7%
+  at placement), since the outline is at its cap and the depth-6 queues
+  take 560 more flops than depth 5 (listed with its attempts).
 - The top of the present RTL: not routed (T20 reached global route and was
   stopped in detailed routing). Its clock and flat-timing targets
   were last measured on the depth-5 layouts P20 and T18 and missed there:
