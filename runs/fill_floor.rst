@@ -164,6 +164,14 @@ Sign-off read setup +1.5 ps and hold +3.7 ps, and failed in two checks
 * record: runs/signoff.csv still held P20's figures. The run with
   ``--record`` wrote P22's.
 
+The routed ECO's slew repair judges the slow corner only, where those pins
+read 317 ps. It now repairs to a 10% margin (commit c9f1f19). Run P23 took
+P22's netlist through layout again with it: the ECO mended the net in its
+first round, and sign-off read setup +6.8 ps, hold +3.7 ps and no pin over
+the slew limit (worst 315.7 ps at FF). ``signoff run --release`` at commit
+11b99aa gave SIGNOFF PASS with 29 checks
+(excerpts/release_txa_subblock_p23.txt).
+
 The routed partition takes 58.1% of the free core (4,699 of 8,085 um2)
 against 52% within 2 points, and SLVT 1.7% of its cells. Scan shift passes
 on all 8 chains. The top on P22's views (T20) reached global route with

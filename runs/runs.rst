@@ -428,6 +428,16 @@ included, macros and the partitions excluded.
      - 0 route violations
      - 4,619 (sign-off cell area; 58.1% of the free core)
      - fill_floor.rst
+   * - P23
+     - txa_subblock: P22's netlist through layout again by make signoff-subblock (12 threads) at commit c9f1f19, the routed ECO's slew repair at a 10% margin
+     - GDS with its routed ECO, full sign-off; signoff run --release at commit 11b99aa: SIGNOFF PASS, 29 checks (excerpts/release_txa_subblock_p23.txt, excerpts/signoff_txa_subblock_p23.txt, excerpts/flow_txa_subblock_p23.txt)
+     - +6.8 (sign-off)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0 route violations
+     - 4,619 (sign-off cell area; 58.1% of the free core)
+     - fill_floor.rst
    * - T20
      - txa_top of commit 6047e63 on P22's views, by the same make signoff
      - global route; stopped in detailed routing at the end of the session

@@ -16,23 +16,23 @@ and read datapath.
 
 ## Targets and results
 
-**The present RTL is not signed off.** Its bank queues are six deep
-(`REORDER_DEPTH` 6) and their entries load from the first two writes of a
-beat, so that fill stays at or above 3.6 tones per cycle on the worst legal
-allocation (specification, section 15.3; runs/fill_floor.rst). At depth 5 a
-legal allocation of 26-tone RUs sustained only 3.578. The last signed-off
-layouts, partition P20 and top T18 (both SIGNOFF PASS with `signoff run
---release`), are of the depth-5 RTL of commit 685935e and earlier, and say
-nothing of the present one. The partition of the present RTL is run P22
-(`make signoff` at 12 threads in a clean checkout of commit 6047e63 beside
-the locked limits): it routes clean and meets setup (+1.5 ps) and hold
-(+3.7 ps), but sign-off FAILs in electrical, on 8 pins over the slew limit
-at FF by up to 5.6 ps (listed), and in record, since runs/signoff.csv held
-P20's figures. A `--record` run on the same outputs then wrote P22's
-figures to runs/signoff.csv (the top's rows there are still T18's) and
-failed in electrical alone. No top of the present RTL is
-routed: T20, on P22's views, reached global route (setup +5.3 ps, hold
+**The partition of the present RTL is signed off; its top is not routed.**
+The bank queues are six deep (`REORDER_DEPTH` 6) and their entries load
+from the first two writes of a beat, so that fill stays at or above 3.6
+tones per cycle on the worst legal allocation (specification, section 15.3;
+runs/fill_floor.rst). At depth 5 a legal allocation of 26-tone RUs
+sustained only 3.578. Partition run P23 is SIGNOFF PASS with `signoff run
+--release` (29 checks, commit 11b99aa, beside the locked limits): P22's
+netlist, built by `make signoff` at 12 threads in a clean checkout of
+commit 6047e63, taken through layout again by `make signoff-subblock` at
+commit c9f1f19, whose routed ECO repairs slew to a 10% margin. P22 itself
+failed only on 8 pins over the slew limit at FF. No top of the present RTL
+is routed: T20, on P22's views, reached global route (setup +5.3 ps, hold
 -7.7 ps at one endpoint, no overflow) and was stopped in detailed routing.
+The last signed-off top, T18 with partition P20 (both SIGNOFF PASS with
+`--release`), is of the depth-5 RTL of commit 685935e and earlier.
+runs/signoff.csv holds P22's figures (P23's lie within its tolerances) and
+T18's.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it. Rows marked "depth 5" are of P20 and T18.
@@ -47,15 +47,15 @@ run or commit that gave it. Rows marked "depth 5" are of P20 and T18.
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run --only coverage`, commit 6047e63 |
 | Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
-| Partition cells, synthesis | about 22,000 (limit 44,000) | 27,913 | `signoff run`, P22 |
-| Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 58.1% routed (listed) | `scripts/check_placed.tcl`, P22 |
+| Partition cells, synthesis | about 22,000 (limit 44,000) | 27,913 | `signoff run`, P23 |
+| Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 58.1% routed (listed) | `scripts/check_placed.tcl`, CI and P22 |
 | SLVT cells, partition / top | at most 28% | 1.7% routed (P22) / 7.4% (T18, depth 5) | `scripts/check_placed.tcl` |
-| Setup / hold, partition | met | +1.5 ps at SS / +3.7 ps at FF | `signoff run`, P22 |
-| Slew, partition | 320 ps | 8 pins over at FF, up to 325.6 ps (listed) | `signoff run`, P22 |
-| Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 24.2 ps at TT / 37.2 ps at FF | `signoff run`, P22 |
-| Static IR drop, partition | 0.8% | 0.77% | `signoff run`, P22 |
-| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on 46 of 228 sampled windows) | `signoff run`, P22 |
-| Power, partition | reported | 73.4 mW | `signoff run`, P22 |
+| Setup / hold, partition | met | +6.8 ps at SS / +3.7 ps at FF | `signoff run --release`, P23 |
+| Slew, partition | 320 ps | no pin over, worst 315.7 ps at FF (P22: 8 pins over, up to 325.6 ps) | `signoff run --release`, P23 |
+| Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 24.2 ps at TT / 37.2 ps at FF | `signoff run --release`, P23 |
+| Static IR drop, partition | 0.8% | 0.77% | `signoff run --release`, P23 |
+| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, P23 |
+| Power, partition | reported | 73.4 mW | `signoff run --release`, P23 |
 | Top cells of its own, synthesis | about 17,000 (limit 34,000) | 37,120 (by unit in the specification, section 15.8) | T18, depth 5 |
 | Setup / hold, top | met | +25.7 ps at SS / +3.1 ps at FF | `signoff run`, T18, depth 5 |
 | Clock slew and port-register skew, top | 60 ps / 44.6 ps | 36.1 ps / 31.3 ps | `signoff run`, T18, depth 5 |
@@ -105,16 +105,20 @@ Latest work:
   summary, and `make flat-timing-verdict-test` (in CI) shows it.
 - Partition synthesis no longer offers SLVT to ABC, which had taken it for
   36% of the cells; the repairs still swap to SLVT where a path needs it.
-- Partition P22 at depth 6 (runs/fill_floor.rst, section 6): placed at
+- Partition P22 and P23 at depth 6 (runs/fill_floor.rst, section 6): placed at
   53.7% of the free core as CI builds it, routed clean, and its routed ECO
   took setup from -9.4 to +1.5 ps and hold from -3.5 to +3.1 ps. Sign-off
-  fails only on 8 loads of one LVT BUFx10 that sit 1.5 to 5.6 ps over the
-  slew limit at FF, and on the record of P20's figures.
+  failed only on 8 loads of one LVT BUFx10 that sat 1.5 to 5.6 ps over the
+  slew limit at FF, which the ECO's slew repair, judging the slow corner
+  only, had left. With a 10% slew margin in that repair (P23) sign-off
+  passes with `--release`.
 - Depth 7 was tried first (run P21): with entries loading from any lane it
   did not route, and with two-write loads it placed at 59.6% and missed
   setup by 266.8 ps after routing.
 
 Closed:
+- Partition sign-off of the present RTL: P23 is SIGNOFF PASS with
+  `--release`.
 - Specification, interface specification and review record (doc/), with
   the fill derivation and the clock-tree and power-grid sections as the
   scripts build them.
@@ -129,8 +133,6 @@ Closed:
 - Four-state reset check in Icarus.
 
 Open (each miss stands in signoff/pending with its figure and cause):
-- Partition sign-off: P22 FAILs in electrical (8 pins over 320 ps at FF,
-  up to 325.6 ps, all on one net), listed.
 - Partition utilization: 58.1% routed against 52% within 2 points (53.7%
   at placement), since the outline is at its cap and the depth-6 queues
   take 560 more flops than depth 5 (listed with its attempts).
