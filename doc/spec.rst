@@ -1037,8 +1037,8 @@ send cycles of one of its symbols are listed below by depth, from the same
 script, with the testbench's figure (section 16.2) on the bank 1 set in
 ascending order and on the bank 3 set in descending order (run record "Fill
 floor"). The testbench counts the beats taken at the mapper port, which lead
-their send by a cycle or two, so its figure can differ from the send count
-by a cycle a symbol either way.
+their send by a cycle or two. In every run its count of a symbol equalled
+the send count or was one cycle shorter.
 
 =====  ===========  =================  =================  =================
 Depth  Send cycles  Fill, tones/cycle  Testbench, bank 1  Testbench, bank 3
