@@ -430,7 +430,7 @@ included, macros and the partitions excluded.
      - fill_floor.rst
    * - P23
      - txa_subblock: P22's netlist through layout again by make signoff-subblock (12 threads) at commit c9f1f19, the routed ECO's slew repair at a 10% margin
-     - GDS with its routed ECO, full sign-off; signoff run --release at commit 11b99aa: SIGNOFF PASS, 29 checks (excerpts/release_txa_subblock_p23.txt, excerpts/signoff_txa_subblock_p23.txt, excerpts/flow_txa_subblock_p23.txt)
+     - GDS with its routed ECO, full sign-off; signoff run --release at commit 11b99aa: SIGNOFF PASS, 29 checks (excerpts/release_txa_subblock_p23.txt, excerpts/signoff_txa_subblock_p23.txt, excerpts/flow_txa_subblock_p23.txt, pictures/txa_subblock_p23_final.png)
      - +6.8 (sign-off)
      - 0
      - +3.7 (FF)
