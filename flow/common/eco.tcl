@@ -583,18 +583,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # The incremental global route also drops the wires of the nets that it
   # reroutes, and every net without wires is routed again in full. A count
-  # far above the touched nets means the route would redo the block.
+  # far above the touched nets, and over a tenth of the block's nets, means
+  # the route would redo the block. The touched nets alone do not bound it:
+  # the top's second round after a first of 926 cells dropped 2,263 wires
+  # for 985 touched nets, 4.6% of the block's.
   set unrouted 0
+  set routable 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    incr routable
     if {[$net getWire] eq "NULL"} {
       incr unrouted
     }
   }
-  puts "ECO: $unrouted nets to route"
-  if {$unrouted > 2 * [dict size $touched] + 100} {
-    error "ECO: the global route dropped the wires of $unrouted nets for [dict size $touched] touched ones"
+  puts "ECO: $unrouted nets to route of $routable"
+  if {$unrouted > 2 * [dict size $touched] + 100 && $unrouted > $routable / 10} {
+    error "ECO: the global route dropped the wires of $unrouted of $routable nets for [dict size $touched] touched ones"
   }
 
   # ECO_REROUTE_ALL = 1 routes every signal net again from the kept global
