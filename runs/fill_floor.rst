@@ -178,7 +178,46 @@ on all 8 chains. The top on P22's views (T20) reached global route with
 setup +5.3 ps and hold -7.7 ps at one endpoint, no overflow, and was
 stopped in detailed routing.
 
-7 Checks of the checks
+7 Top at depth 6
+================
+
+Run T21 is the top of commit 3f133cf on P23's views, built by ``make
+flow-top-final`` at 12 threads. Its global route had no overflow, with
+setup +5.3 ps and a hold estimate of +10.0 ps after the global-route repair
+(631 hold buffers), and its detailed route ended with no violation. On its
+extraction the routed ECO read setup -53.7 ps at SS (TNS -3,393 ps) and hold
+-2.7 ps at FF before it began.
+
+Its first round balanced the clock spine (one pad out of the ingress head
+gate, one out of the tagger's entry 1 gate, one and two in at the south
+taps). The hold estimate then read -51 ps at FF on 1,965 endpoints, the
+hold repair stopped at its cap of 1% of the cells (522 buffers) at -27.3 ps,
+and the reroute of every net ended with no violation. On that round's
+extraction setup read -7.1 ps (TNS -15.9 ps) and hold -22.0 ps at FF (TNS
+-1,360 ps), with 10 pins over the slew limit. The second round repaired to
+an estimate of setup +25.8 ps and hold +5.0 ps (445 hold buffers; 491 cells
+and 985 nets touched), but its global route dropped the wires of 2,263
+nets, and the guard of that time (an error when more than twice the
+touched nets and 100 lose their wires) ended the ECO. The ECO writes its
+database only at its end, so both rounds were discarded, and the routed
+database was finished without it (eco_status FAILED).
+
+A timing session on the routed database and the first round's extraction
+found why the first round's hold estimate was so far below what its
+extraction then read. The two pads that the balance took out drove long
+wires (70.4 ps and 63.0 ps of insertion at FF), and the nets that take
+their place have no parasitics until the reroute, so the estimate uses a
+wire load for them. Paths that read 17.9 ps of hold slack before the round
+(tagger ``entry_data[766]`` into the trunk's ``trunk_data[254]``) and 33.6
+ps (the ingress beat data into the tagger's entry data) were judged short
+by about 50 ps. Both remain weaknesses of the ECO: a clock balance's
+unbuffered nets are estimated until the reroute, and an error in a later
+round discards the rounds before it. The guard now fails only when the
+dropped wires are also more than a tenth of the block's nets (commit
+c67e014); the partition's ECO on P23 stayed far below both bounds (260
+nets touched, 273 to route).
+
+8 Checks of the checks
 ======================
 
 The fill run fails at depth 5 (section 3). The assertion ``two_writes``
@@ -186,7 +225,7 @@ fails on a copy of the RTL whose crossbar sends every lane to bank 0 as
 well: ``Assertion failed in txa_tb.dut.u_subblock0.g_bank[0].u_queue.two_writes``
 at 8,281 ns of the latency run.
 
-8 Not checked
+9 Not checked
 =============
 
 The 160 and 80 MHz forms of the fill run were run at depths 6 and 7 only.

@@ -448,6 +448,16 @@ included, macros and the partitions excluded.
      - not routed
      - not measured
      - fill_floor.rst
+   * - T21
+     - txa_top of commit 3f133cf on P23's views, make flow-top-final at 12 threads
+     - GDS; routed ECO ended by its guard on dropped wires and discarded, so finished without it
+     - -53.7 (routed, before the ECO)
+     - -3,393
+     - -2.7 (FF)
+     - 0
+     - 0 after routing
+     - not measured
+     - fill_floor.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted
