@@ -217,6 +217,32 @@ dropped wires are also more than a tenth of the block's nets (commit
 c67e014); the partition's ECO on P23 stayed far below both bounds (260
 nets touched, 273 to route).
 
+T21's build was lost with its machine. On a new machine, ``make
+flow-top-final`` at 12 threads in a clean checkout of commit c67e014 built
+the partition again from synthesis, and it repeated P23 line for line: no
+violation after detailed routing, and the routed ECO's lines equal those of
+excerpts/flow_txa_subblock_p23.txt (setup +6.8 ps at SS and hold +3.0 ps at
+FF on its extraction). ``signoff run`` of that partition at commit c67e014
+is SIGNOFF PASS with 29 checks, and its own checks pass: placement and
+settings 12 of 12 on the routed database, scan shift on 8 of 8 chains, and
+the four-state reset check.
+
+Run T22 is the top of commit c67e014 on those views, from the same make
+run. Up to its routed ECO it repeated T21: no overflow at global route (631
+hold buffers), no violation after detailed routing (49 minutes), and setup
+-53.7 ps at SS and hold -2.7 ps at FF on the routed extraction. Its ECO's
+first round also repeated T21's, to setup -7.1 ps and hold -22.0 ps on the
+round's extraction. The second round repaired to an estimate of setup +25.8
+ps and hold +5.0 ps (491 cells, 985 nets touched), and with the guard of
+commit c67e014 it routed the 2,263 nets that had lost their wires, keeping
+the wires of the rest, with no violation. On its extraction the ECO ended
+at setup +11.1 ps at SS and hold +2.4 ps at FF, with no TNS at either
+corner; it took 87 minutes (excerpts/flow_txa_top_t22.txt). The routed top
+passes the placement and settings check 13 of 13 (SLVT 7.1% of 50,130
+cells; outline 482.18 x 260.28 um, 1.85:1).
+
+T22_SIGNOFF
+
 8 Checks of the checks
 ======================
 
