@@ -15,13 +15,13 @@ and the Hamster-TXA interface specification.
 
 The block is 482.184 by 260.28 um, and the partition 110.448 by 185.76 um
 (specification, sections 12.1 and 12.2). Figures in these notes come from
-runs P20 (partition) and T18 (top) unless a section says otherwise. They
-are layouts of the design with bank queues five deep, and both are SIGNOFF
-PASS with ``signoff run --release`` (run record "Top level on the new
-partition", sections 9, 12 and 13). The present RTL has six-deep queues
-(specification, section 15.3), so its partition holds more cells and its
-timing views and figures will differ. No layout of the present RTL is signed
-off, and the views and figures below are not yet written from one.
+runs P23 (partition) and T22 (top) of commit c67e014 unless a section says
+otherwise; both are layouts of the present RTL, with bank queues six deep
+(specification, section 15.3). P23 is SIGNOFF PASS with ``signoff run
+--release``. T22 meets setup and hold but is not signed off: sign-off fails
+on its port-register skew and on one clock pin's slew (section 2), and on
+four data pins over the slew limit at SS (run record "Fill floor on 26-tone
+allocations", section 7). Views written from T22 carry those misses.
 
 2 Clocks
 ========
@@ -45,16 +45,18 @@ between the ring domain and the main domain, through two-flop synchronizers
 The top's ``clk`` tree starts at its pin and feeds its own registers, and
 the four partitions' clock pins hang on a spine of their own (specification,
 section 13.1). The flat ``clk`` insertion delay at SS is limited to 450 ps,
-and the partition's own to 250 ps. On the sign-off outputs of P20 and
-T18, ``make check-clock`` measured the partition's own insertion at 245.1
-ps, the top's registers at 364.1 to 553.0 ps and the four copies' at
-381.1 to 480.3 ps at SS (376.5 ps flat at FF). The flat target is not
-met: 81 registers of station 3 are clocked about 150 ps after the rest of
-their gated tree. The skew between registers that talk across a partition
-boundary reads 114.6 ps at SS and 142.6 ps at FF against a target of 30
-ps (run record "Top level on the new partition", sections 12 and 13). Sign-off's own clock
-checks pass at both levels: port-register skew 39.7 ps (partition) and
-31.3 ps (top) against 44.6 ps, clock slew within 60 ps.
+and the partition's own to 250 ps. On the sign-off outputs of P23 and
+T22, ``make check-clock`` measured the partition's own insertion at 271.5
+ps, the top's registers at 319.8 to 510.4 ps and the four copies' at
+331.0 to 457.6 ps at SS (363.0 ps flat at FF). Neither the partition's nor
+the flat target is met at SS; the latest registers of the top are those of
+station 3's gated tree (486.6 to 510.4 ps). The skew between registers that
+talk across a partition boundary reads 98.2 ps at SS and 115.0 ps at FF
+against a target of 30 ps. Sign-off's own clock checks pass in the
+partition (port-register skew 37.2 ps against 44.6 ps, clock slew 24.2 ps
+against 60 ps) and fail in the top: port-register skew 53.5 ps at SS, at
+the registers under the ingress head gate, and 82.7 ps of clock slew at TT
+on one register of station 2.
 
 3 Resets
 ========
@@ -175,9 +177,9 @@ between the levels as listed below (specification, section 15.7).
 =========  =====  ==================================  ===================
 Level      Share  Path                                Measured
 =========  =====  ==================================  ===================
-Top        2.2%   Bumps to partition pins and to the  1.92% (T18)
+Top        2.2%   Bumps to partition pins and to the  1.95% (T22)
                   top's own cells
-Partition  0.8%   Partition pins to its cells         0.66% (P20)
+Partition  0.8%   Partition pins to its cells         0.77% (P23)
 Total      3.0%   Per rail
 =========  =====  ==================================  ===================
 
@@ -201,13 +203,13 @@ each bump as five points 3.2 um apart on its strap, 225 points for
 
 Every flop except the synchronizer stages is a scan flop, stitched into
 chains by placed location (flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl).
-The chains are listed below, with their lengths in P20 and T18 as ``make
+The chains are listed below, with their lengths in P23 and T22 as ``make
 scan-sim`` reads them from the final netlists.
 
 =========  =====  ========  ==============================================  =========================
 Level      Chain  Clock     Path                                            Flops
 =========  =====  ========  ==============================================  =========================
-Partition  0-7    clk       ``scan_in[i]`` through the partition's flops    569 or 570
+Partition  0-7    clk       ``scan_in[i]`` through the partition's flops    639 or 640
                             to ``scan_out[i]``
 Top        0-7    clk       ``scan_in[i]``, the top's own flops, then       1,208 to 1,210 of the
                             chain i of ``u_subblock0`` to ``u_subblock3``   top's own, then the
@@ -231,7 +233,7 @@ a level boundary, and adds no stage. The constraints define no capture
 mode, and shift timing is checked by static timing in ``shift``. ``make scan-sim`` shifts a
 pattern through every chain of the gate-level netlist and checks each
 chain's length and polarity (tests/scan). On the final databases it passed
-8 of 8 chains in P20 and 9 of 9 in T18. In the RTL the chains are open, so
+8 of 8 chains in P23 and 9 of 9 in T22. In the RTL the chains are open, so
 pattern generation and simulation must use the stitched netlists of the
 hand-off.
 
@@ -276,11 +278,11 @@ The order of the pins along each edge is written from the final database by
 scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
-it was written from. The present files are from runs T17 and P20; T18
-keeps T17's pins, and both levels are signed off. From T16 on, ``clk``
-stands within 4 um of the top's middle channel, over the clock spine's
-hub (x = 245.004 um in T17); the other pins keep the places that the pin
-scripts fix. The files will be written again from the release run.
+it was written from. The present files are from runs T22 and P23 of
+commit c67e014. ``clk`` stands within 4 um of the top's middle channel,
+over the clock spine's hub; the other pins keep the places that the pin
+scripts fix. The order within a span changes from run to run, and the
+files will be written again from the run that is released.
 
 ==================================  ====================  ========================================
 File                                Team                  Content
@@ -304,7 +306,7 @@ mirrored placement would see, with x taken from the mirrored west edge
 
 The partition's abstract is written by OpenROAD from its final database
 (section 10). Its outline is 110.448 by 185.76 um. Its pins and supplies
-are listed below, with their counts in P20 (flow/txa_subblock/pins.tcl,
+are listed below, with their counts in P23 (flow/txa_subblock/pins.tcl,
 flow/txa_subblock/pdn.tcl, doc/pins/).
 
 ================  ======  ===================================================================
@@ -349,8 +351,8 @@ input and 4 fF on every output. The first budgets gave the outside 60% of
 the period at every port. Flat timing of runs P5 and T5 at SS (``make
 port-budgets``) then read 62.0% on the write port, which that group now
 takes, and 192.7% on the lane, a figure of the clock skew that no budget can
-hold, so the lane keeps 60%. On the sign-off outputs of P20 and T18 it
-reads 84.9% on the write port and 149.3% on the lane, both at
+hold, so the lane keeps 60%. On the sign-off outputs of P23 and T22 it
+reads 83.8% on the write port and 145.7% on the lane, both at
 ``u_subblock3`` and both figures of station 3's late clock branch (section
 2) rather than of logic, so the budgets were not set again from them. They
 stay open until flat timing of a top whose station trees are balanced.
@@ -400,11 +402,12 @@ each port budget is written against the register that ``at_mean_arrival``
 chose with the slow and fast corners loaded. The tone-grid and top SRAMs
 have no layout in the kit, so the GDS holds them as empty cells.
 
-The views were last built from the final databases of P20 and T18 (``make
-handoff HANDOFF_FLOW=`` in a checkout of commit eea3036 over those
-databases), in 12.3 minutes at 2 threads; the checksums of that build are
-in the run records' excerpt handoff_sources_p20_t18.txt. An earlier build
-from P20 and T15 took 12.8 minutes. The notes below on P5's pins describe
+The views were last built from the final databases of P23 and T22 (``make
+handoff HANDOFF_FLOW=`` in a clean checkout of commit c67e014 over those
+databases), in about 10 minutes at 2 threads; the checksums of that build
+are in the run records' excerpt handoff_sources_p23_t22.txt. T22 is not
+signed off (section 1). Builds from P20 and T18 and from P20 and T15, of
+the depth-5 design, took 12.3 and 12.8 minutes. The notes below on P5's pins describe
 an earlier build of the views from the
 final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and
 ``test_mode`` pins, which the partition no longer has, unconstrained. The
@@ -425,17 +428,13 @@ top. Its prerequisite is ``make flat-timing``, which reads the sign-off
 outputs of both levels (specification, section 13.3), and
 ``HANDOFF_FLAT_TIMING=`` takes its logs as they stand.
 
-The present excerpts are from the sign-off outputs of P20 and T18, with
-the flat-timing logs of those outputs; the four sessions of worst paths
-took 47 minutes on a shared machine, and their slacks agree with the
-flat-timing logs (run records' excerpt flat_timing_p20_t18.txt). At SS in
-``func`` the one failing setup path crosses the boundary, from station
-3's ``held_rotation[0]`` into ``u_subblock3``'s write port (-15.1 ps),
-launched from the late branch of station 3's clock tree (section 2). At
-FF the worst hold paths cross from stations 1 and 3 into the write ports
-(-4.5 ps, TNS -52.2 ps), where the top's sign-off on the partition's
-timing views reads +3.1 ps: the views hide about 8 ps of hold at the
-boundary. Inside the partitions and inside the top every path passes
-flat (setup +5.5 ps and hold +2.6 ps in the partitions, hold +3.1 ps in
-the top at FF). An earlier build of these excerpts, from P5 and T5,
-read -602.7 ps of setup and -802.4 ps of hold inside the partitions.
+The excerpts were last built from the sign-off outputs of P20 and T18,
+the design with five-deep queues, and not from those of P23 and T22. On
+P23 and T22, ``make flat-timing`` passes at SS in both modes (setup +6.6
+ps, hold +16.4 ps) and fails at FF on hold, -3.7 ps (TNS -28.9 ps), on
+paths across the boundary from stations 2 and 3 into the write ports of
+``u_subblock2`` and ``u_subblock3``, where the top's sign-off on the
+partition's timing views reads +2.4 ps: the views hide about 6 ps of hold
+at the boundary. Inside each copy the flat slacks equal the partition's
+alone within 0.2 ps (run record "Fill floor on 26-tone allocations",
+section 7).

@@ -241,7 +241,54 @@ corner; it took 87 minutes (excerpts/flow_txa_top_t22.txt). The routed top
 passes the placement and settings check 13 of 13 (SLVT 7.1% of 50,130
 cells; outline 482.18 x 260.28 um, 1.85:1).
 
-T22_SIGNOFF
+``signoff run --record`` of T22, in the same checkout beside the locked
+limits, is SIGNOFF FAIL with 27 checks passed and two failed
+(excerpts/signoff_txa_top_t22.txt):
+
+* slack passes: setup +11.1 ps at SS, hold +2.4 ps at FF; routing, DRC,
+  LVS, equivalence, gate-level simulation and IR drop (1.95% against 2.2%)
+  pass, and the levels check passes on the partition's GDS as signed off.
+* clocks: port-register skew 53.5 ps at SS (49.6 ps at TT, 47.6 ps at FF)
+  against 44.64 ps, 172 of 2,170 port registers over at SS, the worst
+  under the ingress head gate, 53.5 ps before the mean. The ECO's clock
+  balance took one delay buffer out above that gate on an estimate of 25.8
+  ps; this is the weakness named above, since the net that replaces the
+  buffer has no parasitics until the reroute. One clock pin of station 2
+  (``held_data[416]``, a load of a BUFx8 with 13 loads) reads 82.7 ps of
+  slew at TT against 60 ps; its wire was not read.
+* electrical: 4 pins over the 320 ps slew limit at SS, up to 340.7 ps.
+  Two are driven by ``wire20916`` and ``wire20917``, HB1xp67 delay cells
+  that serve as repeaters on single-load nets of about 18 fF into station
+  3. The second round's slew repair inserted 4 buffers, and it runs with
+  the HB cells that the ECO frees for its hold repair; no repair follows
+  the last round's route.
+
+The three misses stand in signoff/pending. A mend is not yet run: the slew
+repair without the HB cells, a clock balance judged on routed or
+global-route parasitics, and a resize of the named drivers on the routed
+database.
+
+The project's own checks on those outputs and P23's
+(excerpts/own_checks_t22.txt): the routed databases pass their placement
+and settings checks (13 of 13 and 12 of 12), scan shift passes on 9 of 9
+chains at the top and 8 of 8 in the partition, and four-state reset passes.
+``make check-clock`` fails 4 of 16: the partition's own insertion reads
+271.5 ps at SS against 250 ps, which no earlier check of the depth-6
+partition had read; the flat insertion 510.4 ps against 450 ps (T18, depth
+5: 553.0 ps), behind station 3's gated tree; and the boundary skew 98.2 ps
+at SS and 115.0 ps at FF against 30 ps. ``make flat-timing`` passes at SS
+(setup +6.6 ps, hold +16.4 ps) and fails at FF on hold, -3.7 ps (TNS -28.9
+ps) across the boundary from stations 2 and 3 into the write ports, where
+the top's sign-off on the partition's views reads +2.4 ps. ``make
+port-budgets`` reads 83.8% on the write port and 145.7% on the lane.
+
+The hand-off views were built from P23 and T22 (``make handoff
+HANDOFF_FLOW=``, about 10 minutes at 2 threads; excerpts/handoff_sources_p23_t22.txt),
+the pin orders in doc/pins were written from them (``make pin-orders
+PIN_TOP_RUN=T22 PIN_PARTITION_RUN=P23``), and the routed picture is
+pictures/txa_top_t22_routed.png. ``make handoff-flat`` was not run on them,
+and no ``signoff run --release`` of T22 was made, since its items are
+open.
 
 8 Checks of the checks
 ======================
@@ -257,3 +304,8 @@ at 8,281 ns of the latency run.
 The 160 and 80 MHz forms of the fill run were run at depths 6 and 7 only.
 The global route of depth 6 at three threads is a scratch run, and its
 figures stand only as the reason for P22.
+
+On P23 and T22: the wire of the one clock pin over the slew limit, and the
+depth and latest branch of the partition's tree behind its 271.5 ps
+insertion, were not read. ``make handoff-flat`` was not run, and the
+named mends of section 7 were not tried.

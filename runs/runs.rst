@@ -458,6 +458,16 @@ included, macros and the partitions excluded.
      - 0 after routing
      - not measured
      - fill_floor.rst
+   * - T22
+     - txa_top of commit c67e014 on P23's views (P23 built again), make flow-top-final at 12 threads
+     - GDS, full sign-off (FAIL: clocks, electrical; listed)
+     - +11.1
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 after routing; deck clean on 265 sampled windows
+     - 7,663
+     - fill_floor.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

@@ -15,20 +15,20 @@ txa_subblock,setup_slack_ns,0.00154
 txa_subblock,synth_cells,27913
 txa_subblock,timed_endpoints,22960
 txa_subblock,wire_length_um,384161
-txa_top,bench_cycles,57869
-txa_top,bench_fill_tones_per_cycle,3.991
+txa_top,bench_cycles,57835
+txa_top,bench_fill_tones_per_cycle,3.993
 txa_top,bench_rx_latency_cycles,3
 txa_top,bench_tone_latency_cycles,12
-txa_top,cell_area_um2,7702.64
+txa_top,cell_area_um2,7662.99
 txa_top,core_area_um2,122309
 txa_top,die_area_um2,125503
 txa_top,excepted_endpoints,380
 txa_top,exceptions,13
-txa_top,hold_slack_ns,0.003107
+txa_top,hold_slack_ns,0.002421
 txa_top,max_delays_ns,0.8928
 txa_top,period_ns,0.8928
-txa_top,power_mw,330.174
-txa_top,setup_slack_ns,0.025665
-txa_top,synth_cells,37120
+txa_top,power_mw,335.778
+txa_top,setup_slack_ns,0.011141
+txa_top,synth_cells,36696
 txa_top,timed_endpoints,47050
-txa_top,wire_length_um,691679
+txa_top,wire_length_um,689151

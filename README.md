@@ -12,30 +12,33 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T18 (the depth-5 design: T17 of commit 5ac3e75 with the routed ECO's second round of commit 097ffcc)](runs/pictures/txa_top_t18_routed.png)
+![Top level routed, run T22 (commit c67e014, on partition run P23)](runs/pictures/txa_top_t22_routed.png)
 
 ## Targets and results
 
-**The partition of the present RTL is signed off; its top is not routed.**
-The bank queues are six deep (`REORDER_DEPTH` 6) and their entries load
-from the first two writes of a beat, so that fill stays at or above 3.6
-tones per cycle on the worst legal allocation (specification, section 15.3;
+**The partition of the present RTL is signed off; its top is routed and
+meets setup and hold, but fails sign-off on clocks and electrical.** The
+bank queues are six deep (`REORDER_DEPTH` 6) and their entries load from
+the first two writes of a beat, so that fill stays at or above 3.6 tones
+per cycle on the worst legal allocation (specification, section 15.3;
 runs/fill_floor.rst). At depth 5 a legal allocation of 26-tone RUs
 sustained only 3.578. Partition run P23 is SIGNOFF PASS with `signoff run
---release` (29 checks, commit 11b99aa, beside the locked limits): P22's
-netlist, built by `make signoff` at 12 threads in a clean checkout of
-commit 6047e63, taken through layout again by `make signoff-subblock` at
-commit c9f1f19, whose routed ECO repairs slew to a 10% margin. P22 itself
-failed only on 8 pins over the slew limit at FF. No top of the present RTL
-is routed: T20, on P22's views, reached global route (setup +5.3 ps, hold
--7.7 ps at one endpoint, no overflow) and was stopped in detailed routing.
-The last signed-off top, T18 with partition P20 (both SIGNOFF PASS with
-`--release`), is of the depth-5 RTL of commit 685935e and earlier.
-runs/signoff.csv holds P22's figures (P23's lie within its tolerances) and
-T18's.
+--release` (29 checks) at commit c67e014, where `make flow-top-final` at
+12 threads built it again from synthesis, line for line as first built at
+commit c9f1f19. Top run T22, from the same make run on P23's views, routed
+with no violation, and its routed ECO ended at setup +11.1 ps at SS and
+hold +2.4 ps at FF. Its `signoff run --record` is SIGNOFF FAIL with 27
+checks passed: port-register skew 53.5 ps against 44.64 ps and one clock
+pin at 82.7 ps of slew against 60 ps (clocks), and 4 pins up to 340.7 ps
+against the 320 ps slew limit (electrical), all listed in signoff/pending
+with their causes (runs/fill_floor.rst, section 7). runs/signoff.csv holds
+P22's figures for the partition (P23's lie within its tolerances) and
+T22's for the top.
 
 The table gives each target against the latest measured figure, with the
-run or commit that gave it. Rows marked "depth 5" are of P20 and T18.
+run or commit that gave it. Figures of P23 and T22 are of commit c67e014;
+the commits after it change records, documents, pin orders and the
+pending list only.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -49,25 +52,26 @@ run or commit that gave it. Rows marked "depth 5" are of P20 and T18.
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Partition cells, synthesis | about 22,000 (limit 44,000) | 27,913 | `signoff run`, P23 |
 | Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 58.1% routed (listed) | `scripts/check_placed.tcl`, CI and P22 |
-| SLVT cells, partition / top | at most 28% | 1.7% routed (P22) / 7.4% (T18, depth 5) | `scripts/check_placed.tcl` |
+| SLVT cells, partition / top | at most 28% | 1.7% / 7.1% routed | `scripts/check_placed.tcl`, P23 and T22 |
 | Setup / hold, partition | met | +6.8 ps at SS / +3.7 ps at FF | `signoff run --release`, P23 |
 | Slew, partition | 320 ps | no pin over, worst 315.7 ps at FF (P22: 8 pins over, up to 325.6 ps) | `signoff run --release`, P23 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 24.2 ps at TT / 37.2 ps at FF | `signoff run --release`, P23 |
 | Static IR drop, partition | 0.8% | 0.77% | `signoff run --release`, P23 |
 | Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, P23 |
 | Power, partition | reported | 73.4 mW | `signoff run --release`, P23 |
-| Top cells of its own, synthesis | about 17,000 (limit 34,000) | 37,120 (by unit in the specification, section 15.8) | T18, depth 5 |
-| Setup / hold, top | met | +25.7 ps at SS / +3.1 ps at FF | `signoff run`, T18, depth 5 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 36.1 ps / 31.3 ps | `signoff run`, T18, depth 5 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 245.1 ps / 553.0 ps (flat listed; 376.5 ps at FF) | `make check-clock`, P20 and T18, depth 5 |
-| Skew between registers across a boundary | at most 30 ps | 114.6 ps at SS, 142.6 ps at FF (listed) | `make check-clock`, P20 and T18, depth 5 |
-| Flat timing, SS and FF, `func` and `shift` | met | setup -15.1 ps at SS in `func`, hold -4.5 ps at FF, both across the boundary (listed) | `make flat-timing`, P20 and T18, depth 5 |
-| Static IR drop, top | 2.2% | 1.92% | `signoff run`, T18, depth 5 |
-| DRC, LVS, equivalence, gate-level simulation, top | pass | pass | `signoff run`, T18, depth 5 |
-| Power, top | reported | 330.2 mW (with its four partitions) | `signoff run`, T18, depth 5 |
+| Top cells of its own, synthesis | about 17,000 (limit 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run`, T22 |
+| Setup / hold, top | met | +11.1 ps at SS / +2.4 ps at FF | `signoff run`, T22 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 82.7 ps at TT at one pin / 53.5 ps at SS (both listed) | `signoff run`, T22 |
+| Slew, top | 320 ps | 4 pins over at SS, up to 340.7 ps (listed) | `signoff run`, T22 |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 271.5 ps / 510.4 ps (both listed; 212.2 and 363.0 ps at FF) | `make check-clock`, P23 and T22 |
+| Skew between registers across a boundary | at most 30 ps | 98.2 ps at SS, 115.0 ps at FF (listed) | `make check-clock`, P23 and T22 |
+| Flat timing, SS and FF, `func` and `shift` | met | SS passes (setup +6.6 ps, hold +16.4 ps); FF fails on hold, -3.7 ps across the boundary (listed) | `make flat-timing`, P23 and T22 |
+| Static IR drop, top | 2.2% | 1.95% | `signoff run`, T22 |
+| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run`, T22 |
+| Power, top | reported | 335.8 mW (with its four partitions) | `signoff run`, T22 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | outline, unchanged since RTL freeze |
-| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T18 |
-| Scan shift, every chain | all pass | partition 8 of 8 (P22); top 9 of 9 (T18, depth 5) | `make scan-sim` |
+| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T22 |
+| Scan shift, every chain | all pass | partition 8 of 8; top 9 of 9 | `make scan-sim`, P23 and T22 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
@@ -115,6 +119,15 @@ Latest work:
 - Depth 7 was tried first (run P21): with entries loading from any lane it
   did not route, and with two-write loads it placed at 59.6% and missed
   setup by 266.8 ps after routing.
+- Top at depth 6 (runs/fill_floor.rst, section 7): T21 routed clean at
+  setup -53.7 ps, but its routed ECO's second round dropped 2,263 wires for
+  985 touched nets and the guard of that time ended the ECO and discarded
+  both rounds. The guard now fails only when the dropped wires are also
+  over a tenth of the block's nets (commit c67e014), and T22, the same
+  build with it, ended the ECO at setup +11.1 ps and hold +2.4 ps. Two
+  weaknesses of the ECO showed: its clock balance judges the nets that
+  replace a removed delay buffer without parasitics, and its slew repair
+  can pick the HB delay cells that it frees for its hold repair.
 
 Closed:
 - Partition sign-off of the present RTL: P23 is SIGNOFF PASS with
@@ -130,24 +143,36 @@ Closed:
 - The project's own checks: placement and settings, clock insertion and
   boundary skew, flat timing with its verdict and both bad-input tests,
   the clock gate report and the clock-leaves report.
+- Both levels of the present RTL routed (P23 and T22, commit c67e014), with
+  setup and hold met in each level's sign-off, 0 detailed-route
+  violations, LVS, equivalence, gate-level simulation and DRC on the
+  sampled windows passing, and scan shift on every chain.
 - Four-state reset check in Icarus.
 
 Open (each miss stands in signoff/pending with its figure and cause):
 - Partition utilization: 58.1% routed against 52% within 2 points (53.7%
   at placement), since the outline is at its cap and the depth-6 queues
   take 560 more flops than depth 5 (listed with its attempts).
-- The top of the present RTL: not routed (T20 reached global route and was
-  stopped in detailed routing). Its clock and flat-timing targets
-  were last measured on the depth-5 layouts P20 and T18 and missed there:
-  flat insertion 553.0 ps at SS against 450 ps, boundary skew 114.6 ps at
-  SS and 142.6 ps at FF against 30 ps, flat setup -15.1 ps at SS and hold
-  -4.5 ps at FF across the boundary (runs/closure_top.rst, sections 12 to
-  14). The tree-stage fix of commit 9d56a7f was judged at global route only
-  (T19).
-- The port budgets are still those set from P5 and T5, and a rebudget waits
-  for flat timing of a top that meets its clock targets.
-- Release 1.0, the hand-off views and the pin orders of the present RTL:
-  doc/integration.rst and doc/pins are still from P20, T17 and T18.
+- Top sign-off (T22, SIGNOFF FAIL with 27 checks passed): port-register
+  skew 53.5 ps at SS against 44.64 ps, under the ingress head gate, from
+  which the ECO's clock balance took a delay buffer on a short estimate;
+  82.7 ps of clock slew at TT on one register of station 2 against 60 ps;
+  and 4 pins up to 340.7 ps against the 320 ps slew limit at SS, behind
+  two HB1xp67 delay cells that the ECO's slew repair used as repeaters. A
+  mend (slew repair without the HB cells, a balance judged on route
+  parasitics, a resize on the routed database) is not yet run.
+- Clock targets, on P23 and T22: the partition's own insertion 271.5 ps at
+  SS against 250 ps, the flat insertion 510.4 ps against 450 ps behind
+  station 3's gated tree, and the boundary skew 98.2 ps at SS and 115.0 ps
+  at FF against 30 ps.
+- Flat timing fails at FF on hold, -3.7 ps (TNS -28.9 ps) across the
+  boundary from stations 2 and 3 into the write ports; SS passes.
+- The port budgets are still those set from P5 and T5 (T22 reads 83.8% on
+  the write port and 145.7% on the lane), and a rebudget waits for flat
+  timing of a top that meets its clock targets.
+- Release 1.0: the hand-off views and pin orders (doc/pins,
+  doc/integration.rst) are written from P23 and T22, which is not signed
+  off; `make handoff-flat` was last run on P20 and T18.
 - A weakness, not a listed miss: a symbol that follows one started with
   its tail queued, which happens only after the mapper idles, fills at
   about 3.46 tones per cycle (specification, section 15.3).
