@@ -254,8 +254,10 @@ limits, is SIGNOFF FAIL with 27 checks passed and two failed
   balance took one delay buffer out above that gate on an estimate of 25.8
   ps; this is the weakness named above, since the net that replaces the
   buffer has no parasitics until the reroute. One clock pin of station 2
-  (``held_data[416]``, a load of a BUFx8 with 13 loads) reads 82.7 ps of
-  slew at TT against 60 ps; its wire was not read.
+  (``held_data[416]``) reads 82.7 ps of slew at TT against 60 ps. That
+  register hangs directly on a branch net of station 2's gated clock, a
+  BUFx8 with 13 loads, two of them leaf buffers about 80 um to the west;
+  the net's wire was not read.
 * electrical: 4 pins over the 320 ps slew limit at SS, up to 340.7 ps.
   Two are driven by ``wire20916`` and ``wire20917``, HB1xp67 delay cells
   that serve as repeaters on single-load nets of about 18 fF into station
@@ -305,7 +307,7 @@ The 160 and 80 MHz forms of the fill run were run at depths 6 and 7 only.
 The global route of depth 6 at three threads is a scratch run, and its
 figures stand only as the reason for P22.
 
-On P23 and T22: the wire of the one clock pin over the slew limit, and the
-depth and latest branch of the partition's tree behind its 271.5 ps
-insertion, were not read. ``make handoff-flat`` was not run, and the
+On P23 and T22: the wire of the clock net behind the one clock pin over
+the slew limit, and the depth and latest branch of the partition's tree
+behind its 271.5 ps insertion, were not read. ``make handoff-flat`` was not run, and the
 named mends of section 7 were not tried.
