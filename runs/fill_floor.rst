@@ -265,7 +265,8 @@ limits, is SIGNOFF FAIL with 27 checks passed and two failed
   the HB cells that the ECO frees for its hold repair; no repair follows
   the last round's route.
 
-The three misses stand in signoff/pending. A mend is not yet run: the slew
+The three misses stand in signoff/pending; ``signoff run --only
+clocks,electrical`` on T22 with those rows reads both checks OPEN. A mend is not yet run: the slew
 repair without the HB cells, a clock balance judged on routed or
 global-route parasitics, and a resize of the named drivers on the routed
 database.
