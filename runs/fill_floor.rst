@@ -266,10 +266,10 @@ limits, is SIGNOFF FAIL with 27 checks passed and two failed
   the last round's route.
 
 The three misses stand in signoff/pending; ``signoff run --only
-clocks,electrical`` on T22 with those rows reads both checks OPEN. A mend is not yet run: the slew
-repair without the HB cells, a clock balance judged on routed or
-global-route parasitics, and a resize of the named drivers on the routed
-database.
+clocks,electrical`` on T22 with those rows reads both checks OPEN. A mend
+is not yet run: the slew repair without the HB cells, a clock balance
+judged on routed or global-route parasitics, and a resize of the named
+drivers on the routed database.
 
 The project's own checks on those outputs and P23's
 (excerpts/own_checks_t22.txt): the routed databases pass their placement
@@ -286,8 +286,8 @@ the top's sign-off on the partition's views reads +2.4 ps. ``make
 port-budgets`` reads 83.8% on the write port and 145.7% on the lane.
 
 The hand-off views were built from P23 and T22 (``make handoff
-HANDOFF_FLOW=``, about 10 minutes at 2 threads; excerpts/handoff_sources_p23_t22.txt),
-the pin orders in doc/pins were written from them (``make pin-orders
+HANDOFF_FLOW=``, about 10 minutes at 2 threads;
+excerpts/handoff_sources_p23_t22.txt), the pin orders in doc/pins were written from them (``make pin-orders
 PIN_TOP_RUN=T22 PIN_PARTITION_RUN=P23``), and the routed picture is
 pictures/txa_top_t22_routed.png. ``make handoff-flat`` was not run on them,
 and no ``signoff run --release`` of T22 was made, since its items are
@@ -310,5 +310,5 @@ figures stand only as the reason for P22.
 
 On P23 and T22: the wire of the clock net behind the one clock pin over
 the slew limit, and the depth and latest branch of the partition's tree
-behind its 271.5 ps insertion, were not read. ``make handoff-flat`` was not run, and the
-named mends of section 7 were not tried.
+behind its 271.5 ps insertion, were not read. ``make handoff-flat`` was
+not run, and the named mends of section 7 were not tried.
