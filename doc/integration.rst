@@ -403,7 +403,7 @@ The views were last built from the final databases of P24 and T23 (``make
 handoff HANDOFF_FLOW=`` in a clean checkout of commit 61ced3e, whose flow
 inputs are those of commit 433f54b, over those databases), at 2 threads;
 the checksums of that build are in the run records' excerpt
-handoff_sources_p24_t23.txt. Both are signed off (section 1). Builds from
+handoff_sources_p24_t23.txt. Each is SIGNOFF PASS (section 1). Builds from
 P20 and T18 and from P20 and T15, of the depth-5 design, took 12.3 and 12.8 minutes. The notes below on P5's pins describe
 an earlier build of the views from the
 final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and

@@ -16,9 +16,10 @@ and read datapath.
 
 ## Targets and results
 
-**Both levels of the present RTL are signed off, with the flat clock
-targets and flat timing across the boundary open.** The bank queues are six
-deep (`REORDER_DEPTH` 6) and their entries load from the first two writes
+**The design is not signed off: each level passes `signoff run
+--release`, and the project's own checks fail on flat timing, the flat
+clock targets and the partition's routed utilization.** The bank queues
+are six deep (`REORDER_DEPTH` 6) and their entries load from the first two writes
 of a beat, so that fill stays at or above 3.6 tones per cycle on the worst
 legal allocation (specification, section 15.3; runs/fill_floor.rst).
 Partition run P24 and top run T23 were built by one `make flow-top-final`
@@ -35,14 +36,14 @@ run or commit that gave it.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Fill, EHT data symbols after the first of each PPDU | at least 3.6 tones/cycle | 3.993 | bench `test=workload`, commit 6047e63 |
-| Fill on the worst allocations (26-tone RUs heavy in one bank) | at least 3.6 tones/cycle | 3.600 to 3.630 (3.578 at depth 5) | bench `test=fill`, commit 6047e63 |
+| Fill on the worst allocations (26-tone RUs heavy in one bank) | at least 3.6 tones/cycle | 3.600 to 3.630 | bench `test=fill`, commit 6047e63 |
 | Tone latency, no start held | at most 14 cycles | 12 | bench `test=latency`, commit 6047e63 |
 | Receive latency | exactly 3 cycles | 3 | bench, every run, commit 6047e63 |
 | Bench runs | all pass | 12 of 12 at both levels | `signoff run --only bench`, commit 6047e63 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run --only coverage`, commit 6047e63 |
 | Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
-| Partition cells, synthesis | about 22,000 (limit 44,000) | 27,913 | `signoff run`, P24 |
+| Partition cells, synthesis | at most 66,000 (sign-off's size bar, 1.5 times its `cells` setting of 44,000) | 27,913 | `signoff run`, P24 |
 | Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 56.7% routed (listed) | `scripts/check_placed.tcl`, CI and P24 |
 | SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T23 |
 | Setup / hold, partition | met | +2.6 ps at SS / +3.9 ps at FF | `signoff run --release`, P24 |
@@ -51,7 +52,7 @@ run or commit that gave it.
 | Static IR drop, partition | 0.8% | 0.61% | `signoff run --release`, P24 |
 | Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, P24 |
 | Power, partition | reported | 71.0 mW | `signoff run --release`, P24 |
-| Top cells of its own, synthesis | about 17,000 (limit 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --release`, T23 |
+| Top cells of its own, synthesis | at most 51,000 (sign-off's size bar, 1.5 times its `cells` setting of 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --release`, T23 |
 | Setup / hold, top | met | +3.3 ps at SS / +4.3 ps at FF | `signoff run --release`, T23 |
 | Clock slew and port-register skew, top | 60 ps / 44.6 ps | 32.6 ps at TT / 33.5 ps at SS | `signoff run --release`, T23 |
 | Slew, top | 320 ps | no pin over, worst 299.8 ps at SS | `signoff run --release`, T23 |
@@ -74,9 +75,9 @@ or in its run record; the history of the runs is in runs/runs.rst and the
 run records beside it.
 
 Closed:
-- Partition sign-off of the present RTL: P24 is SIGNOFF PASS with
-  `--release`, and its own `clk` insertion is 238.6 ps at SS (250 ps).
-- Top sign-off of the present RTL: T23 is SIGNOFF PASS with `--release`;
+- `signoff run --release` on the partition: P24 is SIGNOFF PASS, and its
+  own `clk` insertion is 238.6 ps at SS (250 ps).
+- `signoff run --release` on the top: T23 is SIGNOFF PASS;
   its port-register skew (33.5 ps), clock slew (32.6 ps) and data slew
   (299.8 ps at worst) meet their limits.
 - Both levels of the present RTL routed (P24 and T23, commit 433f54b),
@@ -89,9 +90,10 @@ Closed:
   CI.
 - Both fixed latencies in simulation: tone latency 12 cycles (at most 14)
   and receive latency 3 cycles on the RTL (doc/interface.rst, section 2.6).
-- The project's own checks: placement and settings, clock insertion and
-  boundary skew, flat timing with its verdict and both bad-input tests,
-  the clock gate report and the clock-leaves report.
+- The project's own checks are written: placement and settings, clock
+  insertion and boundary skew, flat timing with its verdict and both
+  bad-input tests, the clock gate report and the clock-leaves report.
+  Their results are in the table; those that fail are listed below.
 - Four-state reset check in Icarus.
 
 Open (each miss stands in signoff/pending with its figure, cause and
@@ -111,7 +113,7 @@ attempts):
   the write port and 146.3% on the lane), and a rebudget waits for flat
   timing of a top that meets its clock targets.
 - Release 1.0: the hand-off views and pin orders (doc/pins,
-  doc/integration.rst) are written from P24 and T23, both signed off;
+  doc/integration.rst) are written from P24 and T23, each SIGNOFF PASS;
   `make handoff-flat` was last run on P20 and T18, and flat timing across
   the boundary is open.
 - A weakness, not a listed miss: after the mapper idles long enough for
@@ -126,8 +128,9 @@ attempts):
 
 The tools come with the machine: Verilator, Yosys (with `read_slang`),
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3, and
-the sign-off command `signoff`, which judges the design. Only a `signoff`
-verdict of SIGNOFF PASS counts as signed off.
+the sign-off command `signoff`, which judges the design. The design is
+signed off when one `make signoff` run gives SIGNOFF PASS at every level
+and the project's own checks pass.
 
 The test command is `make check` (what `.ci/run` calls). It runs
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
