@@ -90,6 +90,17 @@ export CTS_CLUSTER_DIAMETER   = 15
 # read 81.8 ps at TT. cts_spine.tcl splits a leaf wider than this
 # (half-perimeter, um) onto copies of its buffer.
 export CTS_LEAF_SPAN          = 30
+# A branch net of buffers below a tree's root buffer whose loads span more
+# than CTS_BRANCH_SPAN um is split into parts of at most CTS_BRANCH_PART um,
+# each on a copy of its driver (cts_spine.tcl, wide branches). On T23
+# station 3's tree carried a west cluster of registers on branch nets of
+# 112 to 130 um from buffers beside its east cluster, and the west
+# registers were clocked up to 185 ps after the east ones once routed. On
+# T23's placement the split takes 25 branch nets, all in the gated trees
+# of the stations, the tagger entries and the ingress gates (up to 156 um),
+# and none below the spine taps, whose branch nets span at most 77 um.
+export CTS_BRANCH_SPAN        = 80
+export CTS_BRANCH_PART        = 50
 # A clock net below the spine whose estimated slew at a load exceeds
 # CTS_FAR_SLEW ps at SS, with a load more than CTS_FAR_REACH um from its
 # driver, is rebuilt on part buffers, a hub and repeaters (cts_spine.tcl).

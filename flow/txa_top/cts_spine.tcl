@@ -126,7 +126,7 @@ proc hang_part {driver part name} {
   }
 }
 
-proc split_leaf {net limit} {
+proc split_leaf {net limit {part_limit ""} {suffix split}} {
   set driver ""
   set points {}
   foreach iterm [$net getITerms] {
@@ -142,12 +142,12 @@ proc split_leaf {net limit} {
   if {[leaf_span $points] <= $limit} {
     return 0
   }
-  set parts [span_parts $points $limit]
+  set parts [span_parts $points [expr {$part_limit eq "" ? $limit : $part_limit}]]
   $driver setLocation {*}[part_centre [lindex $parts 0]]
   set index 0
   foreach part [lrange $parts 1 end] {
     incr index
-    hang_part $driver $part [regsub -all {[^A-Za-z0-9_]} [$net getName]_split$index _]
+    hang_part $driver $part [regsub -all {[^A-Za-z0-9_]} [$net getName]_$suffix$index _]
   }
   return $index
 }
@@ -219,6 +219,95 @@ foreach net [$block getNets] {
 }
 puts "Wide leaves: $split_leaves split with $split_buffers more buffers"
 puts "Registers on wide tree nets: $split_mixed nets split with $mixed_buffers more buffers"
+
+# ---------------------------------------------------------------- wide branches
+# The tree builder clusters leaf buffers into branches by its own topology,
+# not by place: on T23 station 3's registers lay in two clusters, 330 to
+# 440 um and 149 to 260 um, with the gate at 296 um, and three branch nets
+# of its tree (below clkbuf_2_1_0, clkbuf_3_2_0 and clkbuf_3_3_0, 112 to
+# 130 um of half-perimeter, 170 to 200 um once routed) carried leaf buffers
+# of both clusters from buffers beside the east one. Routed, the west
+# leaves read 188 to 200 ps of slew at SS and clocked their registers up to
+# 185 ps after the east ones (flat insertion 559.6 ps at SS, boundary skew
+# 137.5 ps), while the placement estimate read 91 to 127 ps there, under
+# the far-load limit below. A branch net below a tree's root buffer whose
+# loads are all clock buffers (or the builder's dummy load inverters) and
+# span more than CTS_BRANCH_SPAN um is split like a wide leaf, into parts
+# of at most CTS_BRANCH_PART um, each on a copy of its driver at the part's
+# centre, fed from the driver's input; the deepest nets first, so that the
+# parts' copies are split again one level up where they spread. Each
+# cluster then has a branch of its own from the level where the clusters
+# part, with no added level. The root buffer's own net is left whole: split
+# there, the copies would hang on the gate's weak output.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Clock buffers from the net up to its tree's root: a gate, a spine tap or
+# a port
+proc tree_depth {net} {
+  set depth 0
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match spine_* [$inst getName]]} break
+    incr depth
+    set net [[$inst findITerm A] getNet]
+  }
+  return $depth
+}
+
+proc branch_net {net} {
+  if {[$net getSigType] ne "CLOCK" || [string match spine_* [$net getName]]} {
+    return 0
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 1}]
+}
+
+set branch_span [ord::microns_to_dbu [expr {[info exists ::env(CTS_BRANCH_SPAN)] ? $::env(CTS_BRANCH_SPAN) : 80}]]
+set branch_part [ord::microns_to_dbu [expr {[info exists ::env(CTS_BRANCH_PART)] ? $::env(CTS_BRANCH_PART) : 50}]]
+set branch_nets {}
+foreach net [$block getNets] {
+  if {[branch_net $net]} {
+    set depth [tree_depth $net]
+    if {$depth >= 2} {
+      lappend branch_nets [list $net $depth]
+    }
+  }
+}
+set split_branches 0
+set branch_buffers 0
+foreach entry [lsort -integer -decreasing -index 1 $branch_nets] {
+  set net [lindex $entry 0]
+  # A copy hung one level down may have made this net's loads mixed
+  if {![branch_net $net]} continue
+  set added [split_leaf $net $branch_span $branch_part branch]
+  if {$added} {
+    puts [format "Wide branch: %s split in %d parts" [$net getName] [expr {$added + 1}]]
+    incr split_branches
+    incr branch_buffers $added
+  }
+}
+puts "Wide branches: $split_branches split with $branch_buffers more buffers"
 
 # ---------------------------------------------------------------- far loads
 # On T15, clock_tree_synthesis -repair_clock_nets put one repeater
@@ -395,14 +484,6 @@ proc gates_below {net} {
 # chain's input is hung on the net, from the rebuilt one up through the
 # clock buffers to the gate or tap, whose registers' mean arrival the far
 # registers meet best; buffers left without a load are removed.
-proc far_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 proc mean_arrival {pins} {
   if {![llength $pins]} {
     return 0.0
@@ -415,7 +496,7 @@ foreach chain $::far_chains {
   set candidates [list $net]
   set above $net
   while 1 {
-    set driver [far_driver $above]
+    set driver [net_driver $above]
     if {$driver eq ""} break
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} break
@@ -459,7 +540,7 @@ foreach chain $::far_chains {
   foreach candidate $candidates {
     if {$candidate eq $best} break
     set loads [expr {[llength [$candidate getITerms]] - 1}]
-    set driver [far_driver $candidate]
+    set driver [net_driver $candidate]
     if {$loads > 0 || $driver eq ""} break
     set inst [$driver getInst]
     odb::dbInst_destroy $inst
