@@ -19,16 +19,16 @@ txa_top,bench_cycles,57835
 txa_top,bench_fill_tones_per_cycle,3.993
 txa_top,bench_rx_latency_cycles,3
 txa_top,bench_tone_latency_cycles,12
-txa_top,cell_area_um2,7485.17
+txa_top,cell_area_um2,7522.17
 txa_top,core_area_um2,122309
 txa_top,die_area_um2,125503
 txa_top,excepted_endpoints,380
 txa_top,exceptions,13
-txa_top,hold_slack_ns,0.004324
+txa_top,hold_slack_ns,0.000784
 txa_top,max_delays_ns,0.8928
 txa_top,period_ns,0.8928
-txa_top,power_mw,326.035
-txa_top,setup_slack_ns,0.003317
+txa_top,power_mw,42.1117
+txa_top,setup_slack_ns,0.013788
 txa_top,synth_cells,36696
 txa_top,timed_endpoints,47050
-txa_top,wire_length_um,689110
+txa_top,wire_length_um,688959
