@@ -18,7 +18,10 @@ The block is 482.184 by 260.28 um, and the partition 110.448 by 185.76 um
 runs P24 (partition) and T23 (top) of commit 433f54b unless a section says
 otherwise; both are layouts of the present RTL, with bank queues six deep
 (specification, section 15.3). P24 and T23 are each SIGNOFF PASS with
-``signoff run --release`` (run record "Closing the depth-6 layouts").
+``signoff run --release`` (run record "Closing the depth-6 layouts"). Top
+run T24 (commit 1b392dd) splits the top's clock branches by place; its
+figures are given where a section names it (run record "Station 3's clock
+tree").
 Flat timing across the boundary and the flat clock targets are not met
 (sections 2 and 10.2).
 
@@ -275,8 +278,8 @@ The order of the pins along each edge is written from the final database by
 scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
-it was written from. The present files are from runs T23 and P24 of
-commit 433f54b. ``clk`` stands within 4 um of the top's middle channel,
+it was written from. The present files are from runs T24 (commit
+6ca19b0) and P24 (commit 433f54b), with every pin where T23 had it. ``clk`` stands within 4 um of the top's middle channel,
 over the clock spine's hub; the other pins keep the places that the pin
 scripts fix. The order within a span changes from run to run, and the
 files will be written again from the run that is released.
@@ -399,11 +402,14 @@ each port budget is written against the register that ``at_mean_arrival``
 chose with the slow and fast corners loaded. The tone-grid and top SRAMs
 have no layout in the kit, so the GDS holds them as empty cells.
 
-The views were last built from the final databases of P24 and T23 (``make
+The views were built from the final databases of P24 and T23 (``make
 handoff HANDOFF_FLOW=`` in a clean checkout of commit 61ced3e, whose flow
 inputs are those of commit 433f54b, over those databases), at 2 threads;
 the checksums of that build are in the run records' excerpt
-handoff_sources_p24_t23.txt. Each is SIGNOFF PASS (section 1). Builds from
+handoff_sources_p24_t23.txt. Each is SIGNOFF PASS (section 1). They were
+built again from P24 and T24 in the sign-off checkout of commit 6ca19b0;
+that build's checksums were not recorded, and T24 has no passing sign-off
+run yet (run record "Station 3's clock tree"). Builds from
 P20 and T18 and from P20 and T15, of the depth-5 design, took 12.3 and 12.8 minutes. The notes below on P5's pins describe
 an earlier build of the views from the
 final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and

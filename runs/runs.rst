@@ -488,6 +488,16 @@ included, macros and the partitions excluded.
      - 0 after routing; deck clean on its sampled windows
      - 7,485
      - depth6_layouts.rst
+   * - T24
+     - txa_top of commit 1b392dd on P24's views (P24 kept), make flow-top-final at 12 threads: branch nets of the gated trees split by place; final report and GDS again at commit 6ca19b0 with the final slew swap
+     - GDS, full sign-off; signoff run --record at commit 6ca19b0 passes 28 checks and fails levels (the partition's GDS merged again, its own run no longer matching); flat insertion 433.0 ps at SS (excerpts/flow_txa_top_t24.txt, excerpts/signoff_txa_top_t24.txt, excerpts/own_checks_t24.txt, excerpts/tree_trials_t23.txt, pictures/txa_top_t24_routed.png)
+     - +13.8
+     - 0
+     - +0.8 (FF)
+     - 0
+     - 0 after routing; deck clean on its sampled windows
+     - 7,522
+     - station_tree.rst
 
 Runs P4 and T4 have propagated clocks after the tree, not the ideal clocks
 of the earlier rows. P5 and T5 give sign-off's timing on its extracted

@@ -12,23 +12,32 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T23 (commit 433f54b, on partition run P24)](runs/pictures/txa_top_t23_routed.png)
+![Top level routed, run T24 (commit 1b392dd, final report at 6ca19b0, on partition run P24)](runs/pictures/txa_top_t24_routed.png)
 
 ## Targets and results
 
-**The design is not signed off: each level passes `signoff run
---release`, and the project's own checks fail on flat timing, the flat
-clock targets and the partition's routed utilization.** The bank queues
-are six deep (`REORDER_DEPTH` 6) and their entries load from the first two writes
-of a beat, so that fill stays at or above 3.6 tones per cycle on the worst
-legal allocation (specification, section 15.3; runs/fill_floor.rst).
-Partition run P24 and top run T23 were built by one `make flow-top-final`
-at 12 threads of commit 433f54b in a clean checkout beside the locked
-limits; the commits after it change records, documents, pin orders, the
-pending list and runs/signoff.csv only (runs/depth6_layouts.rst). P24 is
-SIGNOFF PASS with `signoff run --release` (29 checks, commit 61ced3e). T23
-is SIGNOFF PASS with `signoff run --release` (30 checks, commit
-2a34a40). runs/signoff.csv holds the figures of P24 and T23.
+**The design is not signed off: the top's present run T24 has no
+passing `signoff run` yet (its record run fails only `levels`, below), and
+the project's own checks fail on the boundary skew, flat hold at FF and
+the partition's routed utilization.** The bank queues are six deep
+(`REORDER_DEPTH` 6) and their entries load from the first two writes of a
+beat, so that fill stays at or above 3.6 tones per cycle on the worst legal
+allocation (specification, section 15.3; runs/fill_floor.rst).
+
+Partition run P24 was built by `make flow-top-final` at 12 threads of
+commit 433f54b in a clean checkout beside the locked limits, and is SIGNOFF
+PASS with `signoff run --release` (29 checks, commit 61ced3e). Top run T24
+was built on P24's views by `make flow-top-final` at 12 threads of commit
+1b392dd (the partition kept by its stage stamps), and its final report and
+GDS made again at commit 6ca19b0 (runs/station_tree.rst).
+`signoff run --record` of T24 at commit 6ca19b0 passes 28 checks and fails
+`levels`: that make run merged the partition's GDS again from the same
+database, which changed its bytes (the layout is P24's), so P24's own
+sign-off run no longer judges it. `signoff run` of the partition on that
+GDS is SIGNOFF PASS (29 checks); T24's `signoff run --release` (commit
+5bddd41) had not ended when these figures were written; the commits after 6ca19b0 change
+records, documents, pin orders, the pending list and runs/signoff.csv
+only.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it.
@@ -45,26 +54,26 @@ run or commit that gave it.
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Partition cells, synthesis | at most 66,000 (sign-off's size bar, 1.5 times its `cells` setting of 44,000) | 27,913 | `signoff run`, P24 |
 | Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 56.7% routed (listed) | `scripts/check_placed.tcl`, CI and P24 |
-| SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T23 |
+| SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T24 |
 | Setup / hold, partition | met | +2.6 ps at SS / +3.9 ps at FF | `signoff run --release`, P24 |
 | Slew, partition | 320 ps | no pin over, worst 283.4 ps at SS | `signoff run --release`, P24 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 27.4 ps at TT / 18.4 ps at SS | `signoff run --release`, P24 |
 | Static IR drop, partition | 0.8% | 0.61% | `signoff run --release`, P24 |
 | Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, P24 |
 | Power, partition | reported | 71.0 mW | `signoff run --release`, P24 |
-| Top cells of its own, synthesis | at most 51,000 (sign-off's size bar, 1.5 times its `cells` setting of 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --release`, T23 |
-| Setup / hold, top | met | +3.3 ps at SS / +4.3 ps at FF | `signoff run --release`, T23 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 32.6 ps at TT / 33.5 ps at SS | `signoff run --release`, T23 |
-| Slew, top | 320 ps | no pin over, worst 299.8 ps at SS | `signoff run --release`, T23 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 238.6 ps / 559.6 ps (flat listed; 172.7 and 393.6 ps at FF) | `make check-clock`, P24 and T23 |
-| Skew between registers across a boundary | at most 30 ps | 137.5 ps at SS, 87.6 ps at FF (listed) | `make check-clock`, P24 and T23 |
-| Flat timing, SS and FF, `func` and `shift` | met | SS `func` fails on setup, -22.6 ps at one path from station 3 into `u_subblock3`; FF fails on hold, -3.0 ps in both modes; SS `shift` passes (listed) | `make flat-timing`, P24 and T23 |
-| Static IR drop, top | 2.2% | 1.89% | `signoff run --release`, T23 |
-| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, T23 |
-| Power, top | reported | 326.0 mW (with its four partitions) | `signoff run --release`, T23 |
+| Top cells of its own, synthesis | at most 51,000 (sign-off's size bar, 1.5 times its `cells` setting of 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --record`, T24 |
+| Setup / hold, top | met | +13.8 ps at SS / +0.8 ps at FF | `signoff run --record`, T24 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 32.7 ps at TT / 29.4 ps at FF (28.0 at SS) | `signoff run --record`, T24 |
+| Slew, top | 320 ps | no pin over, worst 302.6 ps at SS | `signoff run --record`, T24 |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 238.6 ps / 433.0 ps (172.7 and 328.5 ps at FF) | `make check-clock`, P24 and T24 |
+| Skew between registers across a boundary | at most 30 ps | 79.5 ps at SS, 100.4 ps at FF (listed) | `make check-clock`, P24 and T24 |
+| Flat timing, SS and FF, `func` and `shift` | met | SS passes in both modes (setup +9.2 ps, hold +5.5 ps in `func`); FF `func` fails on hold, -3.9 ps (TNS -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s write port (listed); FF `shift` not read when this was written | `make flat-timing`, P24 and T24 |
+| Static IR drop, top | 2.2% | 1.83% | `signoff run --record`, T24 |
+| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --record`, T24 |
+| Power, top | reported | 42.1 mW of its own (the total with the partitions comes with `levels`, which failed) | `signoff run --record`, T24 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | outline, unchanged since RTL freeze |
-| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T23 |
-| Scan shift, every chain | all pass | partition 8 of 8; top 9 of 9 | `make scan-sim`, P24 and T23 |
+| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T24 |
+| Scan shift, every chain | all pass | partition 8 of 8; top 9 of 9 | `make scan-sim`, P24 and T24 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
@@ -77,11 +86,13 @@ run records beside it.
 Closed:
 - `signoff run --release` on the partition: P24 is SIGNOFF PASS, and its
   own `clk` insertion is 238.6 ps at SS (250 ps).
-- `signoff run --release` on the top: T23 is SIGNOFF PASS;
-  its port-register skew (33.5 ps), clock slew (32.6 ps) and data slew
-  (299.8 ps at worst) meet their limits.
-- Both levels of the present RTL routed (P24 and T23, commit 433f54b),
-  with 0 detailed-route violations and scan shift on every chain.
+- The top's own checks in `signoff run --record` of T24: every check but
+  `levels` passes; port-register skew 29.4 ps, clock slew 32.7 ps, data
+  slew 302.6 ps at worst.
+- The flat `clk` insertion: 433.0 ps at SS on P24 and T24 (450 ps), after
+  station 3's tree was split by place (runs/station_tree.rst).
+- Both levels of the present RTL routed (P24 and T24), with 0
+  detailed-route violations and scan shift on every chain.
 - Specification, interface specification and review record (doc/), with
   the fill derivation and the clock-tree and power-grid sections as the
   scripts build them.
@@ -102,20 +113,24 @@ attempts):
   (53.7% at placement). The outline is at its die-area cap, the depth-6
   queues take 560 more flops than depth 5, and the rest of the area is
   fixed by the netlist (runs/partition_clock.rst, section 5).
-- Clock targets, on P24 and T23: the flat insertion 559.6 ps at SS
-  against 450 ps, behind station 3's tree, and the boundary skew 137.5 ps
-  at SS and 87.6 ps at FF against 30 ps.
-- Flat timing fails at SS on setup, -22.6 ps at one path from station 3's
-  `held_rotation[6]` into `u_subblock3`'s write port, and at FF on hold,
-  -3.0 ps (TNS -17.2 ps), across the boundary; each level's own sign-off on
-  the partition's timing views passes.
-- The port budgets are still those set from P5 and T5 (T23 reads 91.0% on
-  the write port and 146.3% on the lane), and a rebudget waits for flat
-  timing of a top that meets its clock targets.
-- Release 1.0: the hand-off views and pin orders (doc/pins,
-  doc/integration.rst) are written from P24 and T23, each SIGNOFF PASS;
-  `make handoff-flat` was last run on P20 and T18, and flat timing across
-  the boundary is open.
+- Sign-off of T24: `levels` fails in its record run because the partition's
+  GDS was merged again (above); the partition's run on that GDS passes,
+  and T24's `signoff run --release` had not ended when this was written.
+  T23, the top before the tree change, was SIGNOFF PASS with `--release`.
+- The boundary skew on P24 and T24: 79.5 ps at SS and 100.4 ps at FF
+  against 30 ps, worst from station 3's `held_data[75]` into
+  `u_subblock3`'s write port; the spine evens out mean arrivals, not pairs.
+- Flat timing on P24 and T24 fails at FF in `func` on hold, -3.9 ps (TNS
+  -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s
+  write port (T22: -3.7 ps, T23: -3.0 ps); it passes at SS in both modes.
+- The port budgets are still those set from P5 and T5, and a rebudget
+  waits for flat timing of a top that meets its clock targets
+  (`make port-budgets` on P24 and T23: 91.0% on the write port and 146.3%
+  on the lane; not yet measured on T24).
+- Release 1.0: the hand-off views (build/handoff) and pin orders (doc/pins)
+  are written from P24 and T24; the integration notes' figures are those
+  of P24 and T23 unless they name T24; `make handoff-flat` was last run on
+  P20 and T18.
 - A weakness, not a listed miss: after the mapper idles long enough for
   the read to end, a symbol can start with its tail queued, and the next
   one then fills at about 3.46 tones per cycle on the 80 MHz bank 1 set.
