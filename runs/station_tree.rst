@@ -201,7 +201,7 @@ both corners, worst from station 3's ``held_data[75]`` into
 hold +5.5 ps), and fails at FF in ``func`` on hold, -3.9 ps (TNS -151.9
 ps), from station 0's ``map_register[38]`` into ``u_subblock0``'s
 ``ru_map[38]``: 0.2 ps worse than T22's -3.7 ps, which the change was to
-keep. The FF ``shift`` run had not ended when this record was written.
+keep. The FF ``shift`` run fails on the same hold (setup +620.9 ps).
 The top's own sign-off on the partition's timing views reads hold +0.8 ps
 at FF (section 6).
 

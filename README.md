@@ -67,7 +67,7 @@ run or commit that gave it.
 | Slew, top | 320 ps | no pin over, worst 302.6 ps at SS | `signoff run --record`, T24 |
 | `clk` insertion at SS, partition / flat | 250 / 450 ps | 238.6 ps / 433.0 ps (172.7 and 328.5 ps at FF) | `make check-clock`, P24 and T24 |
 | Skew between registers across a boundary | at most 30 ps | 79.5 ps at SS, 100.4 ps at FF (listed) | `make check-clock`, P24 and T24 |
-| Flat timing, SS and FF, `func` and `shift` | met | SS passes in both modes (setup +9.2 ps, hold +5.5 ps in `func`); FF `func` fails on hold, -3.9 ps (TNS -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s write port (listed); FF `shift` not read when this was written | `make flat-timing`, P24 and T24 |
+| Flat timing, SS and FF, `func` and `shift` | met | SS passes in both modes (setup +9.2 ps, hold +5.5 ps in `func`); FF `func` fails on hold, -3.9 ps (TNS -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s write port (listed); FF `shift` fails on the same hold | `make flat-timing`, P24 and T24 |
 | Static IR drop, top | 2.2% | 1.83% | `signoff run --record`, T24 |
 | Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --record`, T24 |
 | Power, top | reported | 42.1 mW of its own (the total with the partitions comes with `levels`, which failed) | `signoff run --record`, T24 |
@@ -120,8 +120,8 @@ attempts):
 - The boundary skew on P24 and T24: 79.5 ps at SS and 100.4 ps at FF
   against 30 ps, worst from station 3's `held_data[75]` into
   `u_subblock3`'s write port; the spine evens out mean arrivals, not pairs.
-- Flat timing on P24 and T24 fails at FF in `func` on hold, -3.9 ps (TNS
-  -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s
+- Flat timing on P24 and T24 fails at FF in both modes on hold, -3.9 ps
+  (TNS -151.9 ps in `func`), from station 0's `map_register[38]` into `u_subblock0`'s
   write port (T22: -3.7 ps, T23: -3.0 ps); it passes at SS in both modes.
 - The port budgets are still those set from P5 and T5, and a rebudget
   waits for flat timing of a top that meets its clock targets
