@@ -203,14 +203,14 @@ ps), from station 0's ``map_register[38]`` into ``u_subblock0``'s
 ``ru_map[38]``: 0.2 ps worse than T22's -3.7 ps, which the change was to
 keep. The FF ``shift`` run fails on the same hold (setup +620.9 ps).
 The top's own sign-off on the partition's timing views reads hold +0.8 ps
-at FF (section 6).
+at FF (section 6). ``make port-budgets`` reads 71.0% on the write port and
+146.5% on the lane (T23: 91.0% and 146.3%).
 
 8 Not checked
 =============
 
 The verdict of T24's ``signoff run --release`` (commit 5bddd41) was not in
-when this record was written. ``make port-budgets`` was not run on T24, nor ``make
-handoff-flat``. The hand-off views were built again from T24 but their
+when this record was written. ``make handoff-flat`` was not run. The hand-off views were built again from T24 but their
 checksums not recorded. The integration notes keep T23's figures where
 they do not name T24. Trials A to G ran only to the tree step or to global
 route, and none was routed.

@@ -125,8 +125,8 @@ attempts):
   write port (T22: -3.7 ps, T23: -3.0 ps); it passes at SS in both modes.
 - The port budgets are still those set from P5 and T5, and a rebudget
   waits for flat timing of a top that meets its clock targets
-  (`make port-budgets` on P24 and T23: 91.0% on the write port and 146.3%
-  on the lane; not yet measured on T24).
+  (`make port-budgets` on P24 and T24: 71.0% on the write port and 146.5%
+  on the lane; T23 read 91.0% and 146.3%).
 - Release 1.0: the hand-off views (build/handoff) and pin orders (doc/pins)
   are written from P24 and T24; the integration notes' figures are those
   of P24 and T23 unless they name T24; `make handoff-flat` was last run on
