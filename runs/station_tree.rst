@@ -210,7 +210,7 @@ at FF (section 6). ``make port-budgets`` reads 71.0% on the write port and
 =============
 
 The verdict of T24's ``signoff run --release`` (commit 5bddd41) was not in
-when this record was written. ``make handoff-flat`` was not run. The hand-
-off views were built again from T24 but their checksums not recorded. The
+when this record was written. ``make handoff-flat`` was not run. The
+hand-off views were built again from T24 but their checksums not recorded. The
 integration notes keep T23's figures where they do not name T24. Trials A
 to G ran only to the tree step or to global route, and none was routed.
