@@ -212,7 +212,7 @@ export KEEP_VARS             = 1
 # paths into the partitions the hold that their views do not show
 # (final_hold.tcl): each partition input pin below FINAL_BOUNDARY_HOLD ps of
 # hold on the views gets slower threshold flavours on its path. Flat timing
-# of T24 read those paths 2.7 to 10.0 ps worse than the views did at FF;
-# the margin is that 10.0 ps and 2 ps for a layout that differs.
+# of T24 at FF read most such paths 2.7 to 10.0 ps worse than the views
+# did; the margin is that 10.0 ps and 2 ps for a layout that differs.
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/txa_top/final_rc.tcl
 export FINAL_BOUNDARY_HOLD  = 12

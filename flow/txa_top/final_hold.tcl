@@ -7,11 +7,13 @@
 # parasitics, before the final database, DEF, netlist and SPEF are written.
 #
 # The top times the partitions through their timing views. On T24 (sign-off
-# netlists and parasitics of both levels, FF, func) flat timing read the
-# hold slack of the paths from 334 top registers into the partitions 2.7
-# to 10.0 ps below the top's timing on the views, 9.0 ps at the worst path:
-# station 0's map_register[38] into u_subblock0's ru_map[38], +5.1 ps on
-# the views and -3.9 ps flat. The fast view's hold arc at ctl_ru_map[38]
+# netlists and parasitics of both levels, FF, func), of the 334 top
+# registers whose paths into the partitions read under 8 ps of hold flat,
+# flat timing read 328 between 2.7 and 10.0 ps below the top's timing on
+# the views (median 7.5 ps), 9.0 ps at the worst path: station 0's
+# map_register[38] into u_subblock0's ru_map[38], +5.1 ps on the views and
+# -3.9 ps flat. The other six, all write-data pins, read between 1.0 ps
+# below and 6.7 ps above. The fast view's hold arc at ctl_ru_map[38]
 # is 88.6 ps, where the partition alone, timed as sign-off times it (late
 # capture clock, early data, 17 ps of slew at its clock port), gives about
 # 101.5 ps; which step of the view writer loses the difference was not
