@@ -24,10 +24,10 @@ txa_top,core_area_um2,122309
 txa_top,die_area_um2,125503
 txa_top,excepted_endpoints,380
 txa_top,exceptions,13
-txa_top,hold_slack_ns,0.000784
+txa_top,hold_slack_ns,0.004124
 txa_top,max_delays_ns,0.8928
 txa_top,period_ns,0.8928
-txa_top,power_mw,42.1117
+txa_top,power_mw,326.055
 txa_top,setup_slack_ns,0.013788
 txa_top,synth_cells,36696
 txa_top,timed_endpoints,47050
