@@ -234,9 +234,12 @@ set groups [list \
   "top into a partition"        $$top_cells       $$partition_cells \
   "partition into the top"      $$partition_cells $$top_cells]
 
+# One path is found for each clock's path group and for the max-delay
+# group, so they are sorted by slack: the summary gives the worst of them.
 foreach {group from to} $$groups {
   foreach side {max min} title {setup hold} {
-    set worst [find_timing_paths -from $$from -to $$to -path_delay $$side -group_path_count 1 -endpoint_path_count 1]
+    set worst [find_timing_paths -from $$from -to $$to -path_delay $$side -group_path_count 1 -endpoint_path_count 1 \
+                 -sort_by_slack]
     if {![llength $$worst]} {
       puts [format "handoff-flat %s %s %-24s %-5s none" $$corner $$mode $$group $$title]
       continue
@@ -246,7 +249,7 @@ foreach {group from to} $$groups {
             [get_property $$path_end slack] [get_full_name [get_property $$path_end startpoint]] \
             [get_full_name [get_property $$path_end endpoint]]]
     puts "Worst $$title path $$group, $$corner $$mode"
-    report_checks -from $$from -to $$to -path_delay $$side -group_path_count 1 \
+    report_checks -from $$from -to $$to -path_delay $$side -group_path_count 1 -sort_by_slack \
       -format full_clock_expanded -fields {slew cap fanout} -digits 1
   }
 }
