@@ -15,15 +15,15 @@ and the Hamster-TXA interface specification.
 
 The block is 482.184 by 260.28 um, and the partition 110.448 by 185.76 um
 (specification, sections 12.1 and 12.2). Figures in these notes come from
-runs P24 (partition) and T23 (top) of commit 433f54b unless a section says
+runs P24 (partition, commit 433f54b) and T25 (top) unless a section says
 otherwise; both are layouts of the present RTL, with bank queues six deep
-(specification, section 15.3). P24 and T23 are each SIGNOFF PASS with
-``signoff run --release`` (run record "Closing the depth-6 layouts"). Top
-run T24 (commit 1b392dd) splits the top's clock branches by place; its
-figures are given where a section names it (run record "Station 3's clock
-tree").
-Flat timing across the boundary and the flat clock targets are not met
-(sections 2 and 10.2).
+(specification, section 15.3). T25 is run T24's routed database (commit
+1b392dd, whose clock tree splits the top's branches by place) with its
+final report made again at commit 071d6e3, which gives the paths into the
+partitions a hold margin by slower threshold flavours (run record "Station
+3's clock tree"). P24 and T25 are each SIGNOFF PASS with ``signoff run
+--release``. Flat timing passes at both corners; the skew between
+registers across a partition boundary is not met (section 2).
 
 2 Clocks
 ========
@@ -48,15 +48,14 @@ The top's ``clk`` tree starts at its pin and feeds its own registers, and
 the four partitions' clock pins hang on a spine of their own (specification,
 section 13.1). The flat ``clk`` insertion delay at SS is limited to 450 ps,
 and the partition's own to 250 ps. On the sign-off outputs of P24 and
-T23, ``make check-clock`` measured the partition's own insertion at 238.6
-ps, which meets its target, the top's registers at 351.6 to 559.6 ps and
-the four copies' at 333.2 to 430.8 ps at SS (393.6 ps flat at FF). The
-flat target is not met at SS; the latest registers of the top are those of
-station 3. The skew between registers that talk across a partition
-boundary reads 137.5 ps at SS and 87.6 ps at FF against a target of 30 ps.
-Sign-off's own clock checks pass at both levels: port-register skew 18.4
-ps in the partition and 33.5 ps in the top against 44.6 ps, clock slew 27.4
-and 32.6 ps against 60 ps.
+T25, ``make check-clock`` measured the partition's own insertion at 238.6
+ps, the top's registers at 336.0 to 433.0 ps and the four copies' at 330.8
+to 432.1 ps at SS (328.5 ps flat at FF); both targets are met. The skew
+between registers that talk across a partition boundary reads 79.6 ps at
+SS and 100.4 ps at FF against a target of 30 ps, worst from station 3's
+``held_data[75]`` into ``u_subblock3``. Sign-off's own clock checks pass
+at both levels: port-register skew 18.4 ps in the partition and 29.4 ps in
+the top against 44.6 ps, clock slew 27.4 and 32.7 ps against 60 ps.
 
 3 Resets
 ========
@@ -177,7 +176,7 @@ between the levels as listed below (specification, section 15.7).
 =========  =====  ==================================  ===================
 Level      Share  Path                                Measured
 =========  =====  ==================================  ===================
-Top        2.2%   Bumps to partition pins and to the  1.89% (T23)
+Top        2.2%   Bumps to partition pins and to the  1.89% (T25)
                   top's own cells
 Partition  0.8%   Partition pins to its cells         0.61% (P24)
 Total      3.0%   Per rail
@@ -203,7 +202,7 @@ each bump as five points 3.2 um apart on its strap, 225 points for
 
 Every flop except the synchronizer stages is a scan flop, stitched into
 chains by placed location (flow/common/scan_swap.tcl, flow/common/scan_stitch.tcl).
-The chains are listed below, with their lengths in P24 and T23 as ``make
+The chains are listed below, with their lengths in P24 and T25 as ``make
 scan-sim`` reads them from the final netlists.
 
 =========  =====  ========  ==============================================  =========================
@@ -233,7 +232,7 @@ a level boundary, and adds no stage. The constraints define no capture
 mode, and shift timing is checked by static timing in ``shift``. ``make scan-sim`` shifts a
 pattern through every chain of the gate-level netlist and checks each
 chain's length and polarity (tests/scan). On the final databases it passed
-8 of 8 chains in P24 and 9 of 9 in T23. In the RTL the chains are open, so
+8 of 8 chains in P24 and 9 of 9 in T25. In the RTL the chains are open, so
 pattern generation and simulation must use the stitched netlists of the
 hand-off.
 
@@ -279,7 +278,9 @@ scripts/pin_order.tcl (``make pin-orders``) into the files listed below, one
 for each edge and team. Each file gives every pin's order, name, direction,
 layer and centre along the edge, and its header names the run and database
 it was written from. The present files are from runs T24 (commit
-6ca19b0) and P24 (commit 433f54b), with every pin where T23 had it. ``clk`` stands within 4 um of the top's middle channel,
+6ca19b0) and P24 (commit 433f54b), with every pin where T23 had it; T25
+keeps T24's pins, since its final report changes only cell flavours.
+``clk`` stands within 4 um of the top's middle channel,
 over the clock spine's hub; the other pins keep the places that the pin
 scripts fix. The order within a span changes from run to run, and the
 files will be written again from the run that is released.
@@ -351,11 +352,13 @@ input and 4 fF on every output. The first budgets gave the outside 60% of
 the period at every port. Flat timing of runs P5 and T5 at SS (``make
 port-budgets``) then read 62.0% on the write port, which that group now
 takes, and 192.7% on the lane, a figure of the clock skew that no budget can
-hold, so the lane keeps 60%. On the sign-off outputs of P24 and T23 it
-reads 91.0% on the write port and 146.3% on the lane, both at
-``u_subblock3`` and both figures of station 3's late clock branch (section
-2) rather than of logic, so the budgets were not set again from them. They
-stay open until flat timing of a top whose station trees are balanced.
+hold, so the lane keeps 60%. On the sign-off outputs of P24 and T25 it
+reads 71.0% on the write port and 146.5% on the lane, both at
+``u_subblock3`` (P24 and T23: 91.0% and 146.3%, figures of station 3's
+late clock branch then). A share above the period shows that the script
+counts an output's required time from a path it does not name, which was
+not read, so the budgets were not set again from these figures. They stay
+open until a top meets its clock targets.
 
 10 Hand-off views
 =================
@@ -402,14 +405,12 @@ each port budget is written against the register that ``at_mean_arrival``
 chose with the slow and fast corners loaded. The tone-grid and top SRAMs
 have no layout in the kit, so the GDS holds them as empty cells.
 
-The views were built from the final databases of P24 and T23 (``make
-handoff HANDOFF_FLOW=`` in a clean checkout of commit 61ced3e, whose flow
-inputs are those of commit 433f54b, over those databases), at 2 threads;
-the checksums of that build are in the run records' excerpt
-handoff_sources_p24_t23.txt. Each is SIGNOFF PASS (section 1). They were
-built again from P24 and T24 in the sign-off checkout of commit 6ca19b0;
-that build's checksums were not recorded, and T24 has no passing sign-off
-run yet (run record "Station 3's clock tree"). Builds from
+The present views were built from the final databases of P24 and T25
+(``make handoff HANDOFF_FLOW=`` in the sign-off checkout of commit 1354246,
+over those databases), at 2 threads; the checksums of that build are in
+the run records' excerpt handoff_sources_p24_t25.txt. Each is SIGNOFF PASS
+with ``signoff run --release`` (section 1). An earlier build from P24 and
+T23 has its checksums in handoff_sources_p24_t23.txt. Builds from
 P20 and T18 and from P20 and T15, of the depth-5 design, took 12.3 and 12.8 minutes. The notes below on P5's pins describe
 an earlier build of the views from the
 final databases of P5 and T5, in 5 to 6 minutes at 2 threads. The partition's SDCs therefore leave P5's ``wr_last`` and

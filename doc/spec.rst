@@ -883,6 +883,13 @@ sign-off, so its summary line carries no verdict. ``make
 flat-timing-verdict-test`` feeds the verdict made-up logs and passes only
 when each bad one fails and each good one passes.
 
+The top's flow times the partitions through their views, whose fast
+corner read the hold of the top's paths into a partition up to 10 ps
+better than the flat analysis on run T24. The top's final report therefore
+gives each partition input pin below 12 ps of hold on the views the next
+slower threshold flavour of the cells on its worst hold path
+(flow/txa_top/final_hold.tcl), and the flat analysis judges the result.
+
 ``make check-clock`` measures the clock arrival at every register and SRAM
 clock pin, midway between its early and late arrival, for the partition
 alone and flat, at SS and FF in the ``func`` mode. The insertion delay of a

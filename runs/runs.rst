@@ -490,10 +490,20 @@ included, macros and the partitions excluded.
      - depth6_layouts.rst
    * - T24
      - txa_top of commit 1b392dd on P24's views (P24 kept), make flow-top-final at 12 threads: branch nets of the gated trees split by place; final report and GDS again at commit 6ca19b0 with the final slew swap
-     - GDS, full sign-off; signoff run --record at commit 6ca19b0 passes 28 checks and fails levels (the partition's GDS merged again, its own run no longer matching); flat insertion 433.0 ps at SS (excerpts/flow_txa_top_t24.txt, excerpts/signoff_txa_top_t24.txt, excerpts/own_checks_t24.txt, excerpts/tree_trials_t23.txt, pictures/txa_top_t24_routed.png)
+     - GDS, full sign-off; signoff run --record at commit 6ca19b0 passes 28 checks and fails levels (the partition's GDS merged again, its own run no longer matching); signoff run --release at commit 493ea67 passes 29 and fails record (the recorded power was the top's own); flat insertion 433.0 ps at SS (excerpts/flow_txa_top_t24.txt, excerpts/signoff_txa_top_t24.txt, excerpts/own_checks_t24.txt, excerpts/tree_trials_t23.txt, pictures/txa_top_t24_routed.png)
      - +13.8
      - 0
      - +0.8 (FF)
+     - 0
+     - 0 after routing; deck clean on its sampled windows
+     - 7,522
+     - station_tree.rst
+   * - T25
+     - T24's fill database (txa_top of commit 1b392dd on P24's views) with its final report and GDS made again at commit 071d6e3: 305 start registers of paths into the partitions swapped from LVT to RVT for 12 ps of hold on the views (final_hold.tcl)
+     - GDS, full sign-off; signoff run --record at commit 071d6e3: SIGNOFF PASS, 29 checks; signoff run --release at commit 1354246: SIGNOFF PASS, 30 checks; make flat-timing 4 of 4 pass, FF hold +2.9 ps (excerpts/boundary_hold_t24.txt, excerpts/flow_txa_top_t25.txt, excerpts/signoff_txa_top_t25.txt, excerpts/own_checks_t25.txt, excerpts/handoff_sources_p24_t25.txt; the routing picture is pictures/txa_top_t24_routed.png, byte for byte)
+     - +13.8
+     - 0
+     - +4.1 (FF)
      - 0
      - 0 after routing; deck clean on its sampled windows
      - 7,522

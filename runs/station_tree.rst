@@ -171,8 +171,13 @@ merged file's bytes changed (SHA-256 283ca1e9... for the GDS that P24's
 sign-off judged, c0bbe0b6... now), so P24's own run no longer matches it.
 The partition's ``signoff run`` on the new file (default output, in the
 sign-off checkout) is SIGNOFF PASS with 29 checks
-(excerpts/own_checks_t24.txt); T24's ``signoff run --release`` at commit
-5bddd41 was started after it, and its verdict is not in this record.
+(excerpts/own_checks_t24.txt). T24's ``signoff run --release`` at commit
+5bddd41 was cut short by the end of a session; run again at commit 493ea67
+(excerpts/signoff_txa_top_t25.txt, first part) it passed 29 checks,
+``levels`` among them, and failed ``record``: power 326.06 mW against the
+42.112 mW of the record run, which had counted the top's own power only,
+since its ``levels`` had failed. T24 therefore has no SIGNOFF PASS; T25
+(section 9) takes its place.
 
 7 Own checks
 ============
@@ -206,11 +211,102 @@ The top's own sign-off on the partition's timing views reads hold +0.8 ps
 at FF (section 6). ``make port-budgets`` reads 71.0% on the write port and
 146.5% on the lane (T23: 91.0% and 146.3%).
 
-8 Not checked
-=============
+8 Hold into the partitions
+=========================
 
-The verdict of T24's ``signoff run --release`` (commit 5bddd41) was not in
-when this record was written. ``make handoff-flat`` was not run. The
-hand-off views were built again from T24 but their checksums not recorded. The
-integration notes keep T23's figures where they do not name T24. Trials A
-to G ran only to the tree step or to global route, and none was routed.
+T24's flat miss at FF was read in OpenSTA sessions on the same inputs as
+``make flat-timing`` (excerpts/boundary_hold_t24.txt). Flat, the worst path
+runs from station 0's ``map_register[38]`` (clocked at 234.9 ps) through an
+RVT inverter into ``u_subblock0``, where a hold delay cell, the input
+buffer and an AO21 lead to ``ru_map[38]`` (clocked at 340.0 ps): -3.9 ps.
+The top's timing on the partition's fast view reads the same path at +5.1
+ps, with a hold arc of 88.2 ps at ``ctl_ru_map[38]``; the partition alone,
+timed as sign-off times it (late capture clock, early data, 17 ps of slew
+at its clock port), gives an arc of about 101.5 ps there. Of the 334 top
+registers whose paths into the partitions read under 8 ps of hold flat,
+328 read between 2.7 and 10.0 ps below the views (median 7.5 ps) and six,
+all into write-data pins, between 1.0 ps below and 6.7 ps above. Which step
+of the view writer loses the difference was not found. Every hold repair of
+the top (tree step, global route, routed ECO) works on the views, so the
+flat miss was out of its sight; T22's -3.7 ps and T23's -3.0 ps were the
+same paths.
+
+In the flat session, the 91 start registers of the misses (SDFHx1 in LVT)
+swapped to RVT took the worst hold at FF from -3.9 to +0.03 ps and left
+the setup across the boundary at SS unchanged (+32.0 ps). Their path
+inverters are RVT already.
+
+The final report's hook (flow/txa_top/final_hold.tcl, commit 071d6e3; the
+comments of commit 1aff077 change no command) now gives every partition
+input pin below FINAL_BOUNDARY_HOLD = 12 ps of hold on the views the next
+slower flavour of the cells on its worst hold path, start register first,
+keeping 10 ps of setup at the cell (ECO_SETUP_AFTER_HOLD) and the design's
+worst setup and hold. The flavours share footprint and pins, so no cell
+moves and no wire changes. The margin is the 10.0 ps read on T24 and 2 ps
+for a layout that differs; it does not replace a view that times as the
+partition does.
+
+9 Run T25
+=========
+
+T25 is T24's fill database (commit 1b392dd on P24) with its final report
+and GDS made again at commit 071d6e3 in the sign-off checkout (ORFS
+``do-6_report do-gds`` at 12 threads, then the stage stamps recorded;
+excerpts/flow_txa_top_t25.txt). The hook found 302 pins below 12 ps on the
+views and swapped 305 start registers of stations 0, 2 and 3 from LVT to
+RVT; six pins stay between 7.9 and 12.0 ps on the views, whose registers
+were swapped and whose inverters have no slower flavour. Worst hold on the
+flow's extraction went from +0.8 to +4.1 ps. The routing picture is byte
+for byte T24's.
+
+A trial of the same hook on a copy of the database, timed flat with the
+flow's own extraction, read FF ``func`` hold +2.9 ps and SS ``func`` setup
++8.2 ps.
+
+10 Sign-off and own checks of T25
+=================================
+
+``signoff run --record`` of T25 at commit 071d6e3
+(excerpts/signoff_txa_top_t25.txt) is SIGNOFF PASS with 29 checks: setup
++13.8 ps at SS, hold +4.1 ps at FF (T24: +0.8 ps), cell area 7,522 um2,
+power 326.06 mW with the partitions at 70.99 mW each. ``signoff run
+--release`` at commit 1354246, with that record in runs/signoff.csv, is
+SIGNOFF PASS with 30 checks, ``levels`` and ``record`` among them:
+port-register skew 28.0 ps at SS, 26.1 ps at TT and 29.4 ps at FF, clock
+slew 32.7 ps at TT, worst slew 302.6 ps at SS, IR drop 1.89% (VDD) and
+1.83% (VSS), no router or DRC violation on its sampled windows.
+
+On T25's record outputs and P24's release outputs
+(excerpts/own_checks_t25.txt): placement check 13 of 13, scan shift 9 of
+9 chains at the top, and
+
+=====================================  ==============  ==============  ==============  ==============
+Figure                                 T22             T23             T24             T25
+=====================================  ==============  ==============  ==============  ==============
+Flat ``clk`` insertion at SS           510.4 ps        559.6 ps        433.0 ps        433.0 ps
+Boundary skew at SS                    98.2 ps         137.5 ps        79.5 ps         79.6 ps
+Boundary skew at FF                    115.0 ps        87.6 ps         100.4 ps        100.4 ps
+Flat timing, SS ``func`` setup         +6.6 ps         -22.6 ps        +9.2 ps         +8.2 ps
+Flat timing, FF hold, both modes       -3.7 ps         -3.0 ps         -3.9 ps         +2.9 ps
+``make flat-timing``                   2 of 4 pass     1 of 4 pass     2 of 4 pass     4 of 4 pass
+=====================================  ==============  ==============  ==============  ==============
+
+The worst flat hold at FF is station 0's ``map_register[74]`` into
+``u_subblock0``'s ``ru_map[74]``, +2.9 ps. Flat setup at SS lost 1.0 ps
+against T24 (+9.2 to +8.2 ps in ``func``; across the boundary +32.0 ps in
+both), which was not traced to a path. The boundary skew stays over 30 ps
+at both corners (586 and 3,104 of 4,144 pairs), worst from station 3's
+``held_data[75]`` into ``u_subblock3``'s ``lane_data[75]``; the skew check
+reads clock arrivals, which the swaps change only through the register
+clock pins' loads. ``make port-budgets`` reads 71.0% on the write port and
+146.5% on the lane, as on T24.
+
+11 Not checked
+==============
+
+Why the fast view's hold arcs read below the partition alone was not found,
+and the views are written as before; the final hook's margin covers what
+T24 showed, not a rule. The 1.0 ps of flat setup lost at SS was not traced.
+The hook runs only at the final report: the tree step, global route and the
+routed ECO still repair hold on the views alone. Trials A to G ran only to
+the tree step or to global route, and none was routed.

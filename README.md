@@ -12,32 +12,27 @@ registers; the partition `txa_subblock`, placed four times, holds one
 subblock's tone grid in eight 256x128 SRAMs with its crossbar, reorder queues
 and read datapath.
 
-![Top level routed, run T24 (commit 1b392dd, final report at 6ca19b0, on partition run P24)](runs/pictures/txa_top_t24_routed.png)
+![Top level routed, run T24 (commit 1b392dd, final report at 6ca19b0, on partition run P24); the routing of run T25 is the same picture byte for byte](runs/pictures/txa_top_t24_routed.png)
 
 ## Targets and results
 
-**The design is not signed off: the top's present run T24 has no
-passing `signoff run` yet (its record run fails only `levels`, below), and
-the project's own checks fail on the boundary skew, flat hold at FF and
-the partition's routed utilization.** The bank queues are six deep
+**The design is not signed off: the project's own checks fail on the
+boundary skew and the partition's routed utilization (both listed below).**
+Both levels are SIGNOFF PASS with `signoff run --release`, and flat timing
+passes at both corners in both modes. The bank queues are six deep
 (`REORDER_DEPTH` 6) and their entries load from the first two writes of a
 beat, so that fill stays at or above 3.6 tones per cycle on the worst legal
 allocation (specification, section 15.3; runs/fill_floor.rst).
 
 Partition run P24 was built by `make flow-top-final` at 12 threads of
 commit 433f54b in a clean checkout beside the locked limits, and is SIGNOFF
-PASS with `signoff run --release` (29 checks, commit 61ced3e). Top run T24
-was built on P24's views by `make flow-top-final` at 12 threads of commit
-1b392dd (the partition kept by its stage stamps), and its final report and
-GDS made again at commit 6ca19b0 (runs/station_tree.rst).
-`signoff run --record` of T24 at commit 6ca19b0 passes 28 checks and fails
-`levels`: that make run merged the partition's GDS again from the same
-database, which changed its bytes (the layout is P24's), so P24's own
-sign-off run no longer judges it. `signoff run` of the partition on that
-GDS is SIGNOFF PASS (29 checks); T24's `signoff run --release` (commit
-5bddd41) had not ended when these figures were written; the commits after 6ca19b0 change
-records, documents, pin orders, the pending list and runs/signoff.csv
-only.
+PASS with `signoff run --release` (29 checks, commit 61ced3e). Top run T25
+is run T24's routed and filled database (the top of commit 1b392dd on P24's
+views) with its final report and GDS made again at commit 071d6e3, whose
+final hook gives the paths into the partitions the hold that the
+partition's timing views do not show (runs/station_tree.rst, sections 8
+and 9). T25 is SIGNOFF PASS with `signoff run --release` (30 checks, commit 1354246). The commits after 1354246 change records
+and documents only.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it.
@@ -54,26 +49,26 @@ run or commit that gave it.
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
 | Partition cells, synthesis | at most 66,000 (sign-off's size bar, 1.5 times its `cells` setting of 44,000) | 27,913 | `signoff run`, P24 |
 | Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 56.7% routed (listed) | `scripts/check_placed.tcl`, CI and P24 |
-| SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T24 |
+| SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T25 |
 | Setup / hold, partition | met | +2.6 ps at SS / +3.9 ps at FF | `signoff run --release`, P24 |
 | Slew, partition | 320 ps | no pin over, worst 283.4 ps at SS | `signoff run --release`, P24 |
 | Clock slew and port-register skew, partition | 60 ps / 44.6 ps | 27.4 ps at TT / 18.4 ps at SS | `signoff run --release`, P24 |
 | Static IR drop, partition | 0.8% | 0.61% | `signoff run --release`, P24 |
 | Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, partition | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, P24 |
 | Power, partition | reported | 71.0 mW | `signoff run --release`, P24 |
-| Top cells of its own, synthesis | at most 51,000 (sign-off's size bar, 1.5 times its `cells` setting of 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --record`, T24 |
-| Setup / hold, top | met | +13.8 ps at SS / +0.8 ps at FF | `signoff run --record`, T24 |
-| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 32.7 ps at TT / 29.4 ps at FF (28.0 at SS) | `signoff run --record`, T24 |
-| Slew, top | 320 ps | no pin over, worst 302.6 ps at SS | `signoff run --record`, T24 |
-| `clk` insertion at SS, partition / flat | 250 / 450 ps | 238.6 ps / 433.0 ps (172.7 and 328.5 ps at FF) | `make check-clock`, P24 and T24 |
-| Skew between registers across a boundary | at most 30 ps | 79.5 ps at SS, 100.4 ps at FF (listed) | `make check-clock`, P24 and T24 |
-| Flat timing, SS and FF, `func` and `shift` | met | SS passes in both modes (setup +9.2 ps, hold +5.5 ps in `func`); FF `func` fails on hold, -3.9 ps (TNS -151.9 ps), from station 0's `map_register[38]` into `u_subblock0`'s write port (listed); FF `shift` fails on the same hold | `make flat-timing`, P24 and T24 |
-| Static IR drop, top | 2.2% | 1.83% | `signoff run --record`, T24 |
-| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --record`, T24 |
-| Power, top | reported | 42.1 mW of its own (the total with the partitions comes with `levels`, which failed) | `signoff run --record`, T24 |
+| Top cells of its own, synthesis | at most 51,000 (sign-off's size bar, 1.5 times its `cells` setting of 34,000) | 36,696 (the specification, section 15.8, breaks down the 37,120 of commit 28abf2e by unit) | `signoff run --release`, T25 |
+| Setup / hold, top | met | +13.8 ps at SS / +4.1 ps at FF | `signoff run --release`, T25 |
+| Clock slew and port-register skew, top | 60 ps / 44.6 ps | 32.7 ps at TT / 29.4 ps at FF (28.0 at SS) | `signoff run --release`, T25 |
+| Slew, top | 320 ps | no pin over, worst 302.6 ps at SS | `signoff run --release`, T25 |
+| `clk` insertion at SS, partition / flat | 250 / 450 ps | 238.6 ps / 433.0 ps (172.7 and 328.5 ps at FF) | `make check-clock`, P24 and T25 |
+| Skew between registers across a boundary | at most 30 ps | 79.6 ps at SS, 100.4 ps at FF (listed) | `make check-clock`, P24 and T25 |
+| Flat timing, SS and FF, `func` and `shift` | met | 4 of 4 runs pass: SS setup +8.2 ps, hold +5.5 ps (`func`); FF hold +2.9 ps in both modes, from station 0's `map_register[74]` into `u_subblock0`'s write port | `make flat-timing`, P24 and T25 |
+| Static IR drop, top | 2.2% | 1.89% (VDD), 1.83% (VSS) | `signoff run --release`, T25 |
+| Detailed-route violations, DRC, LVS, equivalence, gate-level simulation, top | none / pass | 0 / pass (DRC clean on its sampled windows) | `signoff run --release`, T25 |
+| Power, top | reported | 326.1 mW with the four partitions at 71.0 mW each, at TT on the workload run | `signoff run --release`, T25 |
 | Die area, partition / top | at most 20,520 / 125,510 um2 | 20,517 / 125,503 um2 | outline, unchanged since RTL freeze |
-| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T24 |
-| Scan shift, every chain | all pass | partition 8 of 8; top 9 of 9 | `make scan-sim`, P24 and T24 |
+| Outline | about 2:1, long side west to east | 482.184 x 260.28 um, 1.85:1 | `scripts/check_placed.tcl` on T25 |
+| Scan shift, every chain | all pass | partition 8 of 8; top 9 of 9 | `make scan-sim`, P24 and T25 |
 | Four-state reset check | no unknown control output | pass | `make fourstate`, in CI |
 
 ## Status
@@ -84,15 +79,21 @@ or in its run record; the history of the runs is in runs/runs.rst and the
 run records beside it.
 
 Closed:
-- `signoff run --release` on the partition: P24 is SIGNOFF PASS, and its
-  own `clk` insertion is 238.6 ps at SS (250 ps).
-- The top's own checks in `signoff run --record` of T24: every check but
-  `levels` passes; port-register skew 29.4 ps, clock slew 32.7 ps, data
-  slew 302.6 ps at worst.
-- The flat `clk` insertion: 433.0 ps at SS on P24 and T24 (450 ps), after
+- `signoff run --release` on both levels: P24 (29 checks) and T25
+  (30 checks, commit 1354246); the partition's own `clk` insertion is 238.6 ps at SS
+  (250 ps), the top's port-register skew 29.4 ps and clock slew 32.7 ps.
+- Flat timing (`make flat-timing`) on P24 and T25: 4 of 4 runs pass; the
+  FF hold into the partitions is +2.9 ps after the final report's hold
+  swaps (runs/station_tree.rst, sections 8 to 10).
+- The flat `clk` insertion: 433.0 ps at SS on P24 and T25 (450 ps), after
   station 3's tree was split by place (runs/station_tree.rst).
-- Both levels of the present RTL routed (P24 and T24), with 0
+- Both levels of the present RTL routed (P24, and T24 under T25), with 0
   detailed-route violations and scan shift on every chain.
+- Hand-off: the views (build/handoff), their flat timing excerpts and the
+  integration notes (doc/integration.rst) come from P24 and T25, by `make
+  handoff` and `make handoff-flat` in the sign-off checkout (checksums:
+  runs/excerpts/handoff_sources_p24_t25.txt); the pin orders (doc/pins)
+  were written from T24, whose pins T25 keeps.
 - Specification, interface specification and review record (doc/), with
   the fill derivation and the clock-tree and power-grid sections as the
   scripts build them.
@@ -113,24 +114,20 @@ attempts):
   (53.7% at placement). The outline is at its die-area cap, the depth-6
   queues take 560 more flops than depth 5, and the rest of the area is
   fixed by the netlist (runs/partition_clock.rst, section 5).
-- Sign-off of T24: `levels` fails in its record run because the partition's
-  GDS was merged again (above); the partition's run on that GDS passes,
-  and T24's `signoff run --release` had not ended when this was written.
-  T23, the top before the tree change, was SIGNOFF PASS with `--release`.
-- The boundary skew on P24 and T24: 79.5 ps at SS and 100.4 ps at FF
+- The boundary skew on P24 and T25: 79.6 ps at SS and 100.4 ps at FF
   against 30 ps, worst from station 3's `held_data[75]` into
   `u_subblock3`'s write port; the spine evens out mean arrivals, not pairs.
-- Flat timing on P24 and T24 fails at FF in both modes on hold, -3.9 ps
-  (TNS -151.9 ps in `func`), from station 0's `map_register[38]` into `u_subblock0`'s
-  write port (T22: -3.7 ps, T23: -3.0 ps); it passes at SS in both modes.
 - The port budgets are still those set from P5 and T5, and a rebudget
-  waits for flat timing of a top that meets its clock targets
-  (`make port-budgets` on P24 and T24: 71.0% on the write port and 146.5%
-  on the lane; T23 read 91.0% and 146.3%).
-- Release 1.0: the hand-off views (build/handoff) and pin orders (doc/pins)
-  are written from P24 and T24; the integration notes' figures are those
-  of P24 and T23 unless they name T24; `make handoff-flat` was last run on
-  P20 and T18.
+  waits for a top that meets its clock targets (`make port-budgets` on P24
+  and T25: 71.0% on the write port and 146.5% on the lane).
+- A weakness, not a listed miss: the partition's fast timing view reads
+  the hold into the partition up to 10 ps better than flat timing does
+  (T24: 328 of 334 start registers read 2.7 to 10.0 ps worse flat), and
+  why was not found. The top's tree step, global route and routed ECO
+  repair hold on the views; only the final report's hook
+  (flow/txa_top/final_hold.tcl) keeps a 12 ps margin at the partition
+  pins, by slower threshold flavours, so a later layout can miss flat hold
+  where a flavour swap is not enough (runs/station_tree.rst, section 8).
 - A weakness, not a listed miss: after the mapper idles long enough for
   the read to end, a symbol can start with its tail queued, and the next
   one then fills at about 3.46 tones per cycle on the 80 MHz bank 1 set.
