@@ -274,7 +274,10 @@ power 326.06 mW with the partitions at 70.99 mW each. ``signoff run
 SIGNOFF PASS with 30 checks, ``levels`` and ``record`` among them:
 port-register skew 28.0 ps at SS, 26.1 ps at TT and 29.4 ps at FF, clock
 slew 32.7 ps at TT, worst slew 302.6 ps at SS, IR drop 1.89% (VDD) and
-1.83% (VSS), no router or DRC violation on its sampled windows.
+1.83% (VSS), no router or DRC violation on its sampled windows. P24's
+``signoff run --release`` on the GDS that the T24 make run merged again
+(SHA-256 c0bbe0b6..., the GDS that T25 reads) is SIGNOFF PASS with 29
+checks at commit 1354246 (excerpts/release_txa_subblock_p24_merged.txt).
 
 On T25's record outputs and P24's release outputs
 (excerpts/own_checks_t25.txt): placement check 13 of 13, scan shift 9 of

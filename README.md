@@ -26,13 +26,18 @@ allocation (specification, section 15.3; runs/fill_floor.rst).
 
 Partition run P24 was built by `make flow-top-final` at 12 threads of
 commit 433f54b in a clean checkout beside the locked limits, and is SIGNOFF
-PASS with `signoff run --release` (29 checks, commit 61ced3e). Top run T25
+PASS with `signoff run --release` (29 checks, commit 61ced3e); the make
+run of T24 merged its GDS again from the same database (other bytes, the
+same layout), and `signoff run --release` on that GDS, which T25 reads, is
+SIGNOFF PASS as well (29 checks, commit 1354246;
+runs/excerpts/release_txa_subblock_p24_merged.txt). Top run T25
 is run T24's routed and filled database (the top of commit 1b392dd on P24's
 views) with its final report and GDS made again at commit 071d6e3, whose
 final hook gives the paths into the partitions the hold that the
 partition's timing views do not show (runs/station_tree.rst, sections 8
-and 9). T25 is SIGNOFF PASS with `signoff run --release` (30 checks, commit 1354246). The commits after 1354246 change records
-and documents only.
+and 9). T25 is SIGNOFF PASS with `signoff run --release` (30 checks,
+commit 1354246). The commits after 1354246 change records, documents and
+the hand-off's flat excerpt script (scripts/handoff.mk) only.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it.
@@ -79,7 +84,8 @@ or in its run record; the history of the runs is in runs/runs.rst and the
 run records beside it.
 
 Closed:
-- `signoff run --release` on both levels: P24 (29 checks) and T25
+- `signoff run --release` on both levels: P24 (29 checks, on both of its
+  GDS files) and T25
   (30 checks, commit 1354246); the partition's own `clk` insertion is 238.6 ps at SS
   (250 ps), the top's port-register skew 29.4 ps and clock slew 32.7 ps.
 - Flat timing (`make flat-timing`) on P24 and T25: 4 of 4 runs pass; the
