@@ -175,6 +175,48 @@ def restore(level):
 def record(level, tier):
     with open(stamp_path(level, tier), "w") as stream:
         stream.write(digest(tier_inputs(level, tier), tier) + "\n")
+    if tier == "layout":
+        keep_gds(level)
+
+
+# A level's merged GDS files, and where their recorded bytes are kept
+FINAL_GDS = ["6_1_merged.gds", "6_final.gds"]
+
+
+def keep_gds(level):
+    """Keeps the bytes of a final GDS whose layout did not change.
+
+    Each finish merges the GDS again (see gds_without_dates), and sign-off
+    judges a GDS by its checksum, so the same layout merged again would no
+    longer be the file that a sign-off run passed, nor the partition's GDS
+    that the top's sign-off matches against it. At each record of the
+    layout tier, a final GDS that equals the kept one but for its dates
+    takes the kept bytes back; any other is kept as it is, for the next
+    record."""
+    results = os.path.join(FLOW_WORK, level, "results", "asap7", level, "base")
+    kept_dir = os.path.join(FLOW_WORK, level, "kept")
+    for name in FINAL_GDS:
+        made = os.path.join(results, name)
+        kept = os.path.join(kept_dir, name)
+        if not os.path.exists(made):
+            continue
+        with open(made, "rb") as stream:
+            made_bytes = stream.read()
+        if os.path.exists(kept):
+            with open(kept, "rb") as stream:
+                kept_bytes = stream.read()
+            if kept_bytes == made_bytes:
+                continue
+            if gds_without_dates(kept_bytes) == gds_without_dates(made_bytes):
+                with open(made, "wb") as stream:
+                    stream.write(kept_bytes)
+                print(f"flow_stamp: {level} {name} merged again with other dates only; "
+                      f"the kept bytes stand")
+                continue
+        os.makedirs(kept_dir, exist_ok=True)
+        with open(kept, "wb") as stream:
+            stream.write(made_bytes)
+        print(f"flow_stamp: {level} {name} kept as made")
 
 
 def main():

@@ -178,7 +178,10 @@ and the flat-timing verdict's bad-input test.
 
 Each flow stage is kept while the content of its inputs is unchanged
 (scripts/flow_stamp.py), so a fresh checkout over an old build does not run
-the flow again.
+the flow again. ORFS merges each level's GDS again at every finish, with
+new dates in the stream; a merged GDS that differs from the one recorded
+before only in those dates takes the recorded bytes back, so that the file
+stays the one that sign-off judged.
 
 `build/` is scratch; it may be a link to a folder elsewhere.
 
