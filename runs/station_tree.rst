@@ -169,6 +169,10 @@ windows, LVS, equivalence, gate-level simulation; cell area 7,522 um2 (T23:
 ORFS merged the partition's GDS again from the same database, and the
 merged file's bytes changed (SHA-256 283ca1e9... for the GDS that P24's
 sign-off judged, c0bbe0b6... now), so P24's own run no longer matches it.
+Since commit 41d6dae the stage stamps write a final GDS's recorded bytes
+back over a new merge that differs from it in its dates only; ``make
+flow-top-final`` over P24 and T25 then left both levels' GDS at the
+checksums that sign-off passed.
 The partition's ``signoff run`` on the new file (default output, in the
 sign-off checkout) is SIGNOFF PASS with 29 checks
 (excerpts/own_checks_t24.txt). T24's ``signoff run --release`` at commit
