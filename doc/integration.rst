@@ -432,14 +432,18 @@ top. Its prerequisite is ``make flat-timing``, which reads the sign-off
 outputs of both levels (specification, section 13.3), and
 ``HANDOFF_FLAT_TIMING=`` takes its logs as they stand.
 
-The excerpts were last built from the sign-off outputs of P20 and T18,
-the design with five-deep queues, and not from those of P24 and T23. On
-P24 and T23, ``make flat-timing`` fails at SS in ``func`` on setup, -22.6
-ps at one path across the boundary, from station 3's ``held_rotation[6]``
-into ``u_subblock3``'s write port, where the top's sign-off on the
-partition's timing views reads +3.3 ps at its worst path, and at FF in
-``func`` on hold, -3.0 ps (TNS -17.2 ps), where the views read +4.3 ps; it
-passes at SS in ``shift`` (setup +407.1 ps, hold +17.0 ps), and fails at
-FF in ``shift`` on the same hold.
-Inside each copy the flat slacks equal the partition's alone within 0.1
-ps (run record "Closing the depth-6 layouts").
+The present excerpts were built from the sign-off outputs of P24 and T25
+in the sign-off checkout of commit 1354246, with scripts/handoff.mk of
+commit 53427ee. ``make flat-timing`` passes in
+all four runs: at SS setup +8.2 ps and hold +5.5 ps (``func``), at FF hold
++2.9 ps in both modes, from station 0's ``map_register[74]`` into
+``u_subblock0``'s write port. At SS in ``func`` the worst setup path of
+each group reads +25.5 ps inside the partitions, +13.8 ps inside the top
+(into the tagger's entry 1 clock gate), +155.3 ps from the top into a
+partition and +32.0 ps from a partition into the top; the flat design's
+worst, +8.2 ps, is an input path (``txv_data[27]`` into
+``u_alloc.ready``), which no register group holds. Inside each copy the
+flat slacks equal the partition's alone within 0.1 ps (run record
+"Station 3's clock tree"). Up to commit 53427ee the summary took the first
+path group's worst path of each group, not the worst of all groups, and
+read +424.1 ps inside the top at SS, a max-delay path.

@@ -301,7 +301,9 @@ Flat timing, FF hold, both modes       -3.7 ps         -3.0 ps         -3.9 ps  
 The worst flat hold at FF is station 0's ``map_register[74]`` into
 ``u_subblock0``'s ``ru_map[74]``, +2.9 ps. Flat setup at SS lost 1.0 ps
 against T24 (+9.2 to +8.2 ps in ``func``; across the boundary +32.0 ps in
-both), which was not traced to a path. The boundary skew stays over 30 ps
+both); T25's worst is the input ``txv_data[27]`` into ``u_alloc.ready``,
+whose input delay counts from the mean clock arrival that the flat session
+finds, and T24's worst path and what moved it were not read. The boundary skew stays over 30 ps
 at both corners (586 and 3,104 of 4,144 pairs), worst from station 3's
 ``held_data[75]`` into ``u_subblock3``'s ``lane_data[75]``; the skew check
 reads clock arrivals, which the swaps change only through the register
@@ -314,6 +316,9 @@ clock pins' loads. ``make port-budgets`` reads 71.0% on the write port and
 Why the fast view's hold arcs read below the partition alone was not found,
 and the views are written as before; the final hook's margin covers what
 T24 showed, not a rule. The 1.0 ps of flat setup lost at SS was not traced.
+The hand-off's flat excerpts of T25 were built after their script was
+mended (commit 53427ee); those of earlier runs listed the first path
+group's worst path of each group, not the worst.
 The hook runs only at the final report: the tree step, global route and the
 routed ECO still repair hold on the views alone. Trials A to G ran only to
 the tree step or to global route, and none was routed.
