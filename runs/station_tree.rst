@@ -226,11 +226,15 @@ buffer and an AO21 lead to ``ru_map[38]`` (clocked at 340.0 ps): -3.9 ps.
 The top's timing on the partition's fast view reads the same path at +5.1
 ps, with a hold arc of 88.2 ps at ``ctl_ru_map[38]``; the partition alone,
 timed as sign-off times it (late capture clock, early data, 17 ps of slew
-at its clock port), gives an arc of about 101.5 ps there. Of the 334 top
+at its clock port), gives an arc of about 101.5 ps there. Written again
+in one session on P24's database (excerpts/boundary_hold_t24.txt, part 4),
+the view's arc equals the timer's own hold check without the partition's
+5% derates (80.6 ps), and with them rises by 8.0 ps to 88.6 ps where the
+timer's check rises by 19.6 ps to 100.2 ps: ``write_timing_model`` takes
+the derates into its hold arcs other than the timer does. Of the 334 top
 registers whose paths into the partitions read under 8 ps of hold flat,
 328 read between 2.7 and 10.0 ps below the views (median 7.5 ps) and six,
-all into write-data pins, between 1.0 ps below and 6.7 ps above. Which step
-of the view writer loses the difference was not found. Every hold repair of
+all into write-data pins, between 1.0 ps below and 6.7 ps above. Every hold repair of
 the top (tree step, global route, routed ECO) works on the views, so the
 flat miss was out of its sight; T22's -3.7 ps and T23's -3.0 ps were the
 same paths.
@@ -313,9 +317,10 @@ clock pins' loads. ``make port-budgets`` reads 71.0% on the write port and
 11 Not checked
 ==============
 
-Why the fast view's hold arcs read below the partition alone was not found,
-and the views are written as before; the final hook's margin covers what
-T24 showed, not a rule. The 1.0 ps of flat setup lost at SS was not traced.
+The views are written as before, with the derates that their writer takes
+into the hold arcs short of the timer's own checks (section 8); how it
+applies them was not read in its source, and the final hook's margin
+covers what T24 showed, not a rule. The 1.0 ps of flat setup lost at SS was not traced.
 The hand-off's flat excerpts of T25 were built after their script was
 mended (commit 53427ee); those of earlier runs listed the first path
 group's worst path of each group, not the worst.

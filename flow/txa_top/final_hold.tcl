@@ -16,9 +16,10 @@
 # below and 6.7 ps above. The fast view's hold arc at ctl_ru_map[38]
 # is 88.6 ps, where the partition alone, timed as sign-off times it (late
 # capture clock, early data, 17 ps of slew at its clock port), gives about
-# 101.5 ps; which step of the view writer loses the difference was not
-# found. The routed ECO repairs hold on the views, so it left those paths
-# short.
+# 101.5 ps. Written without the partition SDC's 5% derates, the view's arc
+# equals the timer's own hold check; with them, write_timing_model raises
+# it by 8.0 ps where the timer's check rises by 19.6 ps. The routed ECO
+# repairs hold on the views, so it left those paths short.
 #
 # Each partition input pin whose hold slack on the views is below
 # FINAL_BOUNDARY_HOLD ps gets the top's cells on its worst hold path, the

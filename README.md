@@ -128,8 +128,10 @@ attempts):
   and T25: 71.0% on the write port and 146.5% on the lane).
 - A weakness, not a listed miss: the partition's fast timing view reads
   the hold into the partition up to 10 ps better than flat timing does
-  (T24: 328 of 334 start registers read 2.7 to 10.0 ps worse flat), and
-  why was not found. The top's tree step, global route and routed ECO
+  (T24: 328 of 334 start registers read 2.7 to 10.0 ps worse flat):
+  `write_timing_model` takes the partition's 5% derates into its hold arcs
+  short of the timer's own hold checks (8.0 ps against 19.6 ps at
+  `ctl_ru_map[38]`). The top's tree step, global route and routed ECO
   repair hold on the views; only the final report's hook
   (flow/txa_top/final_hold.tcl) keeps a 12 ps margin at the partition
   pins, by slower threshold flavours, so a later layout can miss flat hold
