@@ -216,7 +216,7 @@ at FF (section 6). ``make port-budgets`` reads 71.0% on the write port and
 146.5% on the lane (T23: 91.0% and 146.3%).
 
 8 Hold into the partitions
-=========================
+==========================
 
 T24's flat miss at FF was read in OpenSTA sessions on the same inputs as
 ``make flat-timing`` (excerpts/boundary_hold_t24.txt). Flat, the worst path
@@ -234,10 +234,10 @@ timer's check rises by 19.6 ps to 100.2 ps: ``write_timing_model`` takes
 the derates into its hold arcs other than the timer does. Of the 334 top
 registers whose paths into the partitions read under 8 ps of hold flat,
 328 read between 2.7 and 10.0 ps below the views (median 7.5 ps) and six,
-all into write-data pins, between 1.0 ps below and 6.7 ps above. Every hold repair of
-the top (tree step, global route, routed ECO) works on the views, so the
-flat miss was out of its sight; T22's -3.7 ps and T23's -3.0 ps were the
-same paths.
+all into write-data pins, between 1.0 ps below and 6.7 ps above. Every
+hold repair of the top (tree step, global route, routed ECO) works on the
+views, so the flat miss was out of its sight. The paths of T22's -3.7 ps
+and T23's -3.0 ps were not compared with these.
 
 In the flat session, the 91 start registers of the misses (SDFHx1 in LVT)
 swapped to RVT took the worst hold at FF from -3.9 to +0.03 ps and left
@@ -307,8 +307,9 @@ The worst flat hold at FF is station 0's ``map_register[74]`` into
 against T24 (+9.2 to +8.2 ps in ``func``; across the boundary +32.0 ps in
 both); T25's worst is the input ``txv_data[27]`` into ``u_alloc.ready``,
 whose input delay counts from the mean clock arrival that the flat session
-finds, and T24's worst path and what moved it were not read. The boundary skew stays over 30 ps
-at both corners (586 and 3,104 of 4,144 pairs), worst from station 3's
+finds, and T24's worst path and what moved it were not read. The boundary
+skew stays over 30 ps at both corners (586 and 3,104 of 4,144 pairs), worst
+from station 3's
 ``held_data[75]`` into ``u_subblock3``'s ``lane_data[75]``; the skew check
 reads clock arrivals, which the swaps change only through the register
 clock pins' loads. ``make port-budgets`` reads 71.0% on the write port and
@@ -320,8 +321,8 @@ clock pins' loads. ``make port-budgets`` reads 71.0% on the write port and
 The views are written as before, with the derates that their writer takes
 into the hold arcs short of the timer's own checks (section 8); how it
 applies them was not read in its source, and the final hook's margin
-covers what T24 showed, not a rule. The 1.0 ps of flat setup lost at SS was not traced.
-The hand-off's flat excerpts of T25 were built after their script was
+covers what T24 showed, not a rule. The 1.0 ps of flat setup lost at SS
+was not traced. The hand-off's flat excerpts of T25 were built after their script was
 mended (commit 53427ee); those of earlier runs listed the first path
 group's worst path of each group, not the worst.
 The hook runs only at the final report: the tree step, global route and the
