@@ -36,8 +36,10 @@ views) with its final report and GDS made again at commit 071d6e3, whose
 final hook gives the paths into the partitions the hold that the
 partition's timing views do not show (runs/station_tree.rst, sections 8
 and 9). T25 is SIGNOFF PASS with `signoff run --release` (30 checks,
-commit 1354246). The commits after 1354246 change records, documents and
-the hand-off's flat excerpt script (scripts/handoff.mk) only.
+commit 1354246). The commits after 1354246 change records, documents, the
+comments of flow/txa_top/final_hold.tcl, the hand-off's flat excerpt script
+(scripts/handoff.mk) and the stage stamps, which now keep the bytes of a
+GDS merged again (scripts/flow_stamp.py); no layout changed.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it.
