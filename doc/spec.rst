@@ -1254,8 +1254,9 @@ tone stream and candidate beats take 8,595.
 The self-checking testbench ``txa_tb`` drives ``txa_top`` from one case of
 ``tests/cases``, named by the plusarg ``+test=NAME``. The reference model
 writes each case's stimulus and expected output. In every run the bench
-checks every tone of every lane against the model, every ring response and
-passing flit, ``rx_out_`` against ``rx_in_``, the ready outputs and
+checks every tone of every lane against the model, every ring response
+(data 0 in each write or error response, section 2.4 of the interface
+specification) and passing flit, ``rx_out_`` against ``rx_in_``, the ready outputs and
 ``sm_valid`` during resets, and that no TX vector header is taken before the
 last beat of the PPDU ahead. The partition's read-after-write assertion is
 active in every run. The last line of a run is ``BENCH PASS`` or
@@ -1273,7 +1274,7 @@ preeht          Pre-EHT fields at every bandwidth with 0 to 15 signal fields, al
 puncture        Punctured allocations at 20 to 320 MHz, the 484+242 MRU at 80 MHz with subchannel 0 punctured, and puncture bits outside the bandwidth (sections 4.2, 7.2)
 ofdma           Small RUs and MRUs out of frequency order, unassigned RUs, two users on one RU, every rotation code, random stalls, part-filled beats, inputs that change while their valid is low (sections 4, 5)
 back_to_back    TX vectors at the earliest cycle, back-to-back 320 MHz symbols without mapper stalls, back-to-back symbols after idle on one 996-tone RU and on the 26-tone RUs heavy in bank 1 or 3 of each subblock (sections 4.3, 6)
-reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset, the receive bus running through it, a short reset against an access in flight (section 10)
+reset_main      Main-domain resets in an EHT data symbol and in a signal field, asserted with both valids high, ring accesses during the reset (error responses with data 0 just after a read of ID), the receive bus running through it, a short reset against an access in flight (section 10)
 reset_ring      Ring-domain resets with an access in flight, one of them a legacy SRAM read waiting for the generator, the main domain running on, an access in the first cycle after each reset (sections 10, 11.5)
 malformed       TX vectors rejected for each reason, each with stale beats and followed by a good PPDU (section 4.2)
 mapper_errors   Short symbols, excess points, beats of another ``ppdu_id``, beats after the last symbol, short and long signal fields, signal-field beats for a PPDU without signal fields, random stalls (sections 5.1, 8)

@@ -335,7 +335,8 @@ def case_reset_main():
     case = Case("reset_main", "Main-domain resets in mid-traffic, each asserted just "
                 "before an edge with map_valid and txv_valid high: one in an EHT data "
                 "symbol and one in a signal field. Ring accesses during the reset get "
-                "an error response, the receive bus keeps running, and the held TX "
+                "an error response with data 0 (the last response before the reset "
+                "carries the ID register), the receive bus keeps running, and the held TX "
                 "vector and stale beats are taken in the first cycle after. A reset "
                 "shorter than two ring_clk cycles then meets an access in flight, "
                 "which fails or is served after it.",
@@ -343,6 +344,9 @@ def case_reset_main():
     ids = Ids()
     case.boot()
     case.write(REG_ROT[BW_80], 0x1E)
+    # The last response before the reset carries data, so the error responses
+    # during the reset show whether they carry data 0.
+    case.read(REG_ID)
     start = case.gate_ring()
     case.ppdu(Vector(ids(), BW_80, [(RU_996, 0)], n_sig=1, n_data=1), txv_gate=start)
     aborted = case.ppdu(Vector(ids(), BW_160, [(RU_2X996, 0)], n_sig=1, n_data=3),

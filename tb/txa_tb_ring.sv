@@ -100,6 +100,12 @@ module txa_tb_ring
         else if (flags[1] && flit[31:0] !== want)
           report($sformatf("operation %0d (read 0x%04h): data %h, expected %h",
                            op, item[111:96], flit[31:0], want));
+        // A write's response and an error response carry data 0, whatever
+        // the response before them carried.
+        if ((flit[63] || flit[61]) && flit[31:0] !== 32'd0)
+          report($sformatf("operation %0d (%s 0x%04h): %s response with data %h, expected 0",
+                           op, item[127] ? "write" : "read", item[111:96],
+                           flit[61] ? "error" : "write", flit[31:0]));
         pending[flit[55:48]] = -1;
         outstanding = outstanding - 1;
         ops_done = ops_done + 1;
