@@ -39,7 +39,13 @@ and 9). T25 is SIGNOFF PASS with `signoff run --release` (30 checks,
 commit 1354246). The commits after 1354246 change records, documents, the
 comments of flow/txa_top/final_hold.tcl, the hand-off's flat excerpt script
 (scripts/handoff.mk) and the stage stamps, which now keep the bytes of a
-GDS merged again (scripts/flow_stamp.py); no layout changed.
+GDS merged again (scripts/flow_stamp.py); no layout changed. Commit
+d09920b adds a bench check (every write or error ring response carries
+data 0) and a read of ID just before reset_main's first main reset; it
+changes no RTL. `make check-function` passes on it at both levels
+(runs/excerpts/bench_data0_mutant.txt), but the gate-level runs, and with
+them a `signoff run --release` of either level, have not been run since:
+the release verdicts above are of commit 1354246's bench.
 
 The table gives each target against the latest measured figure, with the
 run or commit that gave it.
@@ -52,8 +58,8 @@ run or commit that gave it.
 | Receive latency | exactly 3 cycles | 3 | bench, every run, commit 6047e63 |
 | Bench runs | all pass | 12 of 12 at both levels | `signoff run --only bench`, commit 6047e63 |
 | Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run --only coverage`, commit 6047e63 |
-| Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
-| Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit 6047e63; survivors in tb/README |
+| Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit d09920b; survivors in tb/README |
+| Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit d09920b; survivors in tb/README |
 | Partition cells, synthesis | at most 66,000 (sign-off's size bar, 1.5 times its `cells` setting of 44,000) | 27,913 | `signoff run`, P24 |
 | Partition utilization, placed / routed | 52% within 2 points (routed) | 53.7% placed as CI builds it / 56.7% routed (listed) | `scripts/check_placed.tcl`, CI and P24 |
 | SLVT cells, partition / top | at most 28% | 1.7% / 7.0% routed | `scripts/check_placed.tcl`, P24 and T25 |
@@ -145,6 +151,11 @@ attempts):
   only a PPDU's first data symbol can start with tones queued, and the
   symbol after it still meets the floor (specification, section 15.3).
 - Known mutant survivors are listed with their reasons in tb/README.
+- Not run since commit d09920b changed the bench and the reset_main case:
+  the gate-level runs of the bench (signoff's gatesim, on the synthesized
+  and final netlists of P24 and T25) and a `signoff run --release` of
+  either level. The RTL and the layouts are those of the release run at
+  1354246.
 
 ## Using the repository
 
