@@ -1256,8 +1256,8 @@ The self-checking testbench ``txa_tb`` drives ``txa_top`` from one case of
 writes each case's stimulus and expected output. In every run the bench
 checks every tone of every lane against the model, every ring response
 (data 0 in each write or error response, section 2.4 of the interface
-specification) and passing flit, ``rx_out_`` against ``rx_in_``, the ready outputs and
-``sm_valid`` during resets, and that no TX vector header is taken before the
+specification) and passing flit, ``rx_out_`` against ``rx_in_``, the ready
+outputs and ``sm_valid`` during resets, and that no TX vector header is taken before the
 last beat of the PPDU ahead. The partition's read-after-write assertion is
 active in every run. The last line of a run is ``BENCH PASS`` or
 ``BENCH FAIL``.

@@ -56,8 +56,8 @@ run or commit that gave it.
 | Fill on the worst allocations (26-tone RUs heavy in one bank) | at least 3.6 tones/cycle | 3.600 to 3.630 | bench `test=fill`, commit 6047e63 |
 | Tone latency, no start held | at most 14 cycles | 12 | bench `test=latency`, commit 6047e63 |
 | Receive latency | exactly 3 cycles | 3 | bench, every run, commit 6047e63 |
-| Bench runs | all pass | 12 of 12 at both levels | `signoff run --only bench`, commit 6047e63 |
-| Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run --only coverage`, commit 6047e63 |
+| Bench runs | all pass | 12 of 12 at both levels | `signoff run --only bench`, commit d09920b |
+| Coverage, lines / branches, top / partition | 90% / 90% | 99.71% / 99.55% and 100% / 100% | `signoff run --only coverage`, commit d09920b |
 | Mutants caught, all / control, top | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit d09920b; survivors in tb/README |
 | Mutants caught, all / control, partition | 85% / 70% | 96.7% / 90% | `signoff run --only mutants`, commit d09920b; survivors in tb/README |
 | Partition cells, synthesis | at most 66,000 (sign-off's size bar, 1.5 times its `cells` setting of 44,000) | 27,913 | `signoff run`, P24 |
